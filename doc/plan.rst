@@ -1,0 +1,435 @@
+Palette-PKT block plan
+======================
+
+Palette-PKT is the ASA Motion Link packet layer of an automotive display
+deserializer. It is implemented as one flat block, ``palette_pkt``, on IHP
+SG13G2 at 137 MHz with about 32,000 standard cells and 15 SRAM macros. The
+PCS, the PHY and link security are neighbour blocks.
+
+Downstream, the block takes superframes from the PCS at one 64-bit word per
+cycle with no back-pressure, 8.77 Gb/s against a line rate of 8 Gb/s. It
+checks each container and writes its payload into one of four stream buffers,
+from which two video streams, one Ethernet stream and one control stream
+leave on AXI4-Stream masters. Upstream, it takes Ethernet and control traffic
+on two 32-bit AXI4-Stream slaves, buffers it, schedules it into containers
+and hands them to the PCS at the PHY's pace. Upstream control containers are
+kept in a replay store until the far end acknowledges them, and are sent
+again on NAK or timeout. A register ring on its own 20 MHz clock configures
+the block and reads its counters.
+
+What is seen at the ports and registers is given in the interface document.
+The units and the signals between them are given in the units document.
+
+Targets
+-------
+
+The targets apply at the slow corner (1.08 V, 125 C) with on-chip variation,
+and hold applies at the fast corner too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - ECO revision
+   * - core clock ``clk_core``
+     - 7.30 ns (137 MHz)
+     - same
+   * - ring clock ``clk_ring``
+     - 50 ns (20 MHz), asynchronous
+     - same
+   * - scan shift
+     - 40 ns (25 MHz)
+     - same
+   * - setup uncertainty
+     - 0.22 ns
+     - same
+   * - hold uncertainty
+     - 0.04 ns
+     - 0.06 ns
+   * - maximum transition
+     - 1.2 ns
+     - 0.8 ns
+   * - on-chip variation
+     - 5% early and late, cells and nets
+     - same
+   * - downstream rate
+     - at least 8.76 Gb/s
+     - same
+   * - video latency
+     - at most 8 core cycles
+     - same
+   * - static IR drop
+     - 3% of each rail
+     - same
+   * - hold buffers
+     - at most 10% of standard-cell area
+     - same
+   * - utilization
+     - 52% on the routed base design
+     - same outline
+   * - ECO size
+     -
+     - at most 3% of instances added, resized or moved
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 7.30 ns
+     - all packet logic, the 15 macros, the register file and counters
+   * - ``clk_ring``
+     - 50 ns
+     - ring slave and its end of the register handshake
+
+The two clocks are asynchronous. The only crossings are the register
+handshake and the resets. The handshake uses a toggle request and a toggle
+acknowledge, each through a two-stage synchronizer, with the request and
+response data held stable while a toggle is in flight. Every crossing is
+constrained by ``set_max_delay 7.3 -ignore_clock_latency`` with
+``set_false_path -hold``, so the data never arrives later than one core
+period after its launch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk_core`` 7.30 ns, ``clk_ring`` 50 ns
+     - ``test_mode`` = 0
+   * - ``shift``
+     - both clock ports at 40 ns
+     - ``test_mode`` = 1, ``scan_en`` timed as an input
+
+``scan_en`` is a timed input in ``shift`` and is not held by case analysis
+in either mode, so the shift paths get hold repair. Sign-off holds it at 0
+only for the functional comparison of the netlist with the RTL.
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through two flip-flops of their own clock. Either can be asserted alone. Each
+end of the register handshake is reset by either reset, taking the other
+domain's reset through a synchronizer of its own domain that asserts
+asynchronously. In ``test_mode`` the raw reset ports drive the flip-flops
+directly.
+
+Full scan
+~~~~~~~~~
+
+Every flip-flop is a scan flip-flop. There are 8 chains: chains 0 to 6 hold
+the ``clk_core`` flip-flops in balanced lengths, and chain 7 holds the
+``clk_ring`` flip-flops, so no chain crosses a domain. No chain ends on the
+first stage of a synchronizer. The scan ports are declared in the RTL with
+``scan_out`` tied low and are connected when the chains are stitched after
+placement. In ``func`` the ports of chain 7 are timed against ``clk_ring``
+and the others against ``clk_core``.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``pkt_clock_gate`` wrapper,
+with the test enable on ``scan_en``. They gate the shadow slot table, the
+replay entries, the descriptor queues, the configuration registers and the
+counters.
+
+Downstream pipeline and latency
+-------------------------------
+
+The header of a container is on the PCS port in cycle 0 and its first payload
+word in cycle 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - header
+     - first payload word
+     - place
+   * - 0
+     - on ``pcs_rx_data``
+     -
+     - east pins
+   * - 1
+     - input register, decode and slot lookup
+     - on ``pcs_rx_data``
+     - east strip
+   * - 2
+     - stream, drop decision and descriptor registered
+     - input register, buffer select and write address
+     - east strip
+   * - 3
+     -
+     - corridor launch register, crossing the macro array
+     - corridor
+   * - 4
+     -
+     - pair write register at the macro pins, written at the end of the
+       cycle
+     - corridor
+   * - 5
+     -
+     - write pointer visible to the egress, read address to the macro
+     - corridor
+   * - 6
+     -
+     - read access
+     - macro
+   * - 7
+     -
+     - read capture register at the macro pins
+     - corridor
+   * - 8
+     -
+     - output register, on the video port
+     - west pins
+
+The first payload word reaches the video port in cycle 8, which is the limit,
+so no stage can be added to this path. A container with ``k`` payload words
+has its trailer on the port in cycle ``k + 1``. Its CRC result is registered
+in the east strip for cycle ``k + 3`` and its last word reaches the video
+port in cycle ``k + 7``, so the result has three cycles to cross to the
+egress and no video word waits for it. This holds for ``k = 1``, where the
+first payload word is also the frame's last.
+
+A read never addresses the word being written in the same cycle, because the
+write pointer moves only after the write. The reader releases a container
+slot only after its last read has been sampled, so a write never meets a read
+of the same address either.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+One 64-bit word per 7.30 ns cycle is 8.767 Gb/s. The rate is measured on the
+workload run as 64 times the N words offered on ``pcs_rx_data``, whose
+containers were delivered or dropped as specified, divided by N cycles of
+7.30 ns. The goal is at least 8.76 Gb/s. Each master takes one word per
+cycle, so a stream can absorb the whole input rate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - video 0 pair, video 1 pair, Ethernet pair, control pair
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` x 8
+     - one 64-bit buffer of 32 containers for each stream, port A writes,
+       port B reads
+   * - upstream Ethernet 0 and 1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` x 2
+     - Ethernet ingress, 2 KB, banked by container
+   * - upstream control
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - control ingress, 16 containers
+   * - replay 0 to 3
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` x 4
+     - replay store, container ``n`` in macro ``n mod 4``
+
+Every macro sits behind a wrapper (``pkt_sram_2p``, ``pkt_sram_1p``) that
+ties the BIST inputs inactive, ``*_DLY`` to 1 and the bit masks to all ones.
+The pins of each macro are on one edge, on Metal2, and the macros block Metal1
+to Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - two-port 256 x 32
+     - 702.83 x 136.97
+     - 96,267
+     - 8
+     - 770,133
+   * - single-port 256 x 32
+     - 416.64 x 118.78
+     - 49,488
+     - 7
+     - 346,420
+   * - all
+     -
+     -
+     - 15
+     - 1,116,553
+
+SRAM timing and the clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views give a read access of 5.25 to 5.55 ns at the slow corner,
+5.8 ns with the 5% late derate. With the 0.22 ns setup uncertainty and the
+setup time of the capture flip-flop, a read leaves about 1.1 ns for the wire
+to the capture register, so the capture register sits at the macro pins with
+no logic in front of it.
+
+The data and address inputs have a negative setup time (-0.4 to -1.1 ns, at
+most 1.0 ns on the enables) but a hold time of 0.76 to 1.09 ns at the slow
+corner and 0.34 to 0.42 ns at the fast one. The clock pins of the macros are
+therefore reached 0.6 to 0.9 ns ahead of the register mean at the slow
+corner. The lead adds to the read path and removes most of the hold repair
+from the 664 driven data and address inputs, while the write path keeps over
+4 ns of slack. The remaining hold repair is budgeted at about 700 delay
+cells, 1.5% of the cell area, inside the 10% limit.
+
+Timing budgets
+--------------
+
+At the slow corner, a register-to-register path has 7.30 ns less 0.22 ns of
+uncertainty, about 0.37 ns of late derate on a full-period path, the
+flip-flop's clock-to-output and setup and about 0.18 ns for the scan
+multiplexer, which leaves about 6.1 ns for logic and wire. The hardest
+single-cycle paths are the slot lookup (input register, 6-bit decode, 64-to-1
+multiplexer of the active bank, stream decode and the drop decision), the
+64-bit CRC update and the acknowledge compare (``REPLAY_WINDOW`` 8-bit
+serial-number compares, release and window update).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - input
+     - output
+     - left inside the block
+   * - PCS
+     - east
+     - ``clk_core``
+     - 2.6 ns
+     - 2.9 ns
+     - 4.5 ns in, 4.2 ns out
+   * - video
+     - west
+     - ``clk_core``
+     - 3.3 ns
+     - 3.3 ns
+     - 3.8 ns
+   * - Ethernet and control tunnel
+     - north
+     - ``clk_core``
+     - 3.6 ns
+     - 3.6 ns
+     - 3.5 ns
+   * - register ring
+     - south
+     - ``clk_ring``
+     - 20 ns
+     - 20 ns
+     - 29.8 ns
+   * - test ports in ``func``
+     - south
+     - ``clk_core``, chain 7 on ``clk_ring``
+     - 3.6 ns
+     - 3.6 ns
+     - 3.5 ns
+   * - every port in ``shift``
+     -
+     - scan clocks
+     - 10 ns
+     - 10 ns
+     - 29.8 ns
+
+Minimum input and output delays are 0 ns. Every input is registered at its
+edge and every output leaves a register at its edge, so the figures in the
+last column are wire and one register each. The budgets count from the mean
+clock arrival at the registers. A master's tready is registered at the pin,
+and reads are issued against the credit of its output queue, so tready never
+reaches a macro within a cycle.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall. Its size comes from 52%
+utilization, counted as standard cells (fill and decap aside) plus macros over
+the core area, on the routed base design. With about 0.70 mm2 of cells and
+1.12 mm2 of macros the core is about 3.5 mm2, near 2,640 x 1,320 um. The
+trial floorplan uses that outline. The outline is fixed at RTL freeze from the
+routed cell area of the first full pass, since the clock tree and repair add
+15 to 20% to the placed cell area.
+
+.. code-block:: text
+
+         north: eth_* ctl_* pins (west half)       | UP_ETH0 | UP_ETH1 | UP_CTL |
+         upstream ingress, eth/ctl egress queues   |  upstream scheduler, CRC    |
+     W  +--------+------------------+------------------+--------------------------+  E
+    vid | video  | VID0 hi   (R0)   | ETH hi    (R0)   | receiver, slot tables,   | pcs_rx_*
+    pins| egress | == corridor 1 ====================== | CRC, launch registers    | clk_core
+        | queues | VID0 lo   (MX)   | ETH lo    (MX)   |                          | rst_core_n
+        |        | VID1 hi   (R0)   | CTL hi    (R0)   | upstream tail            | pcs_tx_*
+        |        | == corridor 2 ====================== |                          |
+        |        | VID1 lo   (MX)   | CTL lo    (MX)   | replay window, ACK       |
+        +--------+------------------+------------------+--------------------------+
+         ring slave, registers, counters          | RPL0 | RPL1 | RPL2 | RPL3
+     S   ring_* clk_ring rst_ring_n scan_* test_mode (west part)
+
+Each stream pair faces a shared corridor about 60 um high, which holds that
+pair's write register, read capture register, read control and tie cells.
+The corridors run east to west through both columns, so the write bus needs
+no turn. The video buffers sit in the west column beside their egress, so
+only the one write bus crosses the array. Ethernet and control read data
+leave the east column northward through the 50 um gap between the columns.
+The narrow gap between back-to-back macros carries only supply straps. Halos
+and placement blockages keep cells out of the gaps, and the corridor density
+is held near 50% to leave room for hold buffers at the SRAM inputs in both
+revisions.
+
+The four replay macros need 1,666.56 um of the south edge, more than half of
+it, so they stand in one row from about x = 940 um to the east corner, and
+the south ports lie to their west. The three upstream macros stand on the
+north edge, east half, with their pins facing south, and the north ports lie
+to their west on about 1,390 um of edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - east
+     - ``pcs_rx_*``, ``pcs_tx_*``, ``clk_core``, ``rst_core_n``
+     - Metal3
+   * - west
+     - ``vid0_*``, ``vid1_*``
+     - Metal3
+   * - north
+     - ``eth_dn_*``, ``eth_up_*``, ``ctl_dn_*``, ``ctl_up_*``
+     - Metal2
+   * - south
+     - ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``scan_*``, ``test_mode``
+     - Metal2
+
+Power grid
+~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
+running east to west and TopMetal1 straps running north to south. The
+block's supply pins are its TopMetal1 straps. Over every SRAM, Metal5 straps
+cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2
+belongs to the chip. For the IR check the block is fed where the chip's
+TopMetal2 straps cross its TopMetal1 straps, and the static drop must stay
+within 3% of each rail.
+
+Flat timing
+-----------
+
+The block is flat, with one sign-off level. Flat timing across a hierarchy of
+hardened partitions therefore does not apply to it.
+
+Sign-off and ECO
+----------------
+
+The base revision is signed off by ``signoff/palette_pkt.toml``. The ECO
+revision is a script on the routed base database that adds delay cells and
+resizes or buffers drivers to meet 60 ps of hold uncertainty and a 0.8 ns
+maximum transition, keeps the macros, the clock tree and every untouched
+cell, and touches at most 3% of the instances. It has its own configuration
+with the same limits and a frozen table. Both revisions are proved equal to
+the unchanged RTL.

@@ -1,0 +1,109 @@
+# Palette-PKT block specification limits: IHP SG13G2, slow corner 1.08 V 125 C with OCV, hold also at fast.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# about 32,000 cells as placed; a ceiling of twice that, since synthesis settings alone move the count by half
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_slew_ns = 1.2
+max_delay_ns = 7.3
+
+# functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.30
+uncertainty_ns = [0.04, 0.22]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.04, 0.22]
+
+# scan shift at 25 MHz on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.04, 0.22]
+
+# PCS, east edge, adjacent
+[[timing.port]]
+name = "pcs_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# video egress, west edge
+[[timing.port]]
+name = "vid*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Ethernet and control tunnel, north edge
+[[timing.port]]
+name = "eth_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# register ring, south edge, on clk_ring
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# test and clock ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every port in scan shift, against the 40 ns scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# sustained downstream rate: one 64-bit word per 7.30 ns cycle is 8.767 Gb/s
+[[goal]]
+figure = "bench_downstream_gbps"
+min = 8.76
+
+# data-sheet latency, header at the PCS port to first payload word on a video port
+[[goal]]
+figure = "bench_video_latency_cycles"
+max = 8
