@@ -132,3 +132,121 @@ or run that covers it. A cover marked *open* has no test or run yet.
        every entry serves control at full rate for longer round trips, so
        the window is chosen in that range by the first synthesis's count.
      - *open*
+
+Review of the interface definition
+----------------------------------
+
+The interface document, which fixes the container formats, the register
+ring, the registers and the rules where requests meet, was reviewed the same
+way before the RTL was written. Each finding was taken into the interface
+document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - IR-01
+     - A frame's ``last`` container is lost to a corrupt header or an
+       unmapped slot. The frame merges with the next and can end with
+       tuser = 0.
+     - serious
+     - A ``first`` in an open frame closes it with a null beat carried in
+       the new container's descriptor. A container without ``first``
+       outside a frame starts a flagged frame. No frame spans a swap.
+     - *open*
+   * - IR-02
+     - A middle container's slot field is corrupted. The stream that lost
+       it sees ``first`` and ``last`` and passes a short frame as good.
+     - serious
+     - Every CRC failure marks the open frames of both video streams and
+       fails the open Ethernet frame.
+     - *open*
+   * - IR-03
+     - The video reserve was counted in containers. A null beat can take
+       the last free entry while a new frame is open, which can then not be
+       closed.
+     - serious
+     - Counted in descriptor entries: a container is taken while fewer
+       than 31 entries are in use. A frame dropped whole needs no null beat.
+     - *open*
+   * - IR-04
+     - An idle between the last payload word and the trailer makes the CRC
+       result late for the tlast beat.
+     - serious
+     - A container's last beat waits for its CRC result. Such an idle
+       delays the last beat by one cycle.
+     - *open*
+   * - IR-05
+     - A corrupted ``count`` misaligns the receiver with no way back.
+     - serious
+     - ``pcs_rx_sof`` always starts a superframe and truncates an open
+       container, which counts as a CRC failure.
+     - *open*
+   * - IR-06
+     - With upstream idle, a lost acknowledge is never repeated, because a
+       duplicate did not make an acknowledge owed.
+     - serious
+     - A duplicate makes an acknowledge owed.
+     - *open*
+   * - IR-07
+     - After a core reset alone, a stale acknowledge sets the next-send
+       number behind containers still on the line. New messages are then
+       taken as duplicates and lost.
+     - serious
+     - Every good acknowledge field sets the numbers, which become known
+       ``REPLAY_TIMEOUT`` cycles after the first.
+     - *open*
+   * - IR-08
+     - At a window of 64, copying ahead of the window overwrites an
+       outstanding container's replay slot.
+     - serious
+     - A container is copied only while ``n - base`` is below the window.
+     - *open*
+   * - IR-09
+     - Control containers that arrive during a core reset are lost though
+       acknowledged later, and delivery can start mid-message.
+     - minor
+     - Stated as the behaviour. The AXI4-Stream peers share ``rst_core_n``.
+     - *open*
+   * - IR-10
+     - An owed NAK outlives the advance of the expected number and causes a
+       needless go-back. Each gap owes another NAK.
+     - minor
+     - A NAK is owed once for each expected number and is cleared when it
+       advances.
+     - *open*
+   * - IR-11
+     - One container can meet several counters with two readings.
+     - minor
+     - The counter rules are stated once in the register section.
+     - *open*
+   * - IR-12
+     - Ring framing: stray bytes after a one-sided ring reset, gaps inside a
+       frame, a byte in the last response cycle, and the first ring access
+       after a core reset had two readings.
+     - minor
+     - The ring master shares ``rst_ring_n``. Gaps are waited out, bytes up
+       to the last response byte are ignored, and ``0x02`` is answered up to
+       the third ``clk_ring`` edge after the core reset ends.
+     - *open*
+   * - IR-13
+     - Shared resources without an outcome: ingress macro write against
+       read, ``SEQ_LOAD`` against a commit, a swap in the cycle of the
+       superframe start, a NAK during a transmission.
+     - minor
+     - Each has a row in the table of the interface document.
+     - *open*
+   * - IR-14
+     - Port bits with two readings: a header held by ``pcs_tx_ready``, pad
+       bytes upstream, a ``seq`` exactly 128 away, acknowledges in skip
+       slots.
+     - minor
+     - The acknowledge is taken when the header is first offered, pad bytes
+       are zero, 128 away is a duplicate, and acknowledge-only containers
+       ignore the schedule.
+     - *open*

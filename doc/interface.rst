@@ -236,8 +236,11 @@ requested takes effect at it. Containers follow. A container is a header word,
 1 to 8 payload words and a trailer word. Its words are normally on
 consecutive cycles, and ``pcs_rx_valid`` is low only between containers. An
 idle cycle inside a container is accepted and delays delivery by one cycle.
-``pcs_rx_sof`` is asserted only between containers; a superframe start inside
-a container is outside this specification.
+A word with ``pcs_rx_sof`` always starts a superframe, and the next valid
+word is taken as a header. A container still open at that word is truncated:
+it counts as a CRC failure, its missing words are not delivered, and its
+video frame is closed by a null beat with tlast and tuser. This realigns the
+receiver after a corrupted ``count`` field.
 
 After ``rst_core_n`` is released the receiver ignores every word until the
 first word with ``pcs_rx_sof``.
@@ -294,10 +297,13 @@ Slot table
 The slot table has two banks of 64 entries. One bank is active and is used
 for every header's lookup. The other is the shadow bank, which the register
 ring writes and reads. A swap, requested by writing 1 to ``CONTROL.SWAP``,
-exchanges the banks at the next word with ``pcs_rx_sof``, so the first
-container of that superframe already uses the new bank. A shadow write in the
+exchanges the banks at the first word with ``pcs_rx_sof`` after the cycle in
+which the write is performed, so the first container of that superframe
+already uses the new bank. A second request before that word has no further
+effect. A shadow write in the
 cycle of the swap is written into the bank that becomes active. After a swap
-the shadow bank holds the table that was active before.
+the shadow bank holds the table that was active before. The far end does not
+let a frame span a superframe at which a swap takes effect.
 
 Both banks reset to all entries zero (not valid).
 
@@ -321,7 +327,9 @@ Slot entry:
 
 A container on an unmapped slot is discarded and counted in
 ``RX_UNMAPPED``. A container on a mapped slot with the drop flag is discarded
-and counted in ``RX_SLOT_DROP``. Neither affects any stream. Their payload
+and counted in ``RX_SLOT_DROP``. Both counters follow the slot as decoded,
+whatever the CRC. Neither affects any stream except through a CRC failure
+(see Downstream streams). Their payload
 words are still consumed, so the next header is found.
 
 Acknowledge field
@@ -336,8 +344,13 @@ Downstream streams
 
 Each stream has a buffer of 32 container slots of 64 bytes. A container on a
 full buffer is dropped whole and counted in the stream's ``*_OVERFLOW``
-counter. The buffer of a video stream accepts at most 31 containers, since
-one descriptor entry is kept in reserve for a closing null beat.
+counter, whatever its CRC or sequence number.
+
+A container whose CRC fails cannot be trusted to have reached the right
+stream, since its slot field may be corrupt. Every CRC failure therefore
+marks the open frame of both video streams (tuser on its tlast) and fails the
+open Ethernet frame, whatever the slot of the failed container. The buffer of a video stream keeps one descriptor entry in reserve
+for a closing null beat (see Video).
 
 On every downstream master a container's payload is delivered as
 ``ceil((count + 1) / W)`` beats, with tkeep covering its bytes. Only the last
@@ -353,13 +366,27 @@ to one with ``last``. tuser is set on a frame's tlast beat if any of the
 frame's containers failed its CRC or was dropped, and is zero otherwise. If a
 dropped container held the frame's end (its ``last`` flag), the frame is
 closed by a null beat with tkeep zero, tlast and tuser. A container with
-``first`` while a frame is open starts a new frame; the open frame ends with
-the last beat already delivered and without tlast.
+``first`` while a frame is open means that the open frame lost its end: the
+open frame is closed by a null beat with tkeep zero, tlast and tuser before
+the new frame's first beat. A container without ``first`` while no frame is
+open starts a frame that is flagged, so its tlast carries tuser. A frame of
+which nothing was delivered needs no null beat and leaves no trace on the
+port.
+
+The video buffer takes a container while fewer than 31 of its 32 descriptor
+entries are in use. A null beat that closes a frame ahead of a new frame's
+first container travels in that container's descriptor entry. A null beat
+for a dropped end takes an entry of its own and can use the 32nd, so a frame
+that has delivered any beat can always be closed.
 
 Latency: with the stream's buffer empty and its sink ready, the first payload
 word of a video container is on the video port with tvalid high 8 cycles
 after its header was on ``pcs_rx_data`` (header in cycle 0, payload word in
-cycle 8). An idle cycle inside the container adds one cycle.
+cycle 8). An idle cycle inside the container adds one cycle, and a closing
+null beat ahead of it adds one cycle. A container's last beat waits for its
+CRC result, which arrives in time unless there are idle cycles between its
+last payload word and its trailer; each such idle delays the last beat by one
+cycle.
 
 Ethernet
 ~~~~~~~~
@@ -368,7 +395,8 @@ Ethernet is store-and-forward per frame. A frame is delivered only when all
 of its containers, from ``first`` to ``last``, passed their CRC, were not
 dropped, and its length is at most 1,920 bytes (30 containers). Otherwise the
 whole frame is discarded and counted once in ``ETH_FRAME_DROP``. A container
-without ``first`` outside a frame is discarded and counted the same way. A
+without ``first`` outside a frame is discarded and counted the same way, one
+count for each such container. A
 container with ``first`` inside a frame discards the open frame and starts a
 new one. Two frames of 1,920 bytes back to back are both delivered when the
 sink is ready.
@@ -381,27 +409,38 @@ buffer had room, and its ``seq`` is the next expected number. Delivery starts
 after the trailer has been checked. The expected number then advances by one
 (modulo 256).
 
-* A container whose ``seq`` lies behind the expected number (serial-number
-  arithmetic, within 128 before it) is a duplicate. It is dropped, counted in
-  ``CTL_DUPLICATE``, and the block acknowledges ``expected - 1`` again.
-* A container whose ``seq`` lies ahead of the expected number is a gap. It is
-  dropped and the block sends a NAK for the expected number.
-* A control container whose CRC fails, or that is dropped for a full buffer,
-  is not received. The expected number stays and the block sends a NAK for it.
+The cases are taken in this order:
 
-Each NAK sent is counted in ``CTL_NAK``.
+* A control container whose CRC fails, or that was dropped for a full
+  buffer, is not received, whatever its ``seq``. The expected number stays
+  and a NAK for it is owed.
+* A container whose ``seq - expected`` (modulo 256) is 128 to 255 is a
+  duplicate. It is dropped, counted in ``CTL_DUPLICATE``, and an acknowledge
+  of ``expected - 1`` is owed again.
+* A container whose ``seq - expected`` is 1 to 127 is a gap. It is dropped
+  and a NAK for the expected number is owed.
+
+A NAK is owed at most once for each value of the expected number: further
+failures and gaps at the same expected number owe nothing more, and the
+owed NAK is cleared when the expected number advances. ``CTL_NAK`` counts
+each NAK that becomes owed.
 
 After ``rst_core_n`` the expected number is unknown. The first control
 container with a good CRC sets it to its own ``seq`` and is delivered. Until
-then the block sends no acknowledge.
+then the block sends no acknowledge. Control containers that arrive during
+the reset or before that first one are lost, even if the far end later
+counts them as acknowledged, and delivery can start in the middle of a
+message. The peers of the AXI4-Stream ports share ``rst_core_n``.
 
 Upstream framing
 ----------------
 
 The block sends upstream containers as 32-bit words with ``pcs_tx_valid``.
 A word is taken in a cycle in which ``pcs_tx_valid`` and ``pcs_tx_ready`` are
-both high. ``pcs_tx_valid`` can be low between any two words. A container is
-a header word, 0 to 16 payload words and a CRC word.
+both high. Once ``pcs_tx_valid`` is high, it and the word stay until the word
+is taken. ``pcs_tx_valid`` can be low between any two words. A container is
+a header word, 0 to 16 payload words and a CRC word. A container, once its
+header has been offered, is always completed.
 
 Upstream header word:
 
@@ -440,8 +479,9 @@ Upstream header word:
      - schedule slot that sent the container
 
 An Ethernet or control container has ``ceil((count + 1) / 4)`` payload
-words. An acknowledge-only container has none. The CRC word is the CRC-32 of
-the header and payload words.
+words. An acknowledge-only container has none. Bytes beyond the byte count
+in the last payload word are zero. The CRC word is the CRC-32 of the header
+and payload words.
 
 Upstream ingress
 ~~~~~~~~~~~~~~~~
@@ -450,8 +490,10 @@ Upstream ingress
 any length. tkeep must be all ones except on the tlast beat, whose valid bytes
 start at byte 0. Each is cut into containers of 64 bytes, the last one
 shorter, with ``first`` on the first and ``last`` on the last. A container is
-sent only when it is complete in the ingress buffer. tready falls when the
-ingress buffer is full (Ethernet 2,048 bytes, control 16 containers).
+sent only when it is complete in the ingress buffer. tready is low while the
+ingress buffer is full (Ethernet 2,048 bytes, control 16 containers), and
+can also be low for single cycles in which a read of the same single-port
+macro takes precedence over the write.
 
 Schedule
 ~~~~~~~~
@@ -459,13 +501,17 @@ Schedule
 The scheduler steps through 16 slots, one for each container that it sends.
 ``UP_SCHEDULE`` gives each slot's use: 0 skip, 1 control only, 2 Ethernet
 only, 3 control first, else Ethernet. A slot whose streams have no complete
-container is skipped without sending. When the block owes the far end an
-acknowledge (a new acknowledge number or a NAK) and no container is ready, it
-sends an acknowledge-only container.
+container is skipped without sending. A new value of ``UP_SCHEDULE`` is used
+from the next slot. When the block owes the far end an acknowledge and no
+container is ready, it sends an acknowledge-only container, whatever the
+schedule, with the current slot number in its header. An acknowledge is owed
+when the expected number advances, when a duplicate is received, and when a
+NAK becomes owed, until a header has carried it.
 
-Every upstream header carries the block's current acknowledge: ``ack`` with
-``expected - 1``, or ``nak`` with ``expected`` while a NAK is owed. A NAK is
-owed from the event that causes it until a header has carried it.
+Every upstream header carries the block's current acknowledge: ``nak`` with
+``expected`` while a NAK is owed, otherwise ``ack`` with ``expected - 1``
+once the expected number is known, otherwise neither. The acknowledge is
+taken when the header is first offered.
 
 Replay
 ------
@@ -473,9 +519,11 @@ Replay
 The replay protocol is go-back-N with cumulative acknowledge. Upstream
 control container ``n`` (8-bit sequence number) is copied into replay slot
 ``n mod 64`` before its first transmission, and every transmission, first or
-repeated, is read from there. At most ``REPLAY_WINDOW`` containers are
-outstanding (sent and not acknowledged). The outstanding range is ``base`` to
-``next - 1``.
+repeated, is read from there. A container is copied only while
+``n - base`` is below ``REPLAY_WINDOW``, so a copy never overwrites an
+outstanding container. At most ``REPLAY_WINDOW`` containers are outstanding
+(sent and not acknowledged). The outstanding range is ``base`` to
+``next - 1``, where ``next`` counts containers sent at least once.
 
 * An ACK of ``a`` with ``a`` in ``base - 1`` to ``next - 1`` releases every
   outstanding container up to and including ``a`` in one cycle. Any other ACK
@@ -487,18 +535,29 @@ outstanding (sent and not acknowledged). The outstanding range is ``base`` to
 * A timer runs while containers are outstanding. It restarts when ``base``
   moves and when a retransmission starts. When it reaches
   ``REPLAY_TIMEOUT`` cycles, retransmission starts again from ``base`` and
-  ``REPLAY_TIMEOUT_COUNT`` counts one.
+  ``REPLAY_TIMEOUT_COUNT`` counts one. A new ``REPLAY_TIMEOUT`` value is used
+  at once.
+* A retransmission waits for the container on ``pcs_tx`` to complete. An
+  ACK during a retransmission releases containers that have not been sent
+  again yet, and they are skipped.
 
-Every retransmitted container is counted in ``REPLAY_RETRANSMIT``. A
+Every container sent again is counted in ``REPLAY_RETRANSMIT``. A
 retransmitted container is bit-equal to its first transmission except for
 the acknowledge field, the slot number and so its CRC.
 
-After ``rst_core_n`` the next-send number is unknown, and the block sends no
-control container until the first acknowledge field with a good CRC: an ACK
-of ``a`` sets ``base`` and ``next`` to ``a + 1``, a NAK of ``n`` sets them to
-``n``. Control messages wait in the ingress buffer meanwhile. Writing
-``CONTROL.SEQ_LOAD`` loads both numbers from ``SEQ_INIT`` and marks them
-known, which serves link bring-up when both ends were reset together.
+After ``rst_core_n`` the next-send number is unknown. Every acknowledge
+field with a good CRC then sets ``base`` and ``next``: an ACK of ``a`` to
+``a + 1``, a NAK of ``n`` to ``n``. The number becomes known
+``REPLAY_TIMEOUT`` cycles after the first such field, so that containers
+sent before the reset and still on the line have been acknowledged by then.
+Until it is known the block sends no control container, and control messages
+wait in the ingress buffer.
+
+Writing ``CONTROL.SEQ_LOAD`` loads both numbers from ``SEQ_INIT``, marks them
+known and empties the window. A container on ``pcs_tx`` completes with its
+old number. This serves link bring-up when both ends were reset together.
+Used after a reset of one end alone it gives numbers that the other end does
+not share, and both ends must then be reset.
 
 Register ring
 -------------
@@ -522,9 +581,13 @@ data bytes, low byte first. Status ``0x00`` is success, ``0x01`` an unknown
 address or a write to a read-only register, ``0x02`` a request that met a
 core reset. A failed read returns data zero.
 
-While the slave is idle, a byte that is not a command is ignored. Bytes that
-arrive after a command and before the last byte of its response are taken as
-that request's bytes while it still needs them and are ignored after that.
+While the slave is idle, a byte that is not a command is ignored. A frame's
+bytes can be separated by idle cycles, and the slave waits for the rest of a
+frame without a time limit. Bytes that arrive after a frame is complete and
+up to and including the cycle of the last byte of its response are ignored.
+A command byte is taken from the cycle after the last response byte. The ring
+master shares ``rst_ring_n``, so no frame is cut by a ring reset on one side
+only.
 
 Every access to a register is performed exactly once or not at all: an access
 that completes with status ``0x02`` was not performed.
@@ -554,6 +617,11 @@ is on the third rising edge.
 * A pending request is abandoned without a response. The core performs it
   at most once.
 * Core traffic runs on.
+
+The ring slave sees ``rst_core_n`` through a synchronizer on ``clk_ring``. A
+request whose command byte arrives before the third rising edge of
+``clk_ring`` after ``rst_core_n`` is released completes with ``0x02``. From
+that edge on, requests are performed.
 
 Registers
 ---------
@@ -620,6 +688,12 @@ listed read zero and ignore writes.
 
 A write to ``REPLAY_TIMEOUT`` below 16 stores 16.
 
+A container meets the counters as follows. Every container counts once in
+``RX_GOOD`` or ``RX_CRC_ERROR``. It counts in ``RX_UNMAPPED`` or
+``RX_SLOT_DROP`` by its slot as decoded, and in its stream's ``*_OVERFLOW``
+if it found its buffer full, whatever its CRC. The control and Ethernet
+counters follow from the rules of their streams.
+
 Counters:
 
 .. list-table::
@@ -660,7 +734,7 @@ Counters:
      - duplicate control containers
    * - 0x2A
      - ``CTL_NAK``
-     - NAKs owed to the far end
+     - NAKs that became owed
    * - 0x2B
      - ``ACK_IGNORED``
      - acknowledge fields out of range
@@ -685,9 +759,10 @@ Where requests meet
    * - slot-table swap and a shadow write in the same cycle
      - the write lands in the bank that becomes active
    * - ACK, NAK and timeout in one cycle
-     - a container carries ACK or NAK, never both (NAK wins). A NAK or ACK
-       that moves ``base`` restarts the timer, so the timeout of that cycle
-       is dropped. An ignored acknowledge leaves the timeout to act
+     - a container carries ACK or NAK, never both (NAK wins). An
+       acknowledge that moves ``base`` or starts a retransmission restarts
+       the timer, so the timeout of that cycle is dropped. An ignored
+       acknowledge leaves the timeout to act
    * - a copy and a transmission read on one replay macro
      - the transmission read wins and the copy waits a cycle
    * - a write and a read of one address in a two-port buffer
@@ -696,10 +771,24 @@ Where requests meet
    * - a ring access during each reset and in the first cycle after it
      - see Reset: during ``rst_core_n`` status ``0x02``; during
        ``rst_ring_n`` ignored; on the first transfer cycle after either
-       release the access is performed normally
+       release (the third ``clk_ring`` edge) the access is performed
+       normally
    * - a counter increment and a read of that counter in the same cycle
      - the read returns the old value and the counter becomes 1
    * - ``CONTROL.SEQ_LOAD`` and an acknowledge in the same cycle
      - the load wins and the acknowledge is ignored
+   * - ``CONTROL.SEQ_LOAD`` and a control container's check in the same cycle
+     - the container is judged by the numbers before the load, and the
+       numbers after the cycle are those of ``SEQ_INIT``
+   * - ``CONTROL.SWAP`` written in the cycle of a word with ``pcs_rx_sof``
+     - the swap takes effect at the next superframe start
+   * - a write and a read of one upstream ingress macro in the same cycle
+     - the read wins and ``*_up_tready`` is low for that cycle
+   * - a NAK or timeout while a container is on ``pcs_tx``
+     - the container completes, and the retransmission follows it
+   * - NAK of ``base`` and a timeout in the same cycle
+     - one retransmission from ``base``, counted once in
+       ``REPLAY_RETRANSMIT`` for each container and not in
+       ``REPLAY_TIMEOUT_COUNT``
    * - a control container's commit and an upstream header in the same cycle
      - the header carries the acknowledge from before the commit
