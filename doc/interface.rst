@@ -239,7 +239,10 @@ idle cycle inside a container is accepted and delays delivery by one cycle.
 A word with ``pcs_rx_sof`` always starts a superframe, and the next valid
 word is taken as a header. A container still open at that word is truncated:
 it counts as a CRC failure, its missing words are not delivered, and its
-video frame is closed by a null beat with tlast and tuser. This realigns the
+video frame, if it has delivered any beat, is closed by a null beat with tlast
+and tuser. If all of its payload words arrived and only the trailer is
+missing, a container with ``last`` closes the frame on its own last beat with
+tlast and tuser. This realigns the
 receiver after a corrupted ``count`` field.
 
 After ``rst_core_n`` is released the receiver ignores every word until the
@@ -344,7 +347,9 @@ Downstream streams
 
 Each stream has a buffer of 32 container slots of 64 bytes. A container on a
 full buffer is dropped whole and counted in the stream's ``*_OVERFLOW``
-counter, whatever its CRC or sequence number.
+counter, whatever its CRC or sequence number. An Ethernet container that is
+discarded anyway (an orphan, or one of a frame already discarded) is not
+tested against the buffer and is not counted as an overflow.
 
 A container whose CRC fails cannot be trusted to have reached the right
 stream, since its slot field may be corrupt. Every CRC failure therefore

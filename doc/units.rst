@@ -56,7 +56,8 @@ All signals are on ``clk_core`` unless stated. A pulse is high for one cycle.
    * - ``swap_req``
      - ``pkt_regs``
      - ``pkt_rx``
-     - pulse: swap at the next superframe start
+     - pulse, one cycle after the register write: swap at the first
+       superframe start after the write
    * - ``swap_pending``, ``active_bank``
      - ``pkt_rx``
      - ``pkt_regs``
