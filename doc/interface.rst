@@ -594,8 +594,10 @@ A command byte is taken from the cycle after the last response byte. The ring
 master shares ``rst_ring_n``, so no frame is cut by a ring reset on one side
 only.
 
-Every access to a register is performed exactly once or not at all: an access
-that completes with status ``0x02`` was not performed.
+Every access to a register is performed at most once, and never without a
+request. An access that completes with status ``0x00`` or ``0x01`` was
+performed. One that completes with ``0x02`` was either not performed or
+performed just before the core reset, which then clears what it changed.
 
 Reset
 -----
