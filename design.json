@@ -1,0 +1,96 @@
+{
+  "top": "palette_pkt",
+  "files": [
+    "rtl/pkt_pkg.sv",
+    "rtl/pkt_sync.sv",
+    "rtl/pkt_reset_sync.sv",
+    "rtl/pkt_clock_gate.sv",
+    "rtl/pkt_sram_1p.sv",
+    "rtl/pkt_sram_2p.sv",
+    "rtl/pkt_rx.sv",
+    "rtl/pkt_reasm.sv",
+    "rtl/pkt_egress.sv",
+    "rtl/pkt_up_ingress.sv",
+    "rtl/pkt_up.sv",
+    "rtl/pkt_replay.sv",
+    "rtl/pkt_regs.sv",
+    "rtl/pkt_ring.sv",
+    "rtl/palette_pkt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 50,
+      "target_ns": 50
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "palette_pkt_tb",
+    "files": [
+      "tb/pkt_tb_pkg.sv",
+      "tb/palette_pkt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload.memh",
+      "tests/cases/stress.memh",
+      "tests/cases/latency.memh",
+      "tests/cases/overflow.memh",
+      "tests/cases/replay.memh",
+      "tests/cases/registers.memh",
+      "tests/cases/reset_core.memh",
+      "tests/cases/reset_ring.memh"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stress",
+      "+test=latency",
+      "+test=overflow",
+      "+test=replay +window=32",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_ring"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pkt_ref.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/palette_pkt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_downstream_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,487 @@
+"""Reference model of the Palette-PKT packet layer, after the interface document."""
+
+MASK32 = 0xFFFFFFFF
+MASK64 = 0xFFFFFFFFFFFFFFFF
+
+VIDEO0 = 0
+VIDEO1 = 1
+ETHERNET = 2
+CONTROL = 3
+STREAM_NAMES = ("vid0", "vid1", "eth_dn", "ctl_dn")
+
+KIND_ETHERNET = 0
+KIND_CONTROL = 1
+KIND_ACK_ONLY = 2
+
+COUNTER_NAMES = (
+    "RX_GOOD", "RX_CRC_ERROR", "RX_UNMAPPED", "RX_SLOT_DROP",
+    "VID0_OVERFLOW", "VID1_OVERFLOW", "ETH_OVERFLOW", "CTL_OVERFLOW",
+    "ETH_FRAME_DROP", "CTL_DUPLICATE", "CTL_NAK", "ACK_IGNORED",
+    "REPLAY_RETRANSMIT", "REPLAY_TIMEOUT_COUNT", "TX_CONTAINERS",
+)
+COUNTER_BASE = 0x20
+
+REG_ID = 0x00
+REG_CONTROL = 0x01
+REG_STATUS = 0x02
+REG_SEQ_INIT = 0x03
+REG_REPLAY_TIMEOUT = 0x04
+REG_UP_SCHEDULE = 0x05
+REG_SHADOW_SLOT = 0x40
+REG_ACTIVE_SLOT = 0x80
+ID_VALUE = 0x504B5401
+
+STATUS_OK = 0x00
+STATUS_BAD_ADDRESS = 0x01
+STATUS_CORE_RESET = 0x02
+
+VIDEO_CAPACITY = 31
+BUFFER_CAPACITY = 32
+ETH_FRAME_CONTAINERS = 30
+ETH_FRAME_BYTES = 1920
+
+
+# crc
+
+def _crc_table():
+    table = []
+    for value in range(256):
+        crc = value
+        for _ in range(8):
+            crc = (crc >> 1) ^ 0xEDB88320 if crc & 1 else crc >> 1
+        table.append(crc)
+    return table
+
+
+CRC_TABLE = _crc_table()
+
+
+def crc32(data):
+    crc = MASK32
+    for byte in data:
+        crc = (crc >> 8) ^ CRC_TABLE[(crc ^ byte) & 0xFF]
+    return crc ^ MASK32
+
+
+def word_bytes(word, width):
+    return bytes((word >> (8 * i)) & 0xFF for i in range(width))
+
+
+def crc32_words(words, width):
+    return crc32(b"".join(word_bytes(word, width) for word in words))
+
+
+# test data
+
+def mix64(a, b):
+    """Hash shared with the testbench (function mix64 there)."""
+    x = ((a & 0xFFFFFFFF) << 32 | (b & 0xFFFFFFFF)) & MASK64
+    x = (x + 0x9E3779B97F4A7C15) & MASK64
+    x = ((x ^ (x >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    x = ((x ^ (x >> 27)) * 0x94D049BB133111EB) & MASK64
+    return x ^ (x >> 31)
+
+
+def payload_word(container_id, index):
+    return mix64(container_id, index)
+
+
+def message_word(message_id, index):
+    return mix64(0x10000 | message_id, index) & MASK32
+
+
+def words_for(nbytes, width):
+    return (nbytes + width - 1) // width
+
+
+def seq_add(a, b):
+    return (a + b) & 0xFF
+
+
+def seq_behind(seq, expected):
+    """Serial-number test: seq lies within 128 before expected."""
+    distance = (expected - seq) & 0xFF
+    return 1 <= distance <= 128
+
+
+# downstream containers
+
+def dn_header(slot, nbytes, first=False, last=False, seq=0, ack=False, nak=False,
+              ackseq=0, reserved=0):
+    assert 0 <= slot < 64 and 1 <= nbytes <= 64
+    word = slot | (nbytes - 1) << 6 | int(first) << 12 | int(last) << 13
+    word |= (seq & 0xFF) << 16 | int(ack) << 24 | int(nak) << 25 | (ackseq & 0xFF) << 32
+    reserved_mask = (0x3 << 14) | (0x3F << 26) | (MASK64 ^ ((1 << 40) - 1))
+    return word | (reserved & reserved_mask)
+
+
+def dn_header_fields(word):
+    return {
+        "slot": word & 0x3F,
+        "nbytes": ((word >> 6) & 0x3F) + 1,
+        "first": bool(word >> 12 & 1),
+        "last": bool(word >> 13 & 1),
+        "seq": (word >> 16) & 0xFF,
+        "ack": bool(word >> 24 & 1),
+        "nak": bool(word >> 25 & 1),
+        "ackseq": (word >> 32) & 0xFF,
+    }
+
+
+def dn_container_words(header, container_id):
+    """Header, payload words and the CRC value; the trailer carries it in bits 31:0."""
+    nbytes = dn_header_fields(header)["nbytes"]
+    payload = [payload_word(container_id, i) for i in range(words_for(nbytes, 8))]
+    return [header] + payload, crc32_words([header] + payload, 8)
+
+
+# upstream containers
+
+def up_header(kind, nbytes=1, first=False, last=False, ack=False, nak=False, seq=0,
+              ackseq=0, slot=0):
+    count = 0 if kind == KIND_ACK_ONLY else nbytes - 1
+    word = kind | count << 2 | int(first) << 8 | int(last) << 9 | int(ack) << 10
+    word |= int(nak) << 11 | (seq & 0xFF) << 12 | (ackseq & 0xFF) << 20 | (slot & 0xF) << 28
+    return word
+
+
+def up_header_fields(word):
+    return {
+        "kind": word & 0x3,
+        "nbytes": ((word >> 2) & 0x3F) + 1,
+        "first": bool(word >> 8 & 1),
+        "last": bool(word >> 9 & 1),
+        "ack": bool(word >> 10 & 1),
+        "nak": bool(word >> 11 & 1),
+        "seq": (word >> 12) & 0xFF,
+        "ackseq": (word >> 20) & 0xFF,
+        "slot": (word >> 28) & 0xF,
+    }
+
+
+def up_payload_words(kind, nbytes):
+    return 0 if kind == KIND_ACK_ONLY else words_for(nbytes, 4)
+
+
+def cut_message(length):
+    """Containers of one ingress frame or message: (byte offset, nbytes, first, last)."""
+    pieces = []
+    offset = 0
+    while offset < length:
+        nbytes = min(64, length - offset)
+        pieces.append((offset, nbytes, offset == 0, offset + nbytes == length))
+        offset += nbytes
+    return pieces
+
+
+def ingress_beats(message_id, length):
+    """(data, tkeep, tlast) of the 32-bit beats of an ingress frame or message."""
+    beats = []
+    nbeats = words_for(length, 4)
+    for i in range(nbeats):
+        valid = min(4, length - 4 * i)
+        beats.append((message_word(message_id, i), (1 << valid) - 1, i == nbeats - 1))
+    return beats
+
+
+def up_container_words(message_id, piece, kind, seq=0, ack=False, nak=False, ackseq=0, slot=0):
+    offset, nbytes, first, last = piece
+    header = up_header(kind, nbytes, first, last, ack, nak, seq, ackseq, slot)
+    payload = [message_word(message_id, offset // 4 + i) for i in range(words_for(nbytes, 4))]
+    return [header] + payload + [crc32_words([header] + payload, 4)]
+
+
+# downstream streams
+
+class Delivery:
+    """One container's payload on a downstream master, or a closing null beat."""
+
+    def __init__(self, stream, container_id, nbytes, tlast, tuser=False, null=False):
+        self.stream = stream
+        self.container_id = container_id
+        self.nbytes = nbytes
+        self.tlast = tlast
+        self.tuser = tuser
+        self.null = null
+
+    def beats(self):
+        width = 4 if self.stream == CONTROL else 8
+        if self.null:
+            return [(None, 0, True, True)]
+        words = [payload_word(self.container_id, i) for i in range(words_for(self.nbytes, 8))]
+        if width == 4:
+            words = [half for word in words for half in (word & MASK32, word >> 32)]
+        out = []
+        nbeats = words_for(self.nbytes, width)
+        for i in range(nbeats):
+            valid = min(width, self.nbytes - width * i)
+            final = i == nbeats - 1
+            out.append((words[i], (1 << valid) - 1, self.tlast and final,
+                        self.tuser and final))
+        return out
+
+
+class VideoStream:
+    def __init__(self, stream):
+        self.stream = stream
+        self.frame_open = False
+        self.damaged = False
+
+    def take(self, container, crc_ok, dropped):
+        out = []
+        if container["first"]:
+            self.frame_open = True
+            self.damaged = False
+        if dropped or not crc_ok:
+            self.damaged = True
+        if dropped:
+            if container["last"]:
+                out.append(Delivery(self.stream, None, 0, True, True, null=True))
+        else:
+            tuser = container["last"] and self.damaged
+            out.append(Delivery(self.stream, container["cid"], container["nbytes"],
+                                container["last"], tuser))
+        if container["last"]:
+            self.frame_open = False
+            self.damaged = False
+        return out
+
+
+class EthernetStream:
+    def __init__(self):
+        self.frame = None
+        self.frame_ok = False
+        self.frame_drops = 0
+
+    def take(self, container, crc_ok, dropped):
+        out = []
+        good = crc_ok and not dropped
+        if container["first"]:
+            if self.frame is not None:
+                self.frame_drops += 1
+            self.frame = []
+            self.frame_ok = True
+        elif self.frame is None:
+            self.frame_drops += 1
+            return out
+        self.frame.append(container)
+        self.frame_ok = self.frame_ok and good
+        total = sum(c["nbytes"] for c in self.frame)
+        if len(self.frame) > ETH_FRAME_CONTAINERS or total > ETH_FRAME_BYTES:
+            self.frame_ok = False
+        if container["last"]:
+            if self.frame_ok:
+                for c in self.frame:
+                    out.append(Delivery(ETHERNET, c["cid"], c["nbytes"], c is container))
+            else:
+                self.frame_drops += 1
+            self.frame = None
+        return out
+
+
+class ControlStream:
+    """Receive sequence tracking and the acknowledge that the block owes."""
+
+    def __init__(self):
+        self.expected = None
+        self.duplicates = 0
+        self.naks = 0
+
+    def take(self, container, crc_ok, dropped):
+        """Returns the deliveries and the events: 'nak', 'dup', 'new'."""
+        events = set()
+        out = []
+        seq = container["seq"]
+        if not crc_ok or dropped:
+            if self.expected is not None:
+                events.add("nak")
+        elif self.expected is None or seq == self.expected:
+            out.append(Delivery(CONTROL, container["cid"], container["nbytes"],
+                                container["last"]))
+            self.expected = seq_add(seq, 1)
+            events.add("new")
+        elif seq_behind(seq, self.expected):
+            self.duplicates += 1
+            events.add("dup")
+        else:
+            events.add("nak")
+        if "nak" in events:
+            self.naks += 1
+        return out, events
+
+
+class Block:
+    """Downstream behaviour of palette_pkt, one container at a time, in arrival order."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.banks = [[0] * 64, [0] * 64]
+        self.active = 0
+        self.swap_pending = False
+        self.synced = False
+        self.counters = [0] * len(COUNTER_NAMES)
+        self.video = [VideoStream(VIDEO0), VideoStream(VIDEO1)]
+        self.ethernet = EthernetStream()
+        self.control = ControlStream()
+        self.stalled = [False] * 4
+        self.occupancy = [None] * 4
+        self.empty = [True] * 4
+        self.seq_init = 0
+        self.replay_timeout = 0x0800
+        self.up_schedule = MASK32
+
+    # registers
+
+    def shadow_write(self, index, value):
+        self.banks[1 - self.active][index] = value & 0xF
+
+    def shadow(self, index):
+        return self.banks[1 - self.active][index]
+
+    def active_entry(self, index):
+        return self.banks[self.active][index]
+
+    def request_swap(self):
+        self.swap_pending = True
+
+    def seq_load(self):
+        self.control.expected = (self.seq_init >> 8) & 0xFF
+
+    def write_register(self, addr, value):
+        """Applies a ring write and returns its status byte."""
+        value &= MASK32
+        if addr == REG_CONTROL:
+            if value & 1:
+                self.request_swap()
+            if value & 2:
+                self.seq_load()
+        elif addr == REG_SEQ_INIT:
+            self.seq_init = value & 0xFFFF
+        elif addr == REG_REPLAY_TIMEOUT:
+            self.replay_timeout = max(16, value & 0xFFFF)
+        elif addr == REG_UP_SCHEDULE:
+            self.up_schedule = value
+        elif REG_SHADOW_SLOT <= addr < REG_SHADOW_SLOT + 64:
+            self.shadow_write(addr - REG_SHADOW_SLOT, value)
+        else:
+            return STATUS_BAD_ADDRESS
+        return STATUS_OK
+
+    def read_register(self, addr):
+        """Returns (status, data, mask of the bits this model knows)."""
+        if addr == REG_ID:
+            return STATUS_OK, ID_VALUE, MASK32
+        if addr == REG_CONTROL:
+            return STATUS_OK, int(self.swap_pending), MASK32
+        if addr == REG_STATUS:
+            value = int(self.swap_pending) | self.active << 1
+            mask = 0x3 | 0x8
+            if self.control.expected is not None:
+                value |= 0x8 | self.control.expected << 24
+                mask |= 0xFF000000
+            return STATUS_OK, value, mask
+        if addr == REG_SEQ_INIT:
+            return STATUS_OK, self.seq_init, MASK32
+        if addr == REG_REPLAY_TIMEOUT:
+            return STATUS_OK, self.replay_timeout, MASK32
+        if addr == REG_UP_SCHEDULE:
+            return STATUS_OK, self.up_schedule, MASK32
+        if COUNTER_BASE <= addr < COUNTER_BASE + len(COUNTER_NAMES):
+            return STATUS_OK, self.read_counter(addr - COUNTER_BASE), MASK32
+        if REG_SHADOW_SLOT <= addr < REG_SHADOW_SLOT + 64:
+            return STATUS_OK, self.shadow(addr - REG_SHADOW_SLOT), MASK32
+        if REG_ACTIVE_SLOT <= addr < REG_ACTIVE_SLOT + 64:
+            return STATUS_OK, self.active_entry(addr - REG_ACTIVE_SLOT), MASK32
+        return STATUS_BAD_ADDRESS, 0, MASK32
+
+    def count(self, name, amount=1):
+        index = COUNTER_NAMES.index(name)
+        self.counters[index] = min(0xFFFF, self.counters[index] + amount)
+
+    def read_counter(self, index):
+        value = self.counters[index]
+        self.counters[index] = 0
+        return value
+
+    # sink state, for the full-buffer decision
+
+    def set_stalled(self, stream, stalled):
+        if stalled and not self.stalled[stream]:
+            self.occupancy[stream] = 0 if self.empty[stream] else None
+        if not stalled:
+            self.occupancy[stream] = None
+        self.stalled[stream] = stalled
+
+    def drained(self, stream):
+        assert not self.stalled[stream], "a stalled stream cannot drain"
+        self.empty[stream] = True
+
+    # downstream words
+
+    def sof(self):
+        self.synced = True
+        if self.swap_pending:
+            self.active = 1 - self.active
+            self.swap_pending = False
+
+    def container(self, container, crc_ok):
+        """Returns (stream or None, deliveries, control events)."""
+        if not self.synced:
+            return None, [], set()
+        self.count("RX_GOOD" if crc_ok else "RX_CRC_ERROR")
+        entry = self.banks[self.active][container["slot"]]
+        if not entry & 1:
+            assert crc_ok, "a bad CRC on an unmapped slot is left open by the interface"
+            self.count("RX_UNMAPPED")
+            return None, [], set()
+        if entry & 8:
+            assert crc_ok, "a bad CRC on a drop slot is left open by the interface"
+            self.count("RX_SLOT_DROP")
+            return None, [], set()
+        stream = (entry >> 1) & 3
+        dropped = self._full(stream)
+        self.empty[stream] = False
+        if dropped:
+            self.count(("VID0_OVERFLOW", "VID1_OVERFLOW", "ETH_OVERFLOW", "CTL_OVERFLOW")[stream])
+        events = set()
+        if stream in (VIDEO0, VIDEO1):
+            out = self.video[stream].take(container, crc_ok, dropped)
+        elif stream == ETHERNET:
+            before = self.ethernet.frame_drops
+            out = self.ethernet.take(container, crc_ok, dropped)
+            self.count("ETH_FRAME_DROP", self.ethernet.frame_drops - before)
+        else:
+            out, events = self.control.take(container, crc_ok, dropped)
+            if "dup" in events:
+                self.count("CTL_DUPLICATE")
+            if "nak" in events:
+                self.count("CTL_NAK")
+        return stream, out, events
+
+    def _full(self, stream):
+        if not self.stalled[stream]:
+            return False
+        assert self.occupancy[stream] is not None, "stall begun without a drained buffer"
+        capacity = VIDEO_CAPACITY if stream in (VIDEO0, VIDEO1) else BUFFER_CAPACITY
+        if self.occupancy[stream] >= capacity:
+            return True
+        self.occupancy[stream] += 1
+        return False
+
+
+def self_test():
+    assert crc32(b"123456789") == 0xCBF43926
+    header = dn_header(5, 13, True, False, 7)
+    fields = dn_header_fields(header)
+    assert fields["slot"] == 5 and fields["nbytes"] == 13 and fields["first"]
+    assert fields["seq"] == 7 and not fields["last"]
+    assert seq_behind(0xFF, 0x00) and not seq_behind(0x01, 0x00)
+    assert [p[1] for p in cut_message(130)] == [64, 64, 2]
+    return True
+
+
+if __name__ == "__main__":
+    self_test()
+    print("pkt_ref self test passed")

@@ -1,0 +1,1107 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files (tests/cases/*.memh) from the reference model.
+
+Each line of a case file is 160 bits: op[159:152], attr[151:128], data[127:64],
+aux[63:32] and info[31:0]. The testbench reads them with $readmemh.
+"""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import pkt_ref as ref  # noqa: E402
+
+# downstream commands
+OP_IDLE = 0x01
+OP_CONTAINER = 0x02
+OP_SOF = 0x03
+OP_READY = 0x04
+OP_WAIT_DRAIN = 0x05
+OP_WAIT_NAK = 0x06
+OP_RING = 0x07
+OP_RING_WAIT = 0x08
+OP_COUNTERS = 0x09
+OP_COUNTER_VALUE = 0x0A
+OP_CORE_RESET = 0x0B
+OP_RING_RESET = 0x0C
+OP_FAREND = 0x0D
+OP_INGRESS = 0x0E
+OP_WAIT_UP_QUIET = 0x0F
+OP_LATENCY = 0x10
+OP_MARK = 0x11
+OP_FIGURE_START = 0x12
+OP_FIGURE_STOP = 0x13
+OP_SCHEDULE_STRICT = 0x14
+OP_REPLAY = 0x15
+OP_WATCHDOG = 0x16
+OP_END = 0x1F
+# ingress messages
+OP_ETH_MESSAGE = 0x40
+OP_CTL_MESSAGE = 0x41
+OP_ETH_MARKER = 0x48
+OP_CTL_MARKER = 0x49
+# expected deliveries, one op per stream, and reset markers
+OP_DELIVERY = 0x50
+OP_DELIVERY_MARKER = 0x58
+# expected upstream containers
+OP_UP_ETH = 0x60
+OP_UP_CTL = 0x61
+OP_UP_ETH_MARKER = 0x68
+OP_UP_CTL_MARKER = 0x69
+# shared-function checks
+OP_CHECK_MIX = 0x70
+OP_CHECK_CRC = 0x71
+
+# ring command flags (attr)
+RING_CHECK_DATA = 1 << 8
+RING_STATUS_RACE = 1 << 9
+RING_ALTERNATIVE = 1 << 10
+RING_ABANDON = 1 << 11
+RING_RAW = 1 << 12
+RING_EXTRA_BYTES = 1 << 13
+RING_GAPS = 1 << 14
+RING_PROBE = 1 << 15
+RING_BENCH_VALUE = 1 << 16
+
+# far-end modes (data of OP_FAREND)
+FAR_MUTE = 1 << 0
+FAR_CARRIERS = 1 << 1
+FAR_FREEZE = 1 << 2
+FAR_LOAD_EXPECTED = 1 << 24
+
+# replay scenarios run inside the testbench
+REPLAY_LEARN_CHECK = 1
+REPLAY_WINDOW_FULL = 2
+REPLAY_TIMEOUT = 3
+REPLAY_ROUND_TRIP = 4
+REPLAY_BOUNDARY = 5
+REPLAY_NAK_SERIES = 6
+REPLAY_RATE = 7
+REPLAY_INGRESS_FULL = 8
+
+BENCH_COUNTERS = (0x2B, 0x2C, 0x2D, 0x2E)
+
+# slot map used by most runs
+SLOT_VID0 = 1
+SLOT_VID1 = 2
+SLOT_ETH = 3
+SLOT_CTL = 4
+SLOT_DROP = 5
+SLOT_UNMAPPED = 6
+SLOT_VID0_B = 7
+ENTRY = {"vid0": 0x1, "vid1": 0x3, "eth": 0x5, "ctl": 0x7, "drop": 0x9, "none": 0x0}
+STANDARD_MAP = {SLOT_VID0: "vid0", SLOT_VID1: "vid1", SLOT_ETH: "eth", SLOT_CTL: "ctl",
+                SLOT_DROP: "drop", SLOT_VID0_B: "vid0"}
+
+FAR_END_FIRST_SEQ = 0xF0
+DOWNSTREAM_FIRST_SEQ = 0xF8
+
+
+class Case:
+    def __init__(self, name, seed, watchdog):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.block = ref.Block()
+        self.commands = []
+        self.ingress = []
+        self.expected = []
+        self.container_id = 1
+        self.deliveries = [0, 0, 0, 0]
+        self.messages = [0, 0]
+        self.released = [0, 0]
+        self.ctl_seq = DOWNSTREAM_FIRST_SEQ
+        self.frame_open = {}
+        self.line(OP_WATCHDOG, data=watchdog)
+        for a, b in ((1, 2), (0x10003, 7), (0xFFFFFFFF, 0)):
+            self.add_check_mix(a, b)
+        for word in (0x3938373635343332, 0x0123456789ABCDEF):
+            self.line(OP_CHECK_CRC, data=word, aux=ref.crc32_words([word], 8))
+
+    # file lines
+
+    @staticmethod
+    def pack(op, attr=0, data=0, aux=0, info=0):
+        return "%02X%06X%016X%08X%08X" % (op, attr & 0xFFFFFF, data & ref.MASK64,
+                                         aux & ref.MASK32, info & ref.MASK32)
+
+    def line(self, op, **fields):
+        self.commands.append(self.pack(op, **fields))
+
+    def add_check_mix(self, a, b):
+        value = ref.mix64(a, b)
+        self.line(OP_CHECK_MIX, data=(a << 32) | b, aux=value >> 32, info=value & ref.MASK32)
+
+    # downstream
+
+    def idle(self, cycles):
+        if cycles > 0:
+            self.line(OP_IDLE, data=cycles)
+
+    def sof(self):
+        self.block.sof()
+        self.line(OP_SOF, data=self.rng.getrandbits(64))
+
+    def container(self, slot, nbytes, first=False, last=False, seq=0, crc_bad=False,
+                  idles=(), fixed_ack=None):
+        reserved = self.rng.getrandbits(64)
+        ack_fields = fixed_ack or {}
+        header = ref.dn_header(slot, nbytes, first, last, seq, reserved=reserved, **ack_fields)
+        cid = self.container_id
+        self.container_id += 1
+        _, crc = ref.dn_container_words(header, cid)
+        fields = {"slot": slot, "nbytes": nbytes, "first": first, "last": last, "seq": seq,
+                  "cid": cid}
+        stream, out, events = self.block.container(fields, not crc_bad)
+        before = self.deliveries[stream] if stream is not None else 0
+        for delivery in out:
+            self.expect_delivery(delivery)
+        attr = int(crc_bad) | int(fixed_ack is not None) << 10 | min(before, 0x1FFF) << 11
+        for position in idles:
+            assert 1 <= position <= ref.words_for(nbytes, 8) + 1
+            attr |= 1 << position
+        info = cid & 0xFFFF
+        if stream == ref.CONTROL:
+            control = self.block.control
+            info |= 1 << 16
+            info |= int("nak" in events) << 17 | int("dup" in events) << 18
+            info |= int("new" in events) << 19
+            if control.expected is not None:
+                info |= (control.expected & 0xFF) << 20 | 1 << 28
+        if stream is not None:
+            info |= 1 << 29 | stream << 30
+        self.line(OP_CONTAINER, attr=attr, data=header, aux=crc, info=info)
+        return cid
+
+    def expect_delivery(self, delivery):
+        attr = delivery.nbytes | int(delivery.tlast) << 8 | int(delivery.tuser) << 9
+        attr |= int(delivery.null) << 10
+        self.expected.append(self.pack(OP_DELIVERY + delivery.stream, attr=attr,
+                                       info=delivery.container_id or 0))
+        self.deliveries[delivery.stream] += 1
+
+    def control(self, nbytes=None, seq=None, first=True, last=True, crc_bad=False, idles=(),
+                slot=SLOT_CTL):
+        if nbytes is None:
+            nbytes = self.rng.randint(1, 64)
+        if seq is None:
+            seq = self.ctl_seq
+            self.ctl_seq = ref.seq_add(self.ctl_seq, 1)
+        return self.container(slot, nbytes, first, last, seq, crc_bad, idles)
+
+    def video_frame(self, slot, sizes, crc_bad_at=(), idles_at=None):
+        for i, nbytes in enumerate(sizes):
+            idles = (idles_at or {}).get(i, ())
+            self.container(slot, nbytes, i == 0, i == len(sizes) - 1, crc_bad=i in crc_bad_at,
+                           idles=idles)
+
+    def eth_frame(self, sizes, crc_bad_at=(), slot=SLOT_ETH, first=True, last=True):
+        for i, nbytes in enumerate(sizes):
+            self.container(slot, nbytes, first and i == 0, last and i == len(sizes) - 1,
+                           crc_bad=i in crc_bad_at)
+
+    def ready(self, vid0=100, vid1=100, eth=100, ctl=100, pcs_tx=100, eth_up=100, ctl_up=100):
+        for stream, value in enumerate((vid0, vid1, eth, ctl)):
+            self.block.set_stalled(stream, value == 0)
+        data = vid0 | vid1 << 8 | eth << 16 | ctl << 24 | pcs_tx << 32 | eth_up << 40
+        data |= ctl_up << 48
+        self.line(OP_READY, data=data)
+
+    def wait_drain(self, *streams, timeout=20000):
+        for stream in streams or range(4):
+            self.line(OP_WAIT_DRAIN, data=stream | self.deliveries[stream] << 16 | timeout << 32)
+            self.block.drained(stream)
+
+    def wait_nak(self, seq, timeout=6000):
+        self.line(OP_WAIT_NAK, data=seq | timeout << 32)
+
+    def mark(self, label):
+        self.line(OP_MARK, data=label)
+
+    def far_end(self, mute=False, carriers=True, freeze=False, load_expected=None):
+        data = int(mute) * FAR_MUTE | int(carriers) * FAR_CARRIERS | int(freeze) * FAR_FREEZE
+        if load_expected is not None:
+            data |= FAR_LOAD_EXPECTED | (load_expected & 0xFF) << 16
+        self.line(OP_FAREND, data=data)
+
+    def replay(self, scenario, argument=0, low=0, high=0):
+        self.line(OP_REPLAY, data=scenario | argument << 8 | low << 16 | high << 32)
+
+    # register ring
+
+    def ring_write(self, addr, value, status=None, blocking=True, race=False, abandon=False,
+                   extra=False, gaps=False):
+        if status is None:
+            status = ref.STATUS_OK
+            if not abandon:
+                status = self.block.write_register(addr, value)
+        attr = status | int(race) * RING_STATUS_RACE | int(abandon) * RING_ABANDON
+        attr |= int(extra) * RING_EXTRA_BYTES | int(gaps) * RING_GAPS
+        data = addr | 1 << 8 | int(not blocking) << 9 | (value & ref.MASK32) << 32
+        self.line(OP_RING, attr=attr, data=data)
+
+    def ring_read(self, addr, blocking=True, status=None, value=None, mask=None, race=False,
+                  abandon=False, alternative=None, extra=False, gaps=False):
+        if status is None and value is None and not abandon:
+            status, value, known = self.block.read_register(addr)
+            mask = known if mask is None else mask & known
+        status = ref.STATUS_OK if status is None else status
+        value = 0 if value is None else value
+        mask = ref.MASK32 if mask is None else mask
+        attr = status | RING_CHECK_DATA * int(not abandon)
+        attr |= int(race) * RING_STATUS_RACE | int(abandon) * RING_ABANDON
+        attr |= int(extra) * RING_EXTRA_BYTES | int(gaps) * RING_GAPS
+        if addr in BENCH_COUNTERS:
+            attr |= RING_BENCH_VALUE
+        info = mask
+        if alternative is not None:
+            attr |= RING_ALTERNATIVE
+            info = alternative
+        data = addr | int(not blocking) << 9
+        self.line(OP_RING, attr=attr, data=data, aux=value, info=info)
+
+    def ring_raw(self, byte):
+        self.line(OP_RING, attr=RING_RAW, data=byte & 0xFF)
+
+    def ring_wait(self):
+        self.line(OP_RING_WAIT)
+
+    def map_slots(self, mapping, swap=True):
+        for slot, name in sorted(mapping.items()):
+            self.ring_write(ref.REG_SHADOW_SLOT + slot, ENTRY[name])
+        if swap:
+            self.ring_write(ref.REG_CONTROL, 1)
+            self.sof()
+
+    def counters(self):
+        self.line(OP_COUNTERS)
+        for index in range(len(ref.COUNTER_NAMES)):
+            value = self.block.read_counter(index)
+            bench = int(ref.COUNTER_BASE + index in BENCH_COUNTERS)
+            self.line(OP_COUNTER_VALUE, attr=bench, data=value)
+
+    # upstream ingress
+
+    def up_message(self, kind, length):
+        stream = 0 if kind == ref.KIND_ETHERNET else 1
+        self.messages[stream] += 1
+        message_id = self.messages[stream] | (stream << 12)
+        self.ingress.append(self.pack(OP_ETH_MESSAGE + stream, data=message_id | length << 16))
+        for offset, nbytes, first, last in ref.cut_message(length):
+            data = message_id | offset << 16 | (nbytes - 1) << 32 | int(first) << 40
+            data |= int(last) << 41
+            self.expected.append(self.pack(OP_UP_ETH + stream, data=data))
+        return message_id
+
+    def release(self):
+        self.released = list(self.messages)
+        self.line(OP_INGRESS, data=self.released[0] | self.released[1] << 16)
+
+    def up_marker(self):
+        self.ingress.append(self.pack(OP_ETH_MARKER))
+        self.ingress.append(self.pack(OP_CTL_MARKER))
+        self.expected.append(self.pack(OP_UP_ETH_MARKER))
+        self.expected.append(self.pack(OP_UP_CTL_MARKER))
+
+    def wait_up_quiet(self, timeout=30000):
+        self.line(OP_WAIT_UP_QUIET, data=timeout << 32)
+
+    # resets
+
+    def core_reset(self, hold=120, variant=0, ring_sync=0):
+        self.line(OP_CORE_RESET, data=hold | variant << 16 | ring_sync << 24)
+        self.block.reset()
+        self.ctl_seq_known = False
+        for stream in range(4):
+            self.expected.append(self.pack(OP_DELIVERY_MARKER + stream))
+        self.up_marker()
+
+    def ring_reset(self, hold=6, variant=0, sync=0, sync_bytes=0):
+        self.line(OP_RING_RESET, data=hold | variant << 16 | sync << 24 | sync_bytes << 32)
+
+    # output
+
+    def write(self, directory):
+        self.line(OP_END)
+        path = os.path.join(directory, self.name + ".memh")
+        with open(path, "w") as handle:
+            handle.write("// generated by tests/cases/gen_cases.py with model/pkt_ref.py;"
+                         " do not edit\n")
+            for text in self.commands + self.ingress + self.expected:
+                handle.write(text + "\n")
+        return path
+
+
+# common pieces
+
+def setup(case, mapping=None, far_end=True):
+    case.far_end(mute=not far_end)
+    case.ready()
+    case.map_slots(mapping or STANDARD_MAP)
+    case.sof()
+
+
+def random_sizes(rng, count, full=True):
+    sizes = [64] * (count - 1) if full else [rng.randint(1, 64) for _ in range(count - 1)]
+    return sizes + [rng.randint(1, 64)]
+
+
+class Mixer:
+    """Interleaves frames of several streams into one container sequence."""
+
+    def __init__(self, case, weights, bad_rate=0.0, idle_rate=0.0, inner_idle_rate=0.0,
+                 control_errors=False):
+        self.case = case
+        self.rng = case.rng
+        self.weights = weights
+        self.pending = {name: [] for name in weights}
+        self.bad_rate = bad_rate
+        self.idle_rate = idle_rate
+        self.inner_idle_rate = inner_idle_rate
+        self.control_errors = control_errors
+        self.words = 0
+
+    def refill(self, name):
+        rng = self.rng
+        if name in ("vid0", "vid1"):
+            slot = {"vid0": rng.choice((SLOT_VID0, SLOT_VID0_B)), "vid1": SLOT_VID1}[name]
+            sizes = random_sizes(rng, rng.randint(1, 6), full=rng.random() < 0.7)
+            for i, nbytes in enumerate(sizes):
+                self.pending[name].append(("video", slot, nbytes, i == 0, i == len(sizes) - 1))
+        elif name == "eth":
+            sizes = random_sizes(rng, rng.randint(1, 8), full=rng.random() < 0.8)
+            for i, nbytes in enumerate(sizes):
+                self.pending[name].append(("eth", SLOT_ETH, nbytes, i == 0, i == len(sizes) - 1))
+        elif name == "ctl":
+            count = rng.randint(1, 3)
+            for i in range(count):
+                self.pending[name].append(("ctl", SLOT_CTL, rng.randint(1, 64), i == 0,
+                                           i == count - 1))
+        else:
+            slot = SLOT_DROP if rng.random() < 0.5 else SLOT_UNMAPPED
+            self.pending[name].append(("junk", slot, rng.randint(1, 64), True, True))
+
+    def step(self):
+        case = self.case
+        rng = self.rng
+        names = list(self.weights)
+        name = rng.choices(names, [self.weights[n] for n in names])[0]
+        if not self.pending[name]:
+            self.refill(name)
+        kind, slot, nbytes, first, last = self.pending[name].pop(0)
+        idles = ()
+        if rng.random() < self.inner_idle_rate:
+            positions = list(range(1, ref.words_for(nbytes, 8) + 2))
+            idles = tuple(sorted(rng.sample(positions, min(len(positions), rng.randint(1, 2)))))
+        bad = kind in ("video", "eth") and rng.random() < self.bad_rate
+        if kind == "ctl":
+            self.control_container(nbytes, first, last, idles)
+        else:
+            case.container(slot, nbytes, first, last, crc_bad=bad, idles=idles)
+            if kind == "eth" and bad:
+                case.idle(40)
+        self.words += ref.words_for(nbytes, 8) + 2
+        if rng.random() < self.idle_rate:
+            case.idle(rng.randint(1, 4))
+
+    def control_container(self, nbytes, first, last, idles):
+        case = self.case
+        rng = self.rng
+        known = case.block.control.expected is not None
+        if not self.control_errors or not known or rng.random() > 0.15:
+            case.control(nbytes, first=first, last=last, idles=idles)
+            return
+        error = rng.choice(("crc", "gap", "duplicate"))
+        seq = case.ctl_seq
+        if error == "crc":
+            case.control(nbytes, seq=seq, first=first, last=last, crc_bad=True)
+            case.wait_nak(seq)
+            case.control(nbytes, seq=seq, first=first, last=last)
+            case.ctl_seq = ref.seq_add(seq, 1)
+        elif error == "gap":
+            case.control(rng.randint(1, 64), seq=ref.seq_add(seq, 1))
+            case.wait_nak(seq)
+            case.control(nbytes, seq=seq, first=first, last=last)
+            case.ctl_seq = ref.seq_add(seq, 1)
+        else:
+            case.control(rng.randint(1, 64), seq=ref.seq_add(seq, -1))
+            case.control(nbytes, first=first, last=last)
+
+
+def release_traffic(case, eth_frames, ctl_messages, lengths=None):
+    rng = case.rng
+    for _ in range(eth_frames):
+        case.up_message(ref.KIND_ETHERNET, rng.choice(lengths or (1, 3, 4, 60, 64, 65, 130, 200, 256,
+                                                                  333, 500)))
+    for _ in range(ctl_messages):
+        case.up_message(ref.KIND_CONTROL, rng.choice(lengths or (1, 2, 4, 5, 32, 63, 64, 65, 128,
+                                                                 190)))
+    case.release()
+
+
+# runs
+
+def run_workload():
+    case = Case("workload", 11, 20000)
+    setup(case)
+    release_traffic(case, 14, 30)
+    case.ring_read(ref.REG_ID, blocking=False)
+    mixer = Mixer(case, {"vid0": 30, "vid1": 30, "eth": 22, "ctl": 12, "junk": 6})
+    case.line(OP_FIGURE_START)
+    since_sof = 0
+    while mixer.words < 2400:
+        before = mixer.words
+        mixer.step()
+        since_sof += mixer.words - before
+        if since_sof > 600:
+            case.sof()
+            since_sof = 0
+        if mixer.words > 1200 and case.released[1] < 40:
+            release_traffic(case, 6, 10)
+    # finish open frames so that every container is accounted for
+    for name in ("vid0", "vid1", "eth", "ctl"):
+        while mixer.pending[name]:
+            kind, slot, nbytes, first, last = mixer.pending[name].pop(0)
+            if kind == "ctl":
+                case.control(nbytes, first=first, last=last)
+            else:
+                case.container(slot, nbytes, first, last)
+    case.line(OP_FIGURE_STOP)
+    case.ring_wait()
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_stress():
+    case = Case("stress", 22, 30000)
+    setup(case)
+    case.ready(vid0=60, vid1=70, eth=50, ctl=45, pcs_tx=55, eth_up=70, ctl_up=65)
+    release_traffic(case, 16, 24)
+    mixer = Mixer(case, {"vid0": 24, "vid1": 24, "eth": 18, "ctl": 10, "junk": 8},
+                  bad_rate=0.06, idle_rate=0.3, inner_idle_rate=0.15, control_errors=True)
+    while mixer.words < 1800:
+        mixer.step()
+        if case.rng.random() < 0.01:
+            case.sof()
+        if case.rng.random() < 0.01:
+            case.ring_read(case.rng.choice((ref.REG_ID, ref.REG_SEQ_INIT, ref.REG_UP_SCHEDULE)),
+                           blocking=False)
+    for name in ("vid0", "vid1", "eth", "ctl"):
+        while mixer.pending[name]:
+            kind, slot, nbytes, first, last = mixer.pending[name].pop(0)
+            if kind == "ctl":
+                case.control(nbytes, first=first, last=last)
+            else:
+                case.container(slot, nbytes, first, last)
+    case.wait_drain()
+    case.idle(100)
+
+    # control: a CRC error, a gap and a duplicate, each once
+    case.mark(3)
+    seq = case.ctl_seq
+    case.control(40, seq=seq, crc_bad=True)
+    case.wait_nak(seq)
+    case.control(40, seq=seq)
+    case.control(12, seq=ref.seq_add(seq, 2))
+    case.wait_nak(ref.seq_add(seq, 1))
+    case.control(64, seq=ref.seq_add(seq, 1))
+    case.control(12, seq=ref.seq_add(seq, 2))
+    case.control(7, seq=seq)
+    case.control(3, seq=ref.seq_add(seq, 3), idles=(1, 2))
+    case.ctl_seq = ref.seq_add(seq, 4)
+    case.wait_drain(ref.CONTROL)
+
+    # ethernet frame rules
+    case.mark(1)
+    case.eth_frame([64, 64, 20])
+    case.eth_frame([64, 64], last=False)
+    case.eth_frame([30, 64, 9])                                # first inside a frame
+    case.eth_frame([64, 12], first=False)                      # no first outside a frame
+    case.idle(40)
+    case.eth_frame([64, 64, 64, 5], crc_bad_at=(1,))
+    case.idle(40)
+    case.wait_drain(ref.ETHERNET)
+    case.ready(vid0=60, vid1=70, eth=100, ctl=45, pcs_tx=55, eth_up=70, ctl_up=65)
+    case.eth_frame([64] * 30)                                  # 1,920 bytes
+    case.wait_drain(ref.ETHERNET)
+    case.eth_frame([64] * 31)                                  # too long
+    case.idle(300)
+    case.eth_frame([64] * 29 + [1])
+    case.eth_frame([64] * 30 + [1])                            # 1,921 bytes
+    case.idle(300)
+    case.eth_frame([7])
+    case.wait_drain(ref.ETHERNET)
+
+    # video frames split by a new first, and errors on the first and last fragment
+    case.mark(2)
+    case.video_frame(SLOT_VID0, [64, 64])
+    case.container(SLOT_VID0, 64, first=True)
+    case.container(SLOT_VID0, 64)
+    case.video_frame(SLOT_VID0, [10, 64, 3], crc_bad_at=(0,))
+    case.video_frame(SLOT_VID1, [64, 64, 1], crc_bad_at=(2,))
+    case.video_frame(SLOT_VID1, [8], crc_bad_at=(0,))
+    case.video_frame(SLOT_VID1, [64, 17], idles_at={0: (1, 9), 1: (1, 2, 3)})
+
+    # unmapped and drop slots between fragments
+    case.container(SLOT_VID0, 64, first=True)
+    case.container(SLOT_UNMAPPED, 33, first=True, last=True)
+    case.container(SLOT_DROP, 64, first=True, last=True)
+    case.container(SLOT_VID0, 40, last=True)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_latency():
+    case = Case("latency", 33, 25000)
+    setup(case)
+    case.line(OP_LATENCY, data=1)
+    rng = case.rng
+
+    # last fragments of 1 to 64 bytes
+    case.mark(1)
+    for nbytes in range(1, 65):
+        slot = SLOT_VID0 if nbytes % 2 else SLOT_VID1
+        case.container(slot, 64, first=True)
+        case.idle(6)
+        case.container(slot, nbytes, last=True)
+        case.idle(7)
+
+    # frames of one one-word container
+    case.mark(2)
+    for nbytes in range(1, 9):
+        case.container(SLOT_VID0 if nbytes % 2 else SLOT_VID1, nbytes, first=True, last=True)
+        case.idle(6)
+
+    # idle cycles inside containers and between them
+    case.mark(3)
+    for idles in ((1,), (2,), (9,), (1, 2), (1, 5, 9), (3, 4, 5, 6)):
+        case.container(SLOT_VID0, 64, first=True, last=True, idles=idles)
+        case.idle(8)
+    for gap in range(0, 6):
+        case.container(SLOT_VID1, rng.randint(1, 64), first=True, last=True)
+        case.idle(gap)
+
+    # back-to-back containers on one stream, and both streams
+    case.mark(4)
+    case.video_frame(SLOT_VID0, [64] * 12 + [5])
+    for _ in range(10):
+        case.container(SLOT_VID0, rng.randint(1, 64), first=True, last=True)
+        case.container(SLOT_VID1, rng.randint(1, 64), first=True, last=True)
+    case.idle(20)
+
+    # back-to-back maximum Ethernet frames with the sink ready
+    case.mark(5)
+    for _ in range(3):
+        case.eth_frame([64] * 30)
+    case.eth_frame([64] * 29 + [63])
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_overflow():
+    case = Case("overflow", 44, 25000)
+    setup(case)
+    case.wait_drain()
+
+    # video 0: the middle and last fragments of a frame are dropped
+    case.mark(1)
+    case.ready(vid0=0)
+    case.video_frame(SLOT_VID0, [64] * 20)
+    case.video_frame(SLOT_VID0, [64] * 16)
+    case.ready()
+    case.wait_drain(ref.VIDEO0)
+    case.ready(vid0=0)
+    for i in range(34):
+        case.container(SLOT_VID0, 64, first=i == 0)
+    case.ready()
+    case.wait_drain(ref.VIDEO0)
+    case.container(SLOT_VID0, 64, last=True)
+    case.wait_drain(ref.VIDEO0)
+
+    # video 1: a dropped first fragment, and a frame dropped whole
+    case.mark(2)
+    case.ready(vid1=0)
+    for i in range(31):
+        case.container(SLOT_VID1, 64, first=i == 0)
+    case.container(SLOT_VID1, 64, first=True)
+    case.container(SLOT_VID1, 64, last=True)
+    case.ready()
+    case.wait_drain(ref.VIDEO1)
+    case.ready(vid1=0)
+    case.video_frame(SLOT_VID1, [64] * 31)
+    case.container(SLOT_VID1, 64, first=True)
+    case.ready()
+    case.wait_drain(ref.VIDEO1)
+    case.container(SLOT_VID1, 64)
+    case.container(SLOT_VID1, 64)
+    case.container(SLOT_VID1, 20, last=True)
+    case.wait_drain(ref.VIDEO1)
+
+    # Ethernet: a full buffer drops the last fragment of the next frame
+    case.mark(3)
+    case.ready(eth=0)
+    case.eth_frame([64] * 30)
+    case.eth_frame([64, 64, 64])
+    case.ready()
+    case.wait_drain(ref.ETHERNET)
+    case.idle(100)
+    case.eth_frame([64, 31])
+    case.wait_drain(ref.ETHERNET)
+
+    # control: ctl_dn_tready low until the buffer fills; the dropped container is NAKed
+    case.mark(4)
+    case.wait_up_quiet()
+    case.ready(ctl=0)
+    first = case.ctl_seq
+    for _ in range(33):
+        case.control(64)
+    dropped = ref.seq_add(first, 32)
+    case.wait_nak(dropped)
+    case.ready()
+    case.wait_drain(ref.CONTROL)
+    case.ctl_seq = dropped
+    for _ in range(4):
+        case.control()
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_replay():
+    case = Case("replay", 55, 90000)
+    case.far_end(mute=True)
+    case.ready()
+    case.map_slots(STANDARD_MAP)
+    case.sof()
+    for _ in range(4):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.idle(500)
+    case.replay(REPLAY_LEARN_CHECK)
+    case.ring_read(ref.REG_STATUS, mask=0x4, value=0)
+    case.far_end()
+    case.wait_up_quiet()
+
+    # NAK while a container is on pcs_tx
+    case.mark(1)
+    for _ in range(80):
+        case.up_message(ref.KIND_CONTROL, 64)
+    for _ in range(6):
+        case.up_message(ref.KIND_ETHERNET, 100)
+    case.release()
+    case.replay(REPLAY_NAK_SERIES)
+    case.wait_up_quiet()
+
+    # acknowledges at and beyond the ends of the outstanding range
+    case.mark(2)
+    case.replay(REPLAY_BOUNDARY)
+    case.wait_up_quiet()
+
+    # window full, then release
+    case.mark(3)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0xFFFF)
+    case.far_end(freeze=True)
+    for _ in range(72):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.replay(REPLAY_WINDOW_FULL)
+    case.far_end()
+    case.wait_up_quiet()
+
+    # timeout
+    case.mark(4)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 400)
+    case.far_end(freeze=True)
+    for _ in range(5):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.replay(REPLAY_TIMEOUT, 2)
+    case.far_end()
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0x0800)
+
+    # full control rate with a round trip equal to the window
+    case.mark(5)
+    for _ in range(100):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.replay(REPLAY_RATE)
+    case.wait_up_quiet()
+    for _ in range(100):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.replay(REPLAY_ROUND_TRIP)
+    case.far_end()
+    case.wait_up_quiet()
+
+    # downstream control alongside
+    case.mark(6)
+    for _ in range(12):
+        case.control()
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_registers():
+    case = Case("registers", 66, 60000)
+    case.far_end(mute=True)
+    case.ready()
+
+    # words before the first superframe start are ignored
+    case.container(63, 8, True, True, fixed_ack={"ack": True, "ackseq": 0x33})
+    case.container(SLOT_CTL, 8, True, True, seq=0x10, fixed_ack={"nak": True, "ackseq": 0x44})
+    case.block.synced = False
+    case.ring_read(ref.REG_STATUS, value=0)
+    case.ring_read(ref.REG_ID)
+    case.ring_read(ref.REG_CONTROL)
+    case.ring_read(ref.REG_SEQ_INIT)
+    case.ring_read(ref.REG_REPLAY_TIMEOUT)
+    case.ring_read(ref.REG_UP_SCHEDULE)
+
+    # ingress buffers fill: control waits for its sequence number, Ethernet for pcs_tx_ready
+    for _ in range(20):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.replay(REPLAY_INGRESS_FULL, 1, 256, 256)
+    case.ready(pcs_tx=0)
+    for _ in range(10):
+        case.up_message(ref.KIND_ETHERNET, 256)
+    case.release()
+    case.replay(REPLAY_INGRESS_FULL, 0, 512, 528)
+    case.ready()
+
+    # read-write registers and their unused bits
+    case.mark(1)
+    case.ring_write(ref.REG_SEQ_INIT, 0xFFFFFFFF)
+    case.ring_read(ref.REG_SEQ_INIT)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 5)
+    case.ring_read(ref.REG_REPLAY_TIMEOUT)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0)
+    case.ring_read(ref.REG_REPLAY_TIMEOUT)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0x12345, gaps=True)
+    case.ring_read(ref.REG_REPLAY_TIMEOUT, gaps=True)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 17)
+    case.ring_read(ref.REG_REPLAY_TIMEOUT)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0x0800)
+    case.ring_write(ref.REG_UP_SCHEDULE, 0x1234ABCD)
+    case.ring_read(ref.REG_UP_SCHEDULE)
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+    case.ring_write(ref.REG_CONTROL, 0)
+    case.ring_read(ref.REG_CONTROL)
+    for index, value in ((0, 0xFFFFFFF5), (17, 0x12345678), (62, 0x0000000F), (63, 0x80000000)):
+        case.ring_write(ref.REG_SHADOW_SLOT + index, value)
+        case.ring_read(ref.REG_SHADOW_SLOT + index)
+    for index in (0, 17, 62, 63):
+        case.ring_write(ref.REG_SHADOW_SLOT + index, 0)
+
+    # unknown addresses and read-only registers
+    case.mark(2)
+    for addr in (0x06, 0x1F, 0x2F, 0x3F, 0xC0, 0xFF):
+        case.ring_read(addr)
+        case.ring_write(addr, 0xFFFFFFFF)
+    for addr in (ref.REG_ID, ref.REG_STATUS, 0x20, 0x2E, ref.REG_ACTIVE_SLOT + 5):
+        case.ring_write(addr, 0xA5A5A5A5)
+    case.ring_read(ref.REG_ID)
+    case.ring_read(ref.REG_ACTIVE_SLOT + 5)
+
+    # ring framing: stray bytes while idle, extra bytes before the response
+    case.mark(3)
+    for byte in (0x00, 0x51, 0xFF, 0x53, 0x56):
+        case.ring_raw(byte)
+    case.ring_read(ref.REG_ID, extra=True)
+    case.ring_write(ref.REG_SEQ_INIT, 0x00001234, extra=True)
+    case.ring_read(ref.REG_SEQ_INIT, gaps=True, extra=True)
+
+    # first table and superframe
+    case.mark(4)
+    case.map_slots(STANDARD_MAP)
+    case.ring_read(ref.REG_STATUS)
+    case.ring_read(ref.REG_ACTIVE_SLOT + SLOT_CTL)
+    case.ring_read(ref.REG_SHADOW_SLOT + SLOT_CTL)
+    case.sof()
+    case.video_frame(SLOT_VID0, [64, 20])
+    case.video_frame(SLOT_VID1, [12])
+    case.eth_frame([64, 3])
+    case.wait_drain()
+
+    # swap with a shadow write while it is pending
+    case.mark(5)
+    swapped = {SLOT_VID0: "vid1", SLOT_VID1: "vid0", SLOT_ETH: "none", 8: "eth", 9: "drop"}
+    for slot, name in sorted(swapped.items()):
+        case.ring_write(ref.REG_SHADOW_SLOT + slot, ENTRY[name])
+    case.ring_write(ref.REG_CONTROL, 1)
+    case.ring_read(ref.REG_CONTROL)
+    case.ring_read(ref.REG_STATUS)
+    case.ring_write(ref.REG_SHADOW_SLOT + 10, ENTRY["vid1"])
+    case.ring_write(ref.REG_CONTROL, 1)
+    case.container(SLOT_VID0, 64, True, True)
+    case.container(10, 64, True, True)
+    case.sof()
+    case.container(SLOT_VID0, 64, True, True)
+    case.container(SLOT_VID1, 11, True, True)
+    case.container(SLOT_ETH, 64, True, True)
+    case.container(8, 64, True, True)
+    case.container(9, 64, True, True)
+    case.container(10, 9, True, True)
+    case.sof()
+    case.container(SLOT_VID0, 64, True, True)
+    case.ring_read(ref.REG_STATUS)
+    for slot in (SLOT_VID0, SLOT_VID1, SLOT_ETH, 8, 9, 10):
+        case.ring_read(ref.REG_ACTIVE_SLOT + slot)
+        case.ring_read(ref.REG_SHADOW_SLOT + slot)
+    case.wait_drain()
+
+    # swap back
+    case.ring_write(ref.REG_SHADOW_SLOT + 10, ENTRY["ctl"])
+    case.ring_write(ref.REG_CONTROL, 1)
+    case.sof()
+    case.ring_read(ref.REG_STATUS)
+    case.ring_read(ref.REG_ACTIVE_SLOT + 10)
+    case.container(SLOT_VID0, 64, True, True)
+    case.container(SLOT_ETH, 5, True, True)
+
+    # sequence numbers loaded by the ring
+    case.mark(6)
+    case.ring_read(ref.REG_STATUS, mask=0xC, value=0)
+    case.ring_write(ref.REG_SEQ_INIT, 0x4080)
+    case.far_end(mute=True, load_expected=0x80)
+    case.ring_write(ref.REG_CONTROL, 2)
+    case.ring_read(ref.REG_CONTROL)
+    case.ring_read(ref.REG_STATUS, mask=0xFF00000F, value=0x40000008 | 0x4 | case.block.active << 1)
+    case.far_end()
+    case.ctl_seq = 0x40
+    for _ in range(6):
+        case.control()
+    case.control(seq=0x3F)
+    for _ in range(3):
+        case.control()
+    release_traffic(case, 3, 6)
+    case.wait_drain()
+    case.wait_up_quiet()
+
+    # upstream schedule
+    case.mark(7)
+    schedule = [1, 2, 0, 3, 2, 2, 1, 0, 3, 3, 0, 1, 2, 1, 3, 0]
+    value = sum(use << (2 * slot) for slot, use in enumerate(schedule))
+    case.ring_write(ref.REG_UP_SCHEDULE, value)
+    case.line(OP_SCHEDULE_STRICT, data=1)
+    release_traffic(case, 10, 20, lengths=(64, 128, 256))
+    case.wait_up_quiet()
+    case.line(OP_SCHEDULE_STRICT, data=0)
+    case.ring_write(ref.REG_UP_SCHEDULE, 0x0000AAAA)
+    release_traffic(case, 4, 0, lengths=(64, 100))
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_UP_SCHEDULE, 0x55550000)
+    release_traffic(case, 0, 4, lengths=(64, 100))
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+
+    # counters, then clear on read
+    case.mark(8)
+    case.wait_drain()
+    case.counters()
+    case.container(SLOT_UNMAPPED, 5, True, True)
+    case.container(SLOT_DROP, 5, True, True)
+    case.idle(20)
+    case.counters()
+    case.counters()
+    return case
+
+
+def finish_frames(case, mixer):
+    for name in ("vid0", "vid1", "eth", "ctl"):
+        while mixer.pending[name]:
+            kind, slot, nbytes, first, last = mixer.pending[name].pop(0)
+            if kind == "ctl":
+                case.control(nbytes, first=first, last=last)
+            else:
+                case.container(slot, nbytes, first, last)
+
+
+def run_reset_core():
+    case = Case("reset_core", 77, 40000)
+    setup(case)
+    case.ready(vid0=80, vid1=80, eth=70, ctl=60, pcs_tx=80)
+    release_traffic(case, 8, 16)
+    mixer = Mixer(case, {"vid0": 25, "vid1": 25, "eth": 20, "ctl": 20, "junk": 5})
+    while mixer.words < 500:
+        mixer.step()
+
+    # the last accesses before the reset are a shadow write and a swap request
+    case.mark(1)
+    case.ring_write(ref.REG_SHADOW_SLOT + 22, 0x7)
+    case.ring_write(ref.REG_CONTROL, 1)
+    while mixer.words < 800:
+        mixer.step()
+    case.far_end(mute=True)
+    case.core_reset(hold=60)
+    mixer.pending = {name: [] for name in mixer.weights}
+    case.sof()
+    case.container(SLOT_UNMAPPED, 8, True, True)
+    case.ring_read(ref.REG_STATUS, value=0)
+    case.ring_read(ref.REG_SHADOW_SLOT + 22, value=0)
+    case.ring_read(ref.REG_CONTROL, value=0)
+
+    # relearning: no control is sent or delivered until the numbers are learned
+    case.mark(2)
+    release_traffic(case, 2, 4)
+    case.idle(300)
+    case.replay(REPLAY_LEARN_CHECK)
+    case.ring_read(ref.REG_STATUS, mask=0xC, value=0)
+    case.map_slots(STANDARD_MAP)
+    case.ctl_seq = ref.seq_add(case.ctl_seq, 3)
+    for _ in range(3):
+        case.control()
+    case.far_end()
+    while mixer.words < 1300:
+        mixer.step()
+    finish_frames(case, mixer)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+
+    # ring accesses meeting the reset: pending at its start, and during it
+    case.mark(3)
+    release_traffic(case, 4, 6)
+    while mixer.words < 1600:
+        mixer.step()
+    case.ring_write(ref.REG_SHADOW_SLOT + 20, 0x9, blocking=False, race=True)
+    case.core_reset(hold=150, variant=3, ring_sync=1)
+    mixer.pending = {name: [] for name in mixer.weights}
+    case.sof()
+    case.container(SLOT_UNMAPPED, 16, True, True)
+    case.ring_read(ref.REG_SHADOW_SLOT + 20, value=0)
+    case.ring_write(ref.REG_SHADOW_SLOT + 21, 0x3)
+    case.ring_read(ref.REG_SHADOW_SLOT + 21)
+    case.ring_read(0x20)
+    case.ring_read(0x22)
+
+    # traffic again after the tables are rebuilt
+    case.mark(4)
+    case.map_slots(STANDARD_MAP)
+    release_traffic(case, 3, 6)
+    while mixer.words < 2100:
+        mixer.step()
+    finish_frames(case, mixer)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_reset_ring():
+    case = Case("reset_ring", 88, 30000)
+    setup(case)
+    case.map_slots(STANDARD_MAP, swap=False)
+    case.ready(vid0=80, vid1=80, eth=70, ctl=60, pcs_tx=80)
+    release_traffic(case, 6, 10)
+    mixer = Mixer(case, {"vid0": 25, "vid1": 25, "eth": 20, "ctl": 20, "junk": 5})
+
+    def burst(words):
+        target = mixer.words + words
+        while mixer.words < target:
+            mixer.step()
+
+    def quiet_read_rx_good():
+        case.idle(30)
+        case.ring_read(0x20)
+
+    quiet_read_rx_good()
+
+    # ring reset while idle after an odd and an even number of accesses
+    case.mark(1)
+    burst(150)
+    quiet_read_rx_good()
+    burst(100)
+    case.ring_reset(hold=4)
+    burst(150)
+    quiet_read_rx_good()
+    case.ring_read(ref.REG_ID)
+    burst(100)
+    case.ring_reset(hold=9)
+    burst(150)
+    quiet_read_rx_good()
+
+    # the last access before the reset was a swap request, already taken
+    case.mark(2)
+    case.ring_write(ref.REG_CONTROL, 1)
+    case.sof()
+    burst(100)
+    case.ring_reset(hold=5)
+    burst(150)
+    case.ring_read(ref.REG_STATUS, mask=0x3)
+    case.sof()
+    burst(150)
+    case.ring_read(ref.REG_STATUS, mask=0x3)
+
+    # reset in the middle of a request: never performed
+    case.mark(3)
+    case.ring_write(ref.REG_SEQ_INIT, 0x1111)
+    case.ring_write(ref.REG_SEQ_INIT, 0x2222, blocking=False, abandon=True)
+    case.ring_reset(hold=5, sync=1, sync_bytes=3)
+    burst(100)
+    case.ring_read(ref.REG_SEQ_INIT, value=0x1111)
+
+    # reset after a whole request: performed at most once
+    case.mark(4)
+    burst(120)
+    case.idle(30)
+    previous = case.block.counters[0]
+    case.ring_read(0x20, blocking=False, abandon=True)
+    case.ring_reset(hold=5, sync=2)
+    burst(200)
+    case.idle(30)
+    after = case.block.counters[0] - previous
+    case.ring_read(0x20, value=previous + after, alternative=after)
+    case.block.counters[0] = 0
+
+    # reset during a response
+    case.mark(5)
+    case.ring_read(ref.REG_ID, blocking=False, abandon=True)
+    case.ring_reset(hold=5, sync=3)
+    burst(100)
+
+    # a byte on the second edge after release is ignored; one on the third is taken
+    case.mark(6)
+    case.ring_reset(hold=5, variant=1)
+    case.ring_read(ref.REG_SEQ_INIT)
+    burst(100)
+    case.ring_reset(hold=7, variant=2)
+    burst(100)
+    finish_frames(case, mixer)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+RUNS = (run_workload, run_stress, run_latency, run_overflow, run_replay, run_registers,
+        run_reset_core, run_reset_ring)
+
+
+def main():
+    assert ref.self_test()
+    total = 0
+    for run in RUNS:
+        case = run()
+        path = case.write(HERE)
+        size = os.path.getsize(path)
+        total += size
+        print("%-40s %6d lines %7d bytes" % (os.path.relpath(path), len(case.commands)
+                                              + len(case.ingress) + len(case.expected) + 1, size))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
