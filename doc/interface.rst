@@ -398,7 +398,7 @@ Ethernet
 
 Ethernet is store-and-forward per frame. A frame is delivered only when all
 of its containers, from ``first`` to ``last``, passed their CRC, were not
-dropped, and its length is at most 1,920 bytes (30 containers). Otherwise the
+dropped, and it has at most 30 containers (1,920 bytes at 64 bytes each). Otherwise the
 whole frame is discarded and counted once in ``ETH_FRAME_DROP``. A container
 without ``first`` outside a frame is discarded and counted the same way, one
 count for each such container. A
@@ -541,7 +541,8 @@ outstanding container. At most ``REPLAY_WINDOW`` containers are outstanding
   moves and when a retransmission starts. When it reaches
   ``REPLAY_TIMEOUT`` cycles, retransmission starts again from ``base`` and
   ``REPLAY_TIMEOUT_COUNT`` counts one. A new ``REPLAY_TIMEOUT`` value is used
-  at once.
+  at once, so a value at or below the running count expires in the next
+  cycle.
 * A retransmission waits for the container on ``pcs_tx`` to complete. An
   ACK during a retransmission releases containers that have not been sent
   again yet, and they are skipped.
