@@ -430,9 +430,9 @@ failures and gaps at the same expected number owe nothing more, and the
 owed NAK is cleared when the expected number advances. ``CTL_NAK`` counts
 each NAK that becomes owed.
 
-After ``rst_core_n`` the expected number is unknown. The first control
-container with a good CRC sets it to its own ``seq`` and is delivered. Until
-then the block sends no acknowledge. Control containers that arrive during
+After ``rst_core_n`` the expected number is unknown. After the quiet time
+(see Replay), the first control container with a good CRC sets it to its own
+``seq`` and is delivered. Until then the block sends no acknowledge. Control containers that arrive during
 the reset or before that first one are lost, even if the far end later
 counts them as acknowledged, and delivery can start in the middle of a
 message. The peers of the AXI4-Stream ports share ``rst_core_n``.
@@ -494,9 +494,13 @@ Upstream ingress
 ``eth_up`` and ``ctl_up`` take frames (Ethernet) and messages (control) of
 any length. tkeep must be all ones except on the tlast beat, whose valid bytes
 start at byte 0. Each is cut into containers of 64 bytes, the last one
-shorter, with ``first`` on the first and ``last`` on the last. A container is
-sent only when it is complete in the ingress buffer. tready is low while the
-ingress buffer is full (Ethernet 2,048 bytes, control 16 containers), and
+shorter, with ``first`` on the first and ``last`` on the last. A tlast beat
+with tkeep zero counts as one byte. A container is sent only when it is
+complete in the ingress buffer, and a control container only once it has
+been copied into the replay store, which runs ahead of the schedule while
+the window allows. tready is low while the ingress buffer is full (Ethernet
+2,048 bytes, control 16 containers, each with two more beats held at the
+port), and
 can also be low for single cycles in which a read of the same single-port
 macro takes precedence over the write.
 
@@ -505,7 +509,7 @@ Schedule
 
 The scheduler steps through 16 slots, one for each container that it sends.
 ``UP_SCHEDULE`` gives each slot's use: 0 skip, 1 control only, 2 Ethernet
-only, 3 control first, else Ethernet. A slot whose streams have no complete
+only, 3 control first, else Ethernet. A slot whose streams have no ready
 container is skipped without sending. A new value of ``UP_SCHEDULE`` is used
 from the next slot. When the block owes the far end an acknowledge and no
 container is ready, it sends an acknowledge-only container, whatever the
@@ -547,20 +551,30 @@ outstanding container. At most ``REPLAY_WINDOW`` containers are outstanding
   ACK during a retransmission releases containers that have not been sent
   again yet, and they are skipped.
 
-Every container sent again is counted in ``REPLAY_RETRANSMIT``. A
+Every container sent again is counted in ``REPLAY_RETRANSMIT`` when its
+header is offered. ``ACK_IGNORED`` counts only fields taken while the
+next-send number is known, and not those of a ``CONTROL.SEQ_LOAD`` cycle.
+
+With acknowledges returned at once and a free window, control containers
+leave at the pace of ``pcs_tx`` (a 64-byte container is 18 words), since
+the copy of one container overlaps the transmission of the one before. A
 retransmitted container is bit-equal to its first transmission except for
 the acknowledge field, the slot number and so its CRC.
 
-After ``rst_core_n`` the next-send number is unknown. Every acknowledge
-field with a good CRC then sets ``base`` and ``next``: an ACK of ``a`` to
-``a + 1``, a NAK of ``n`` to ``n``. The number becomes known
-``REPLAY_TIMEOUT`` cycles after the first such field, so that containers
-sent before the reset and still on the line have been acknowledged by then.
-Until it is known the block sends no control container, and control messages
-wait in the ingress buffer.
+After ``rst_core_n`` both sequence numbers are unknown, and the block keeps
+a quiet time of ``REPLAY_TIMEOUT`` cycles, counted from the end of the reset.
+During it, acknowledge fields and control containers are ignored (not
+counted), no acknowledge is sent and no control container is delivered or
+sent, so that containers and acknowledges sent before the reset and still on
+the line have passed. After it, the first acknowledge field with a good CRC
+sets ``base`` and ``next`` (an ACK of ``a`` to ``a + 1``, a NAK of ``n`` to
+``n``) and the first control container with a good CRC sets the expected
+number (see Control). Control messages wait in the ingress buffer
+meanwhile.
 
 Writing ``CONTROL.SEQ_LOAD`` loads both numbers from ``SEQ_INIT``, marks them
-known and empties the window. A container on ``pcs_tx`` completes with its
+known, ends the quiet time, empties the window and makes an acknowledge
+owed. A message being copied stays in the ingress buffer. A container on ``pcs_tx`` completes with its
 old number. This serves link bring-up when both ends were reset together.
 Used after a reset of one end alone it gives numbers that the other end does
 not share, and both ends must then be reset.

@@ -1,0 +1,191 @@
+module pkt_up_ingress #(
+  parameter int CONTAINER_BITS = 5
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic [31:0]               s_tdata,
+  input  logic [3:0]                s_tkeep,
+  input  logic                      s_tvalid,
+  input  logic                      s_tlast,
+  output logic                      s_tready,
+
+  output logic                      wr_valid,
+  output logic [CONTAINER_BITS-1:0] wr_container,
+  output logic [3:0]                wr_word,
+  output logic [31:0]               wr_data,
+  input  logic                      wr_accept,
+
+  output logic                      head_valid,
+  output logic [CONTAINER_BITS-1:0] head_container,
+  output logic [5:0]                head_count,
+  output logic                      head_first,
+  output logic                      head_last,
+  input  logic                      head_pop,
+  input  logic                      head_release
+);
+
+  localparam int CONTAINERS = 1 << CONTAINER_BITS;
+
+  // two-beat skid buffer behind the registered tready
+  logic        tready_q;
+  logic [1:0]  skid_count_q;
+  logic [31:0] skid_data_q [2];
+  logic [3:0]  skid_keep_q [2];
+  logic        skid_last_q [2];
+  logic        skid_push;
+  logic        skid_pop;
+  logic [1:0]  skid_count_next;
+
+  assign skid_push = s_tvalid & tready_q;
+  assign skid_pop = wr_valid & wr_accept;
+  assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tready_q <= 1'b0;
+      skid_count_q <= 2'd0;
+      skid_data_q[0] <= 32'd0;
+      skid_data_q[1] <= 32'd0;
+      skid_keep_q[0] <= 4'd0;
+      skid_keep_q[1] <= 4'd0;
+      skid_last_q[0] <= 1'b0;
+      skid_last_q[1] <= 1'b0;
+    end else begin
+      tready_q <= skid_count_next != 2'd2;
+      skid_count_q <= skid_count_next;
+      if (skid_pop) begin
+        skid_data_q[0] <= skid_data_q[1];
+        skid_keep_q[0] <= skid_keep_q[1];
+        skid_last_q[0] <= skid_last_q[1];
+      end
+      if (skid_push & (skid_count_q - {1'b0, skid_pop}) == 2'd0) begin
+        skid_data_q[0] <= s_tdata;
+        skid_keep_q[0] <= s_tkeep;
+        skid_last_q[0] <= s_tlast;
+      end
+      if (skid_push & (skid_count_q - {1'b0, skid_pop}) == 2'd1) begin
+        skid_data_q[1] <= s_tdata;
+        skid_keep_q[1] <= s_tkeep;
+        skid_last_q[1] <= s_tlast;
+      end
+    end
+  end
+
+  // fragmenting into containers of up to 64 bytes
+  logic [CONTAINER_BITS:0] write_ptr_q;
+  logic [CONTAINER_BITS:0] head_ptr_q;
+  logic [CONTAINER_BITS:0] free_ptr_q;
+  logic [3:0]              word_q;
+  logic [6:0]              bytes_q;
+  logic                    message_first_q;
+  logic                    writable;
+  logic [2:0]              beat_bytes;
+  logic [6:0]              bytes_total;
+  logic                    close;
+
+  assign writable = (write_ptr_q - free_ptr_q) != (CONTAINER_BITS + 1)'(CONTAINERS);
+  assign wr_valid = (skid_count_q != 2'd0) & writable;
+  assign wr_container = write_ptr_q[CONTAINER_BITS-1:0];
+  assign wr_word = word_q;
+  assign wr_data = skid_data_q[0];
+
+  // a last beat counts its bytes from byte 0 up to its highest kept byte, at least one
+  always_comb begin
+    if (!skid_last_q[0] | skid_keep_q[0][3]) begin
+      beat_bytes = 3'd4;
+    end else if (skid_keep_q[0][2]) begin
+      beat_bytes = 3'd3;
+    end else if (skid_keep_q[0][1]) begin
+      beat_bytes = 3'd2;
+    end else begin
+      beat_bytes = 3'd1;
+    end
+  end
+
+  assign bytes_total = bytes_q + {4'd0, beat_bytes};
+  assign close = skid_last_q[0] | (word_q == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      word_q <= 4'd0;
+      bytes_q <= 7'd0;
+      message_first_q <= 1'b1;
+    end else if (skid_pop) begin
+      if (close) begin
+        write_ptr_q <= write_ptr_q + 1'b1;
+        word_q <= 4'd0;
+        bytes_q <= 7'd0;
+        message_first_q <= skid_last_q[0];
+      end else begin
+        word_q <= word_q + 4'd1;
+        bytes_q <= bytes_total;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ptr_q <= '0;
+      free_ptr_q <= '0;
+    end else begin
+      if (head_pop) begin
+        head_ptr_q <= head_ptr_q + 1'b1;
+      end
+      if (head_release) begin
+        free_ptr_q <= free_ptr_q + 1'b1;
+      end
+    end
+  end
+
+  // descriptor queue, one gated entry a container
+  logic [5:0]            desc_count [CONTAINERS];
+  logic [CONTAINERS-1:0] desc_first;
+  logic [CONTAINERS-1:0] desc_last;
+  logic [5:0] close_count;
+
+  assign close_count = 6'(bytes_total - 7'd1);
+
+  for (genvar i = 0; i < CONTAINERS; i++) begin : g_desc
+    logic       desc_clk;
+    logic       desc_load;
+    logic [5:0] count_q;
+    logic       first_q;
+    logic       last_q;
+
+    assign desc_load = skid_pop & close & (write_ptr_q[CONTAINER_BITS-1:0] == CONTAINER_BITS'(i));
+
+    pkt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (desc_load),
+      .test_enable (scan_en),
+      .gclk        (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= 6'd0;
+        first_q <= 1'b0;
+        last_q <= 1'b0;
+      end else begin
+        count_q <= close_count;
+        first_q <= message_first_q;
+        last_q <= skid_last_q[0];
+      end
+    end
+
+    assign desc_count[i] = count_q;
+    assign desc_first[i] = first_q;
+    assign desc_last[i] = last_q;
+  end
+
+  assign head_valid = head_ptr_q != write_ptr_q;
+  assign head_container = head_ptr_q[CONTAINER_BITS-1:0];
+  assign head_count = desc_count[head_container];
+  assign head_first = desc_first[head_container];
+  assign head_last = desc_last[head_container];
+  assign s_tready = tready_q;
+
+endmodule
