@@ -1,0 +1,148 @@
+TOP := palette_pkt
+BUILD ?= build/$(TOP)
+THREADS ?= 8
+CLOCK_PERIOD_NS := 7.30
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+# the specification's utilization, which the routed design must meet
+UTILIZATION_MAX ?= 0.52
+
+# rtl from design.json, or every file in rtl/ until it exists
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+RTL_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("defines") or []))' 2>/dev/null)
+
+export OUT := $(BUILD)
+export TOP THREADS CLOCK_PERIOD_NS SDC_FUNC SDC_SHIFT RTL_FILES RTL_DEFINES
+export FLOW_DIR := flow
+
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+SETUP := flow/setup.tcl
+
+.PHONY: all synth floorplan scan pdn place report ci-flow check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
+
+all: report
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+report: $(REPORTS)/timing.txt
+
+# a stage reruns when the content of its inputs changes: each key holds a hash of them and is
+# rewritten only when that hash differs, so its date moves only then.
+KEY_synth := $(RTL_FILES) flow/synth.tcl
+VARS_synth := $(TOP) $(CLOCK_PERIOD_NS) $(RTL_DEFINES) $(RTL_FILES)
+KEY_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_scan := $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETUP) $(SDC_FUNC)
+KEY_pdn := $(BUILD)/3_scan.odb flow/pdn.tcl $(SETUP) $(SDC_FUNC)
+KEY_place := $(BUILD)/4_pdn.odb flow/place.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_report := $(BUILD)/5_place.odb flow/report.tcl $(SETUP) $(SDC_FUNC) $(SDC_SHIFT)
+
+$(KEYS)/floorplan.key: $(BUILD)/1_synth.v
+$(KEYS)/scan.key: $(BUILD)/2_floorplan.odb
+$(KEYS)/pdn.key: $(BUILD)/3_scan.odb
+$(KEYS)/place.key: $(BUILD)/4_pdn.odb
+$(KEYS)/report.key: $(BUILD)/5_place.odb
+
+$(KEYS)/%.key: FORCE
+	@mkdir -p $(KEYS) $(LOGS) $(REPORTS)
+	@{ sha256sum $(KEY_$*); echo '$(VARS_$*) $(THREADS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# stage, log and resources; the run time and peak memory of each stage go to reports/
+define stage
+	@echo "stage $(1)"
+	@/usr/bin/time -f 'elapsed_s %e\npeak_memory_mb %M' -o $(REPORTS)/$(1)_resources.txt $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -30 $(LOGS)/$(1).log; echo "stage $(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+	@awk '/peak_memory_mb/ {$$2 = int($$2 / 1024)} {print}' $(REPORTS)/$(1)_resources.txt > $(REPORTS)/$(1)_resources.tmp \
+	  && mv $(REPORTS)/$(1)_resources.tmp $(REPORTS)/$(1)_resources.txt
+endef
+
+$(BUILD)/1_synth.v: $(KEYS)/synth.key
+	$(call stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key
+	$(call stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+$(BUILD)/3_scan.odb: $(KEYS)/scan.key
+	$(call stage,scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
+
+$(BUILD)/4_pdn.odb: $(KEYS)/pdn.key
+	$(call stage,pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
+
+$(BUILD)/5_place.odb: $(KEYS)/place.key
+	$(call stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+# timing in both modes at both corners, each in a session of its own
+REPORT_RUNS := func_slow func_fast shift_slow shift_fast
+
+$(REPORTS)/timing.txt: $(KEYS)/report.key
+	$(call stage,report_func_slow,env STAGE=5_place MODE=func CORNER=slow $(OPENROAD) -no_init -exit flow/report.tcl)
+	$(call stage,report_func_fast,env STAGE=5_place MODE=func CORNER=fast $(OPENROAD) -no_init -exit flow/report.tcl)
+	$(call stage,report_shift_slow,env STAGE=5_place MODE=shift CORNER=slow $(OPENROAD) -no_init -exit flow/report.tcl)
+	$(call stage,report_shift_fast,env STAGE=5_place MODE=shift CORNER=fast $(OPENROAD) -no_init -exit flow/report.tcl)
+	@for run in $(REPORT_RUNS); do echo "== $$run"; cat $(REPORTS)/$${run}_summary.txt; done > $@
+	@grep -E '^(== |setup_wns|setup_tns|hold_wns|hold_tns|unconstrained|unmatched)' $@
+
+# the placed design held to the floorplan and scan targets
+check-floorplan: $(BUILD)/5_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/5_place.odb $(UTILIZATION_MAX)
+
+# the check must reject a placement whose macros, pins and cells break the plan
+test-check-floorplan: $(BUILD)/5_place.odb
+	$(OPENROAD) -python tests/cases/bad_floorplan/make_bad.py $(BUILD)/5_place.odb $(BUILD)/bad_floorplan.odb
+	@if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/bad_floorplan.odb > $(LOGS)/bad_floorplan.log 2>&1; then \
+	  cat $(LOGS)/bad_floorplan.log; echo "check_floorplan.py passed a bad placement"; exit 1; \
+	else grep FAIL $(LOGS)/bad_floorplan.log; echo "check_floorplan.py rejected the bad placement, as it must"; fi
+
+# the report must count a constraint that matches nothing and an endpoint left untimed
+test-report-checks: $(BUILD)/5_place.odb
+	@mkdir -p $(BUILD)/bad_constraints/reports
+	@ln -sf $(abspath $(BUILD)/5_place.odb) $(BUILD)/bad_constraints/5_place.odb
+	env OUT=$(BUILD)/bad_constraints STAGE=5_place MODE=func CORNER=slow SDC_FUNC=tests/cases/bad_constraints/palette_pkt_func.sdc \
+	  $(OPENROAD) -no_init -exit flow/report.tcl > $(LOGS)/bad_constraints.log 2>&1
+	@grep -E '^(unmatched|unconstrained)' $(BUILD)/bad_constraints/reports/func_slow_summary.txt
+	@awk '/^(unmatched_queries|unconstrained_endpoints) / {found[$$1] = $$2} \
+	  END {if (found["unmatched_queries"] > 0 && found["unconstrained_endpoints"] > 0) print "the report counted both faults, as it must"; \
+	  else {print "the report missed a fault"; exit 1}}' $(BUILD)/bad_constraints/reports/func_slow_summary.txt
+
+# flow through placement for CI: fails on unconstrained endpoints, unmatched constraints,
+# illegal macros, unconnected supplies and a floorplan off its targets
+# an endpoint counts as unconstrained when neither mode times it at that corner.
+ci-flow: report
+	@awk '/^unmatched_queries / && $$2 != 0 {print FILENAME ": " $$0; bad = 1} END {exit bad}' \
+	  $(foreach run,$(REPORT_RUNS),$(REPORTS)/$(run)_summary.txt)
+	@for corner in slow fast; do \
+	  sort $(REPORTS)/func_$${corner}_unconstrained.txt > $(REPORTS)/func_$${corner}_unconstrained.sorted; \
+	  sort $(REPORTS)/shift_$${corner}_unconstrained.txt > $(REPORTS)/shift_$${corner}_unconstrained.sorted; \
+	  comm -12 $(REPORTS)/func_$${corner}_unconstrained.sorted $(REPORTS)/shift_$${corner}_unconstrained.sorted \
+	    > $(REPORTS)/$${corner}_unconstrained.txt; \
+	  if [ -s $(REPORTS)/$${corner}_unconstrained.txt ]; then \
+	    echo "unconstrained endpoints at the $$corner corner:"; head $(REPORTS)/$${corner}_unconstrained.txt; exit 1; fi; \
+	done
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/5_place.odb $(UTILIZATION_MAX)
+	$(MAKE) test-check-floorplan test-report-checks
+
+# picture of the placed design as it stands, without rebuilding it
+picture:
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/5_place.odb $(BUILD)/5_place.def > $(BUILD)/write_def.tcl
+	$(OPENROAD) -no_init -exit $(BUILD)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/5_place.def $(BUILD)/5_place.png \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+model:
+	$(MAKE) -C model
+
+clean-flow:
+	rm -rf $(BUILD)
