@@ -381,8 +381,9 @@ port.
 The video buffer takes a container while fewer than 31 of its 32 descriptor
 entries are in use. A null beat that closes a frame ahead of a new frame's
 first container travels in that container's descriptor entry. A null beat
-for a dropped end takes an entry of its own and can use the 32nd, so a frame
-that has delivered any beat can always be closed.
+for a dropped end, or for a dropped ``first`` that closes an open frame,
+takes an entry of its own and can use the 32nd, so a frame that has
+delivered any beat can always be closed.
 
 Latency: with the stream's buffer empty and its sink ready, the first payload
 word of a video container is on the video port with tvalid high 8 cycles
@@ -403,7 +404,8 @@ whole frame is discarded and counted once in ``ETH_FRAME_DROP``. A container
 without ``first`` outside a frame is discarded and counted the same way, one
 count for each such container. A
 container with ``first`` inside a frame discards the open frame and starts a
-new one. Two frames of 1,920 bytes back to back are both delivered when the
+new one. The remaining containers of a failed frame, up to its ``last``, are
+discarded with it and are not counted again. Two frames of 1,920 bytes back to back are both delivered when the
 sink is ready.
 
 Control
@@ -529,8 +531,11 @@ The replay protocol is go-back-N with cumulative acknowledge. Upstream
 control container ``n`` (8-bit sequence number) is copied into replay slot
 ``n mod 64`` before its first transmission, and every transmission, first or
 repeated, is read from there. A container is copied only while
-``n - base`` is below ``REPLAY_WINDOW``, so a copy never overwrites an
-outstanding container. At most ``REPLAY_WINDOW`` containers are outstanding
+``n - base`` is at most ``REPLAY_WINDOW`` and below 64, so a copy never
+overwrites an outstanding container, and the container after a full window
+is already copied when the window opens. With a window below 64, control
+therefore runs at full rate for round trips up to the window; with a window
+of 64 each release at a full window costs one copy time. At most ``REPLAY_WINDOW`` containers are outstanding
 (sent and not acknowledged). The outstanding range is ``base`` to
 ``next - 1``, where ``next`` counts containers sent at least once.
 
