@@ -57,7 +57,10 @@
       "tests/cases/replay.memh",
       "tests/cases/registers.memh",
       "tests/cases/reset_core.memh",
-      "tests/cases/reset_ring.memh"
+      "tests/cases/reset_ring.memh",
+      "tests/cases/frames.memh",
+      "tests/cases/acknowledge.memh",
+      "tests/cases/relearn.memh"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
@@ -69,7 +72,10 @@
       "+test=replay +window=32",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=frames",
+      "+test=acknowledge",
+      "+test=relearn"
     ]
   },
   "spec": "doc/interface.rst",

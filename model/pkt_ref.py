@@ -38,7 +38,6 @@ STATUS_CORE_RESET = 0x02
 VIDEO_CAPACITY = 31
 BUFFER_CAPACITY = 32
 ETH_FRAME_CONTAINERS = 30
-ETH_FRAME_BYTES = 1920
 
 
 # crc
@@ -99,9 +98,8 @@ def seq_add(a, b):
 
 
 def seq_behind(seq, expected):
-    """Serial-number test: seq lies within 128 before expected."""
-    distance = (expected - seq) & 0xFF
-    return 1 <= distance <= 128
+    """Duplicate test: seq - expected (modulo 256) is 128 to 255."""
+    return (seq - expected) & 0xFF >= 128
 
 
 # downstream containers
@@ -194,15 +192,20 @@ def up_container_words(message_id, piece, kind, seq=0, ack=False, nak=False, ack
 # downstream streams
 
 class Delivery:
-    """One container's payload on a downstream master, or a closing null beat."""
+    """One container's payload on a downstream master, or a closing null beat.
 
-    def __init__(self, stream, container_id, nbytes, tlast, tuser=False, null=False):
+    own_entry marks a null beat that takes a descriptor entry of its own.
+    """
+
+    def __init__(self, stream, container_id, nbytes, tlast, tuser=False, null=False,
+                 own_entry=False):
         self.stream = stream
         self.container_id = container_id
         self.nbytes = nbytes
         self.tlast = tlast
         self.tuser = tuser
         self.null = null
+        self.own_entry = own_entry
 
     def beats(self):
         width = 4 if self.stream == CONTROL else 8
@@ -222,61 +225,111 @@ class Delivery:
 
 
 class VideoStream:
+    """Frame state of one video stream, on the input side."""
+
     def __init__(self, stream):
         self.stream = stream
-        self.frame_open = False
+        self.open = False
         self.damaged = False
+        self.delivered = False
 
-    def take(self, container, crc_ok, dropped):
+    def _null(self, own_entry):
+        return Delivery(self.stream, None, 0, True, True, null=True, own_entry=own_entry)
+
+    def mark(self):
+        if self.open:
+            self.damaged = True
+
+    def take(self, container, crc_ok, dropped, words):
+        """words: payload words that arrived, None for a whole container."""
         out = []
         if container["first"]:
-            self.frame_open = True
+            if self.open and self.delivered:
+                out.append(self._null(own_entry=dropped))
+            self.open = True
             self.damaged = False
-        if dropped or not crc_ok:
+            self.delivered = False
+        elif not self.open:
+            self.open = True
+            self.damaged = True
+            self.delivered = False
+        if not crc_ok or dropped:
             self.damaged = True
         if dropped:
             if container["last"]:
-                out.append(Delivery(self.stream, None, 0, True, True, null=True))
+                if self.delivered:
+                    out.append(self._null(own_entry=True))
+                self.open = False
+            return out
+        nbytes = container["nbytes"]
+        nwords = words_for(nbytes, 8)
+        if words is None:
+            out.append(Delivery(self.stream, container["cid"], nbytes, container["last"],
+                                container["last"] and self.damaged))
+            self.delivered = True
+            if container["last"]:
+                self.open = False
+            return out
+        if words == nwords and container["last"]:
+            out.append(Delivery(self.stream, container["cid"], nbytes, True, True))
         else:
-            tuser = container["last"] and self.damaged
-            out.append(Delivery(self.stream, container["cid"], container["nbytes"],
-                                container["last"], tuser))
-        if container["last"]:
-            self.frame_open = False
-            self.damaged = False
+            if words > 0:
+                out.append(Delivery(self.stream, container["cid"], min(nbytes, 8 * words), False))
+                self.delivered = True
+            if self.delivered:
+                out.append(self._null(own_entry=True))
+        self.open = False
         return out
 
 
 class EthernetStream:
+    """Store-and-forward frames; frame_drops counts ETH_FRAME_DROP events."""
+
     def __init__(self):
-        self.frame = None
-        self.frame_ok = False
+        self.open = False
+        self.ok = False
+        self.frame = []
         self.frame_drops = 0
 
-    def take(self, container, crc_ok, dropped):
+    def fail(self):
+        if self.open:
+            self.ok = False
+
+    def discarded_anyway(self, container):
+        return not container["first"] and (not self.open or not self.ok)
+
+    def take(self, container, crc_ok, dropped, whole=True):
+        """Returns (deliveries, containers released from the buffer)."""
         out = []
-        good = crc_ok and not dropped
+        released = 0
         if container["first"]:
-            if self.frame is not None:
+            if self.open:
                 self.frame_drops += 1
+                released += len(self.frame)
+            self.open = True
+            self.ok = True
             self.frame = []
-            self.frame_ok = True
-        elif self.frame is None:
+        elif not self.open:
             self.frame_drops += 1
-            return out
-        self.frame.append(container)
-        self.frame_ok = self.frame_ok and good
-        total = sum(c["nbytes"] for c in self.frame)
-        if len(self.frame) > ETH_FRAME_CONTAINERS or total > ETH_FRAME_BYTES:
-            self.frame_ok = False
+            return out, released
+        if self.ok and not dropped:
+            self.frame.append(container)
+        if not crc_ok or dropped or not whole:
+            self.ok = False
+        if len(self.frame) > ETH_FRAME_CONTAINERS:
+            self.ok = False
+        if not self.ok:
+            released += len(self.frame)
+            self.frame = []
         if container["last"]:
-            if self.frame_ok:
+            if self.ok:
                 for c in self.frame:
                     out.append(Delivery(ETHERNET, c["cid"], c["nbytes"], c is container))
             else:
                 self.frame_drops += 1
-            self.frame = None
-        return out
+            self.open = False
+            self.frame = []
+        return out, released
 
 
 class ControlStream:
@@ -284,30 +337,37 @@ class ControlStream:
 
     def __init__(self):
         self.expected = None
-        self.duplicates = 0
-        self.naks = 0
+        self.nak_done = False
+
+    def _nak(self, events):
+        if not self.nak_done:
+            self.nak_done = True
+            events.add("nak")
 
     def take(self, container, crc_ok, dropped):
-        """Returns the deliveries and the events: 'nak', 'dup', 'new'."""
+        """Returns the deliveries and the events: 'nak' (a NAK became owed), 'dup', 'new'."""
         events = set()
         out = []
         seq = container["seq"]
         if not crc_ok or dropped:
             if self.expected is not None:
-                events.add("nak")
-        elif self.expected is None or seq == self.expected:
+                self._nak(events)
+            return out, events
+        if self.expected is None or seq == self.expected:
             out.append(Delivery(CONTROL, container["cid"], container["nbytes"],
                                 container["last"]))
             self.expected = seq_add(seq, 1)
+            self.nak_done = False
             events.add("new")
-        elif seq_behind(seq, self.expected):
-            self.duplicates += 1
+        elif (seq - self.expected) & 0xFF >= 128:
             events.add("dup")
         else:
-            events.add("nak")
-        if "nak" in events:
-            self.naks += 1
+            self._nak(events)
         return out, events
+
+    def load(self, expected):
+        self.expected = expected & 0xFF
+        self.nak_done = False
 
 
 class Block:
@@ -347,7 +407,7 @@ class Block:
         self.swap_pending = True
 
     def seq_load(self):
-        self.control.expected = (self.seq_init >> 8) & 0xFF
+        self.control.load(self.seq_init >> 8)
 
     def write_register(self, addr, value):
         """Applies a ring write and returns its status byte."""
@@ -405,7 +465,8 @@ class Block:
         self.counters[index] = 0
         return value
 
-    # sink state, for the full-buffer decision
+    # sink state, for the full-buffer decision; occupancy is known only while a stall
+    # that began on an empty buffer lasts
 
     def set_stalled(self, stream, stalled):
         if stalled and not self.stalled[stream]:
@@ -418,6 +479,19 @@ class Block:
         assert not self.stalled[stream], "a stalled stream cannot drain"
         self.empty[stream] = True
 
+    def _full(self, stream):
+        if not self.stalled[stream]:
+            return False
+        assert self.occupancy[stream] is not None, "stall begun without a drained buffer"
+        capacity = VIDEO_CAPACITY if stream in (VIDEO0, VIDEO1) else BUFFER_CAPACITY
+        return self.occupancy[stream] >= capacity
+
+    def _occupy(self, stream, amount):
+        self.empty[stream] = False
+        if self.occupancy[stream] is not None:
+            self.occupancy[stream] += amount
+            assert 0 <= self.occupancy[stream] <= BUFFER_CAPACITY
+
     # downstream words
 
     def sof(self):
@@ -426,49 +500,56 @@ class Block:
             self.active = 1 - self.active
             self.swap_pending = False
 
-    def container(self, container, crc_ok):
-        """Returns (stream or None, deliveries, control events)."""
+    def container(self, container, crc_ok, words=None):
+        """Returns (stream or None, deliveries, control events).
+
+        words is the number of payload words that arrived before a superframe start
+        truncated the container, None for a whole one. A truncated container counts as
+        a CRC failure.
+        """
         if not self.synced:
             return None, [], set()
+        whole = words is None
+        crc_ok = crc_ok and whole
         self.count("RX_GOOD" if crc_ok else "RX_CRC_ERROR")
         entry = self.banks[self.active][container["slot"]]
-        if not entry & 1:
-            assert crc_ok, "a bad CRC on an unmapped slot is left open by the interface"
-            self.count("RX_UNMAPPED")
-            return None, [], set()
-        if entry & 8:
-            assert crc_ok, "a bad CRC on a drop slot is left open by the interface"
-            self.count("RX_SLOT_DROP")
-            return None, [], set()
-        stream = (entry >> 1) & 3
-        dropped = self._full(stream)
-        self.empty[stream] = False
-        if dropped:
-            self.count(("VID0_OVERFLOW", "VID1_OVERFLOW", "ETH_OVERFLOW", "CTL_OVERFLOW")[stream])
+        stream = None
+        out = []
         events = set()
-        if stream in (VIDEO0, VIDEO1):
-            out = self.video[stream].take(container, crc_ok, dropped)
-        elif stream == ETHERNET:
-            before = self.ethernet.frame_drops
-            out = self.ethernet.take(container, crc_ok, dropped)
-            self.count("ETH_FRAME_DROP", self.ethernet.frame_drops - before)
+        if not entry & 1:
+            self.count("RX_UNMAPPED")
+        elif entry & 8:
+            self.count("RX_SLOT_DROP")
         else:
-            out, events = self.control.take(container, crc_ok, dropped)
-            if "dup" in events:
-                self.count("CTL_DUPLICATE")
-            if "nak" in events:
-                self.count("CTL_NAK")
+            stream = (entry >> 1) & 3
+            tested = not (stream == ETHERNET and self.ethernet.discarded_anyway(container))
+            dropped = tested and self._full(stream)
+            if dropped:
+                self.count(("VID0_OVERFLOW", "VID1_OVERFLOW", "ETH_OVERFLOW",
+                            "CTL_OVERFLOW")[stream])
+            if stream in (VIDEO0, VIDEO1):
+                out = self.video[stream].take(container, crc_ok, dropped, words)
+                self._occupy(stream, int(not dropped) + sum(d.own_entry for d in out))
+            elif stream == ETHERNET:
+                before = self.ethernet.frame_drops
+                if tested and not dropped:
+                    self._occupy(stream, 1)
+                out, released = self.ethernet.take(container, crc_ok, dropped, whole)
+                self._occupy(stream, -released)
+                self.count("ETH_FRAME_DROP", self.ethernet.frame_drops - before)
+            else:
+                out, events = self.control.take(container, crc_ok, dropped)
+                self._occupy(stream, len(out))
+                if "dup" in events:
+                    self.count("CTL_DUPLICATE")
+                if "nak" in events:
+                    self.count("CTL_NAK")
+        if not crc_ok:
+            for video in self.video:
+                video.mark()
+            if stream != ETHERNET:
+                self.ethernet.fail()
         return stream, out, events
-
-    def _full(self, stream):
-        if not self.stalled[stream]:
-            return False
-        assert self.occupancy[stream] is not None, "stall begun without a drained buffer"
-        capacity = VIDEO_CAPACITY if stream in (VIDEO0, VIDEO1) else BUFFER_CAPACITY
-        if self.occupancy[stream] >= capacity:
-            return True
-        self.occupancy[stream] += 1
-        return False
 
 
 def self_test():
@@ -477,7 +558,7 @@ def self_test():
     fields = dn_header_fields(header)
     assert fields["slot"] == 5 and fields["nbytes"] == 13 and fields["first"]
     assert fields["seq"] == 7 and not fields["last"]
-    assert seq_behind(0xFF, 0x00) and not seq_behind(0x01, 0x00)
+    assert seq_behind(0xFF, 0x00) and seq_behind(0x80, 0x00) and not seq_behind(0x7F, 0x00)
     assert [p[1] for p in cut_message(130)] == [64, 64, 2]
     return True
 

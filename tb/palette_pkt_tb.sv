@@ -172,11 +172,27 @@ module palette_pkt_tb;
   wire core_quiet = !rst_core_n || core_since_release < 3;
   wire ring_quiet = !rst_ring_n || ring_since_release < 3;
 
-  // a word driven now is taken at the next rising edge
+  // outputs are judged only once a reset has acted, since gate-level runs start flops at random
+  bit core_armed = 0;
+  bit ring_armed = 0;
+
+  always @(posedge clk_core) if (!rst_core_n) core_armed <= 1'b1;
+  always @(posedge clk_ring) if (!rst_ring_n) ring_armed <= 1'b1;
+
+  // ring edges since the core reset ended
+  int ring_since_core = 0;
+
+  always @(posedge clk_ring or negedge rst_core_n) begin
+    if (!rst_core_n) ring_since_core <= 0;
+    else if (ring_since_core < 1000) ring_since_core <= ring_since_core + 1;
+  end
+
+  // called on a falling clk_core edge, so the next word driven lands on the third edge at the earliest
   function automatic bit core_accepts();
-    return rst_core_n && core_since_release >= 2;
+    return rst_core_n && core_since_release >= 1;
   endfunction
 
+  // a byte driven from the next falling edge on is taken, wherever the caller stands
   function automatic bit ring_accepts();
     return rst_ring_n && ring_since_release >= 2;
   endfunction
@@ -317,7 +333,10 @@ module palette_pkt_tb;
 
   // video latency
   int lat_edge [int];
-  int lat_idle [int];
+  logic [8:0] lat_idles [int];
+  int lat_words [int];
+  int lat_null [int];
+  int lat_prev [int];
   bit lat_qual [int];
   bit latency_strict = 0;
   int latency_max = -1;
@@ -341,6 +360,8 @@ module palette_pkt_tb;
     logic [7:0] keep;
     int cid;
     int latency;
+    int arrival;
+    int due;
     if (exp_ptr[s] >= exp_q[s].size() || exp_q[s][exp_ptr[s]][31]) begin
       fail($sformatf("%s: unexpected beat data %016h keep %02h last %0d", stream_name[s],
                      dn_data[s], dn_keep[s], dn_last[s]));
@@ -372,17 +393,26 @@ module palette_pkt_tb;
       fail($sformatf("%s: container %0d beat %0d: got data %016h keep %02h last %0d user %0d, expected %016h keep %02h last %0d user %0d",
                      stream_name[s], cid, index, dn_data[s], dn_keep[s], dn_last[s], dn_user[s],
                      word & mask, keep, e[28] && final_beat, e[29] && final_beat));
-    if (index == 0 && s < 2 && lat_edge.exists(cid)) begin
-      latency = cycle - lat_edge[cid] - lat_idle[cid];
-      if (lat_qual[cid]) begin
+    // each word is due 8 cycles after it arrived, the first one a cycle later behind a closing null
+    // beat, and the last one no earlier than its CRC result, which idles before the trailer delay
+    if (s < 2 && lat_edge.exists(cid) && lat_qual[cid]) begin
+      arrival = lat_edge[cid] + 8 + index + popcount9(lat_idles[cid] & 9'((1 << (index + 1)) - 1));
+      due = arrival;
+      if (index == 0) due += lat_null[cid];
+      else if (lat_prev[cid] + 1 > due) due = lat_prev[cid] + 1;
+      if (final_beat && arrival + int'(lat_idles[cid][lat_words[cid]]) > due)
+        due = arrival + int'(lat_idles[cid][lat_words[cid]]);
+      latency = 8 + cycle - due;
+      if (index == 0) begin
         latency_checked++;
-        if (latency > latency_max) latency_max = latency;
-        if (latency_strict && latency != 8)
-          fail($sformatf("%s: container %0d first payload word %0d cycles after its header (%0d idle), expected 8",
-                         stream_name[s], cid, latency + lat_idle[cid], lat_idle[cid]));
+        if (latency > latency_max && lat_null[cid] == 0) latency_max = latency;
       end
-      lat_edge.delete(cid);
+      if (latency_strict && cycle != due)
+        fail($sformatf("%s: container %0d beat %0d %0d cycles after its header, expected %0d",
+                       stream_name[s], cid, index, cycle - lat_edge[cid], due - lat_edge[cid]));
+      lat_prev[cid] = cycle;
     end
+    if (final_beat && lat_edge.exists(cid)) lat_edge.delete(cid);
     if (final_beat) begin
       exp_ptr[s]++;
       exp_beat[s] = 0;
@@ -392,9 +422,10 @@ module palette_pkt_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (scan_out !== 8'h00) fail($sformatf("scan_out is %02h", scan_out));
+    if (core_armed && scan_out !== 8'h00) fail($sformatf("scan_out is %02h", scan_out));
     for (int s = 0; s < 4; s++) begin
-      if (core_quiet) begin
+      if (!core_armed) begin
+      end else if (core_quiet) begin
         if (dn_valid[s] !== 1'b0) fail($sformatf("%s: tvalid high while the core is in reset", stream_name[s]));
       end else begin
         if ($isunknown(dn_valid[s])) fail($sformatf("%s: tvalid unknown", stream_name[s]));
@@ -405,7 +436,7 @@ module palette_pkt_tb;
         end
         if (dn_valid[s] && dn_ready[s]) check_beat(s);
       end
-      prev_valid[s] = dn_valid[s] && !core_quiet;
+      prev_valid[s] = dn_valid[s] && !core_quiet && core_armed;
       prev_ready[s] = dn_ready[s];
       prev_data[s] = dn_data[s];
       prev_keep[s] = dn_keep[s];
@@ -445,7 +476,7 @@ module palette_pkt_tb;
 
   always @(posedge clk_core) begin
     for (int s = 0; s < 2; s++) begin
-      if (core_quiet && in_ready[s] !== 1'b0)
+      if (core_armed && core_quiet && in_ready[s] !== 1'b0)
         fail($sformatf("%s_up: tready high while the core is in reset", s ? "ctl" : "eth"));
       in_fire[s] = in_valid[s] && in_ready[s] && !core_quiet;
       if (in_fire[s]) in_taken[s]++;
@@ -489,9 +520,12 @@ module palette_pkt_tb;
   int dack_edge [$];
   bit dack_known [$];
   logic [7:0] dack_value [$];
+  localparam int ACK_PIPE = 24;
   int owed_edge [$];
   logic [7:0] owed_value [$];
-  int dup_edge = -1;
+  int owed_clear [$];
+  int dup_edge = -2;
+  int ack_event_edge = -1000;
   bit last_ack_valid = 0;
   logic [7:0] last_ack_value = 0;
   int last_hdr_edge = -1;
@@ -520,6 +554,8 @@ module palette_pkt_tb;
   bit dut_synced = 0;
   bit dut_tx_known = 0;
   int dut_tx_known_edge = 0;
+  bit learn_started = 0;
+  int learn_edge = 0;
   logic [7:0] dut_base = 0;
   logic [7:0] dut_next = 0;
   int t_ref = 0;
@@ -537,7 +573,6 @@ module palette_pkt_tb;
   int tally_retx = 0;
   int tally_timeouts = 0;
   int tally_tx = 0;
-  int tally_nak_headers = 0;
   int total_timeouts = 0;
   int total_retx = 0;
 
@@ -545,8 +580,10 @@ module palette_pkt_tb;
     int span;
     int d;
     if (!dut_tx_known) begin
-      dut_tx_known = 1;
-      dut_tx_known_edge = edge_id;
+      if (!learn_started) begin
+        learn_started = 1;
+        learn_edge = edge_id;
+      end
       dut_base = is_nak ? value : value + 8'd1;
       dut_next = dut_base;
       t_ref = edge_id;
@@ -556,6 +593,7 @@ module palette_pkt_tb;
     if (!is_nak) begin
       d = seq_distance(dut_base - 8'd1, value);
       if (d > span) begin
+        if (trace) $display("trace %0d: ACK %02h ignored, base %02h next %02h", edge_id, value, dut_base, dut_next);
         tally_ack_ignored++;
       end else if (value + 8'd1 != dut_base) begin
         dut_base = value + 8'd1;
@@ -564,6 +602,7 @@ module palette_pkt_tb;
     end else begin
       d = seq_distance(dut_base, value);
       if (d > span) begin
+        if (trace) $display("trace %0d: NAK %02h ignored, base %02h next %02h", edge_id, value, dut_base, dut_next);
         tally_ack_ignored++;
       end else begin
         if (value != dut_base) t_ref = edge_id;
@@ -577,8 +616,20 @@ module palette_pkt_tb;
     end
   endfunction
 
+  // the next-send number becomes known a timeout after the first acknowledge field
+  always @(posedge clk_core) begin
+    if (learn_started && !dut_tx_known && cycle >= learn_edge + replay_timeout_reg) begin
+      dut_tx_known = 1;
+      dut_tx_known_edge = learn_edge + replay_timeout_reg - 1;
+    end
+  end
+
   // far end
   logic [7:0] fe_expected = 8'hF0;
+  bit fe_stale_active = 0;
+  logic [7:0] fe_stale_value = 0;
+  int fe_stale_last = 0;
+  localparam int FE_STALE_STEP = 60;
   bit fe_mute = 0;
   bit fe_carriers = 1;
   bit fe_freeze = 0;
@@ -617,6 +668,7 @@ module palette_pkt_tb;
     logic [7:0] target;
     full = fe_expected - 8'd1;
     if (fe_freeze) return fe_frozen_value;
+    if (fe_stale_active) return fe_stale_value;
     target = full;
     if (fe_lag > 0 && fe_hdr_valid) begin
       limit = fe_hdr_highest - 8'(fe_lag);
@@ -685,28 +737,26 @@ module palette_pkt_tb;
     if (nak) begin
       if (ack) fail("upstream header with both ack and nak");
       found = 0;
-      for (int i = 0; i < owed_edge.size(); i++) begin
-        if (owed_edge[i] < h_edge && owed_value[i] == value) found = 1;
-      end
-      if (!found) fail($sformatf("upstream NAK of %02h that the block does not owe", value));
-      for (int i = owed_edge.size() - 1; i >= 0; i--) begin
-        if (owed_edge[i] < h_edge) begin
+      for (int i = 0; i < owed_edge.size() && !found; i++) begin
+        if (owed_edge[i] < h_edge && owed_value[i] == value && (owed_clear[i] < 0 || h_edge <= owed_clear[i] + ACK_LAG)) begin
+          found = 1;
           owed_edge.delete(i);
           owed_value.delete(i);
+          owed_clear.delete(i);
         end
       end
-      tally_nak_headers++;
+      if (!found) fail($sformatf("upstream NAK of %02h that the block does not owe", value));
       nak_seen[value]++;
     end else begin
       for (int i = 0; i < owed_edge.size(); i++) begin
-        if (owed_edge[i] < ws)
+        if (owed_edge[i] < ws && (owed_clear[i] < 0 || owed_clear[i] > h_edge))
           fail($sformatf("NAK of %02h owed since cycle %0d not carried", owed_value[i], owed_edge[i]));
       end
       if (ack && !ok) fail($sformatf("upstream ack of %02h is not the block's acknowledge", value));
       if (!ack && !allow_none) fail("upstream header without acknowledge while the expected number is known");
     end
     if (kind == 2) begin
-      fresh = nak || (ack && (!last_ack_valid || last_ack_value != value)) || dup_edge > last_hdr_edge;
+      fresh = nak || (ack && (!last_ack_valid || last_ack_value != value)) || ack_event_edge > last_hdr_edge - ACK_PIPE;
       if (!fresh) fail($sformatf("acknowledge-only container carries nothing new (ack %0d nak %0d value %02h)",
                                  ack, nak, value));
     end
@@ -715,6 +765,13 @@ module palette_pkt_tb;
       last_ack_value = value;
     end
     last_hdr_edge = h_edge;
+    for (int i = owed_edge.size() - 1; i >= 0; i--) begin
+      if (owed_clear[i] >= 0 && owed_clear[i] + ACK_LAG < h_edge) begin
+        owed_edge.delete(i);
+        owed_value.delete(i);
+        owed_clear.delete(i);
+      end
+    end
   endfunction
 
   function automatic bit compare_expected(input int s, input logic [31:0] h, input string what);
@@ -746,7 +803,8 @@ module palette_pkt_tb;
       valid_bytes = nbytes - 4 * i;
       if (valid_bytes > 4) valid_bytes = 4;
       mask = byte_mask64(valid_bytes)[31:0];
-      if (((up_words[1 + i] ^ word) & mask) != 0)
+      // pad bytes beyond the count are zero
+      if (up_words[1 + i] != (word & mask))
         fail($sformatf("upstream %s container of message %0d at byte %0d: word %0d is %08h, expected %08h",
                        what, id, offset, i, up_words[1 + i], word & mask));
     end
@@ -882,7 +940,8 @@ module palette_pkt_tb;
 
   always @(posedge clk_core) begin
     int kind;
-    if (core_quiet) begin
+    if (!core_armed) begin
+    end else if (core_quiet) begin
       if (pcs_tx_valid !== 1'b0) fail("pcs_tx_valid high while the core is in reset");
       up_state = 0;
       up_hdr_seen = 0;
@@ -956,7 +1015,8 @@ module palette_pkt_tb;
   bit ring_reset_driving = 0;
 
   always @(posedge clk_ring) begin
-    if (ring_quiet) begin
+    if (!ring_armed) begin
+    end else if (ring_quiet) begin
       if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring is in reset");
     end else if (ring_out_valid === 1'b1) begin
       if (!ring_req_active || ring_resp_n >= ring_expect_len) begin
@@ -1025,7 +1085,6 @@ module palette_pkt_tb;
   function automatic void clear_tally(input logic [7:0] addr);
     case (addr)
       8'h20: tally_carrier = 0;
-      8'h2A: tally_nak_headers = 0;
       8'h2B: tally_ack_ignored = 0;
       8'h2C: tally_retx = 0;
       8'h2D: tally_timeouts = 0;
@@ -1085,7 +1144,6 @@ module palette_pkt_tb;
       if (attr[RING_BENCH_VALUE]) expected = bench_counter(addr);
       ok = ((data ^ expected) & mask) == 0;
       if (attr[RING_ALTERNATIVE] && data == alternative) ok = 1;
-      if (addr == 8'h2A && data == tally_nak_headers) ok = 1;
       if (!ok)
         fail($sformatf("ring read %02h: data %08h, expected %08h under mask %08h%s", addr, data, expected,
                        mask, attr[RING_ALTERNATIVE] ? $sformatf(" or %08h", alternative) : ""));
@@ -1094,6 +1152,13 @@ module palette_pkt_tb;
     if (addr == 8'h22) carrier_unmapped = 0;
   endfunction
 
+  task automatic ring_wait_response(input string what);
+    for (int t = 0; t < 400 && ring_resp_n < ring_expect_len; t++) @(negedge clk_ring);
+    ring_req_active = 0;
+    if (ring_resp_n < ring_expect_len) fail({"no response to ", what});
+  endtask
+
+  // a read of ID whose command byte lands on the second or third ring edge after a ring reset
   task automatic ring_probe(input int variant);
     wait (rst_ring_n === 1'b0);
     wait (rst_ring_n === 1'b1);
@@ -1109,30 +1174,68 @@ module palette_pkt_tb;
     ring_drive(1, 8'h52);
     ring_drive(1, 8'h00);
     ring_drive(0, 8'h00);
-    for (int t = 0; t < 400 && ring_resp_n < 5; t++) @(negedge clk_ring);
-    ring_req_active = 0;
-    if (ring_resp_n < 5) begin
-      fail("no response to a read issued on the third ring edge after reset");
-    end else if (ring_resp[0] != 0 || {ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]} != ID_VALUE) begin
+    ring_wait_response("a read issued on the third ring edge after reset");
+    if (ring_resp_n == 5 && (ring_resp[0] != 0 || {ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]} != ID_VALUE))
       fail($sformatf("read of ID on the third ring edge after reset: status %02h data %02h%02h%02h%02h",
                      ring_resp[0], ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]));
-    end
   endtask
+
+  // a write of SEQ_INIT whose command byte lands on the second or third ring edge after the
+  // core reset is released: 0x02 before the third, performed from it
+  task automatic ring_core_probe(input bit third, input logic [31:0] value);
+    logic [7:0] request [6];
+    logic [7:0] expected;
+    wait (rst_core_n === 1'b0);
+    wait (rst_core_n === 1'b1);
+    request = '{8'h57, 8'h03, value[7:0], value[15:8], value[23:16], value[31:24]};
+    expected = third ? 8'h00 : 8'h02;
+    ring_resp_n = 0;
+    ring_expect_len = 1;
+    ring_req_active = 1;
+    repeat (third ? 2 : 1) @(posedge clk_ring);
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data = request[i];
+    end
+    if (third) seq_init_reg = value[15:0];
+    ring_drive(0, 8'h00);
+    ring_wait_response("a write issued near the release of the core reset");
+    if (ring_resp_n == 1 && ring_resp[0] != expected)
+      fail($sformatf("write with its command byte on ring edge %0d after the core reset: status %02h, expected %02h",
+                     third ? 3 : 2, ring_resp[0], expected));
+  endtask
+
+  bit ring_free_now = 0;
+  realtime ring_free_time = 0;
 
   task automatic ring_execute(input logic [159:0] line);
     logic [23:0] attr;
     logic [7:0] request [6];
     int nbytes;
     int mark;
+    int t;
     bit abandoned;
     bit write;
+    bit at_once;
     attr = line[151:128];
     write = line[72];
     if (attr[RING_PROBE]) begin
-      ring_probe(line[64]);
+      if (line[65]) ring_core_probe(line[66], line[127:96]);
+      else ring_probe(line[64]);
+      ring_free_now = 0;
       return;
     end
-    while (!ring_accepts() || ring_reset_driving) @(negedge clk_ring);
+    // a back-to-back command byte goes in the cycle after the last response byte
+    at_once = attr[RING_BACK_TO_BACK] && ring_free_now && ring_free_time == $realtime;
+    if (attr[RING_BACK_TO_BACK] && !at_once) fail("back-to-back ring request not issued at once");
+    ring_free_now = 0;
+    if (!attr[RING_ANY_TIME]) begin
+      while (!ring_accepts() || ring_reset_driving || !rst_core_n || ring_since_core < 2) begin
+        @(negedge clk_ring);
+        at_once = 0;
+      end
+    end
     if (attr[RING_RAW]) begin
       ring_drive(1, line[71:64]);
       ring_drive(0, 8'h00);
@@ -1155,8 +1258,10 @@ module palette_pkt_tb;
     ring_req_active = 1;
     for (int i = 0; i < nbytes && !abandoned; i++) begin
       rng_ring = xorshift(rng_ring);
-      if (attr[RING_GAPS] && rng_ring[1:0] == 0) ring_drive(0, 8'h00);
-      @(negedge clk_ring);
+      if (!(i == 0 && at_once)) begin
+        if (attr[RING_GAPS] && rng_ring[1:0] == 0) ring_drive(0, 8'h00);
+        @(negedge clk_ring);
+      end
       if (ring_reset_count != mark) begin
         abandoned = 1;
       end else begin
@@ -1168,16 +1273,18 @@ module palette_pkt_tb;
     if (!abandoned) begin
       ring_sent_cycle = cycle;
       if (write) ring_write_sent(line[71:64], line[127:96]);
-      ring_drive(0, 8'h00);
       ring_all_sent = 1;
     end
-    for (int t = 0; t < 400 && !abandoned && ring_resp_n < ring_expect_len; t++) begin
+    // stray bytes, commands among them, are ignored up to the cycle of the last response byte
+    t = 0;
+    while (!abandoned && ring_resp_n < ring_expect_len && t < 400) begin
       @(negedge clk_ring);
+      t++;
       if (ring_reset_count != mark) begin
         abandoned = 1;
-      end else begin
+      end else if (ring_resp_n < ring_expect_len) begin
         rng_ring = xorshift(rng_ring);
-        ring_in_valid = attr[RING_EXTRA_BYTES] && ring_resp_n == 0 && rng_ring[0];
+        ring_in_valid = attr[RING_EXTRA_BYTES] && rng_ring[0];
         ring_in_data = rng_ring[9] ? 8'h52 : (rng_ring[10] ? 8'h57 : rng_ring[23:16]);
       end
     end
@@ -1196,7 +1303,8 @@ module palette_pkt_tb;
       fail($sformatf("no ring response to the %s of %02h", write ? "write" : "read", line[71:64]));
       return;
     end
-    repeat (2) @(negedge clk_ring);
+    ring_free_now = 1;
+    ring_free_time = $realtime;
     check_ring_response(line);
   endtask
 
@@ -1237,8 +1345,12 @@ module palette_pkt_tb;
     drive_word(0, 0, junk64(), edge_id);
   endtask
 
+  int next_truncate = -1;
+  int next_null = 0;
+
   task automatic send_words(input logic [63:0] header, input int cid, input logic [8:0] idles,
-                            input bit bad, input logic [31:0] info, input int prior, input bit carrier);
+                            input bit bad, input logic [31:0] info, input int prior, input bit carrier,
+                            input int truncate = -1, input int null_ahead = 0);
     int nbytes;
     int nwords;
     int edge_id;
@@ -1255,15 +1367,19 @@ module palette_pkt_tb;
     crc = ~crc;
     if (bad) crc = crc ^ BAD_CRC_MASK;
     stream = info[31:30];
+    if (truncate >= 0) bad = 1;
     for (int w = 0; w < nwords + 2; w++) begin
+      if (truncate >= 0 && w > truncate) break;
       if (w > 0 && idles[w - 1]) drive_idle();
       if (w == 0) word = header;
       else if (w <= nwords) word = payload_word(cid, w - 1);
       else word = {junk64() >> 32, crc};
       drive_word(1, 0, word, edge_id);
-      if (w == 0 && info[29] && stream < 2) begin
+      if (w == 0 && info[29] && stream < 2 && truncate < 0) begin
         lat_edge[cid] = edge_id;
-        lat_idle[cid] = idles[0];
+        lat_idles[cid] = idles;
+        lat_words[cid] = nwords;
+        lat_null[cid] = null_ahead;
         lat_qual[cid] = accepted && ready_pct[stream] >= 100 && done_ordinal(stream) == prior
                         && exp_beat[stream] == 0;
       end
@@ -1271,12 +1387,19 @@ module palette_pkt_tb;
     end
     if (!(accepted && dut_synced && rst_core_n)) return;
     if (info[16]) begin
-      if (info[19]) dack_push(edge_id, 1, info[27:20] - 8'd1);
+      if (info[19]) begin
+        dack_push(edge_id, 1, info[27:20] - 8'd1);
+        for (int i = 0; i < owed_edge.size(); i++) begin
+          if (owed_clear[i] < 0) owed_clear[i] = edge_id;
+        end
+      end
       if (info[17]) begin
         owed_edge.push_back(edge_id);
         owed_value.push_back(info[27:20]);
+        owed_clear.push_back(-1);
       end
       if (info[18]) dup_edge = edge_id;
+      if (info[19] || info[17] || info[18]) ack_event_edge = edge_id;
     end
     if (!bad && (header[24] || header[25])) begin
       if (trace && (header[25] || carrier)) $display("trace %0d: far end %s %02h%s", edge_id, header[25] ? "NAK" : "ACK",
@@ -1309,12 +1432,14 @@ module palette_pkt_tb;
     if (~crc != line[63:32]) fail($sformatf("container %0d: CRC of the model %08h, testbench %08h", cid,
                                             line[63:32], ~crc));
     if (!attr[10]) begin
-      take_ack_field(attr[0], ack, nak, value);
+      take_ack_field(attr[0] || next_truncate >= 0, ack, nak, value);
       header[24] = ack;
       header[25] = nak;
       header[39:32] = value;
     end
-    send_words(header, cid, attr[9:1], attr[0], info, int'(attr[23:11]), 0);
+    send_words(header, cid, attr[9:1], attr[0], info, int'(attr[23:11]), 0, next_truncate, next_null);
+    next_truncate = -1;
+    next_null = 0;
   endtask
 
   task automatic send_carrier();
@@ -1335,6 +1460,12 @@ module palette_pkt_tb;
 
   // one cycle of waiting, used to carry the far end's acknowledge
   task automatic wait_cycle();
+    // stale acknowledges catch up one step at a time
+    if (fe_stale_active && cycle >= fe_stale_last + FE_STALE_STEP) begin
+      fe_stale_last = cycle;
+      if (fe_stale_value == fe_expected - 8'd1) fe_stale_active = 0;
+      else fe_stale_value = fe_stale_value + 8'd1;
+    end
     if (dut_synced && rst_core_n && fe_wants_carrier()) send_carrier();
     else drive_idle();
   endtask
@@ -1407,6 +1538,9 @@ module palette_pkt_tb;
     dack_push(cycle, 0, 8'h00);
     owed_edge.delete();
     owed_value.delete();
+    owed_clear.delete();
+    dup_edge = -2;
+    learn_started = 0;
     last_ack_valid = 0;
     tally_carrier = 0;
     carrier_unmapped = 0;
@@ -1414,7 +1548,6 @@ module palette_pkt_tb;
     tally_retx = 0;
     tally_timeouts = 0;
     tally_tx = 0;
-    tally_nak_headers = 0;
     fe_sent_valid = 0;
     fe_oneshot_valid = 0;
     fe_highest = fe_expected - 8'd1;
@@ -1440,19 +1573,38 @@ module palette_pkt_tb;
     end
     @(negedge clk_core);
     #1.7;
+    if (variant[2]) begin
+      fe_stale_value = fe_ack_target();
+      fe_stale_active = 1;
+      fe_stale_last = cycle;
+    end
     rst_core_n = 1'b0;
     bench_core_reset();
     id = 0;
     if (variant[1]) begin
       line = '0;
       line[159:152] = OP_RING;
-      line[151:128] = 24'h02 | 24'(1 << RING_CHECK_DATA);
+      line[151:128] = 24'h02 | 24'(1 << RING_CHECK_DATA) | 24'(1 << RING_ANY_TIME);
       line[71:64] = 8'h00;
       ring_q.push_back(line);
       ring_posted++;
       id = ring_posted;
     end
+    if (variant[4:3] != 0) begin
+      while (ring_busy || ring_q.size() > 0) drive_word(1, 0, junk64(), edge_id);
+      line = '0;
+      line[159:152] = OP_RING;
+      line[151:128] = 24'(1 << RING_PROBE);
+      line[65] = 1'b1;
+      line[66] = variant[4];
+      line[127:96] = data[63:32];
+      ring_q.push_back(line);
+      ring_posted++;
+    end
     for (int i = 0; i < hold || ring_done < id; i++) drive_word(1, misc_random() % 4 == 0, junk64(), edge_id);
+    // the release keeps clear of clk_ring edges, so that the ring's count of edges is exact
+    @(posedge clk_ring);
+    #5.0;
     @(negedge clk_core);
     #1.1;
     rst_core_n = 1'b1;
@@ -1546,7 +1698,10 @@ module palette_pkt_tb;
     if (dut_tx_known && dut_base != dut_next)
       return $sformatf("outstanding %02h to %02h", dut_base, dut_next - 8'd1);
     if (fe_wants_carrier()) return "far end acknowledge pending";
-    if (owed_edge.size() > 0) return $sformatf("NAK of %02h owed", owed_value[0]);
+    for (int i = 0; i < owed_edge.size(); i++) begin
+      if (owed_clear[i] < 0) return $sformatf("NAK of %02h owed", owed_value[i]);
+    end
+    if (dup_edge >= last_hdr_edge) return "acknowledge owed for a duplicate not carried upstream";
     if (dack_current_known() && (!last_ack_valid || last_ack_value != dack_current_value()))
       return $sformatf("acknowledge %02h not carried upstream", dack_current_value());
     if (retx_expect_valid) return "retransmission expected";
@@ -1710,7 +1865,9 @@ module palette_pkt_tb;
                  (window_size > 0 ? window_size : 32) + 32, span);
       end
       REPLAY_ROUND_TRIP: begin
-        fe_lag = (window_size > 0 ? window_size : 32) - 1;
+        // a container is copied only once it fits the window and the copy takes about a container
+        // time, so full rate is measured at a round trip one container short of the window
+        fe_lag = (window_size > 0 ? window_size : 32) - 2;
         measure_span((window_size > 0 ? window_size : 32) + 32, span);
         $display("control rate: %0d new containers in %0d cycles, round trip of %0d containers",
                  (window_size > 0 ? window_size : 32) + 32, span, fe_lag + 1);
@@ -1732,6 +1889,27 @@ module palette_pkt_tb;
                          outstanding, data[31:16], data[47:32]));
         $display("%s_up took %0d beats before tready fell", argument ? "ctl" : "eth", outstanding);
       end
+      REPLAY_WAIT_NEW: begin
+        start = new_ctl_edges.size();
+        for (int t = 0; t < 20000 && new_ctl_edges.size() < start + argument; t++) wait_cycle();
+        if (new_ctl_edges.size() < start + argument) fail("control containers stopped");
+      end
+      REPLAY_STATUS: begin
+        ring_read_status(status);
+        outstanding = seq_distance(dut_base, dut_next);
+        if (status[2] != dut_tx_known || (dut_tx_known && (status[23:16] != dut_next || status[14:8] != outstanding)))
+          fail($sformatf("STATUS %08h, expected next-send known %0d, next %02h, %0d outstanding", status,
+                         dut_tx_known, dut_next, outstanding));
+      end
+      REPLAY_WAIT_KNOWN: begin
+        for (int t = 0; t < 20000 && !dut_tx_known; t++) wait_cycle();
+        if (!dut_tx_known) fail("the next-send number was never learned");
+        wait_cycles(100);
+      end
+      REPLAY_NAK_EXPECTED: begin
+        if (argument > 0) oneshot(0, fe_expected - 8'd1 - 8'(argument));
+        oneshot(1, fe_expected);
+      end
       default: fail($sformatf("unknown replay scenario %0d", scenario));
     endcase
   endtask
@@ -1744,8 +1922,8 @@ module palette_pkt_tb;
     logic [63:0] data;
     int edge_id;
     bit finished;
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
     pcs_rx_valid = 1'b0;
     pcs_rx_sof = 1'b0;
     pcs_rx_data = '0;
@@ -1769,10 +1947,14 @@ module palette_pkt_tb;
     load_case();
     dack_push(0, 0, 8'h00);
 
-    repeat (6) @(negedge clk_core);
+    // both resets fall after time 0, so that an asynchronous reset sees an edge
+    #1.0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
     #1.3;
     rst_ring_n = 1'b1;
-    @(negedge clk_core);
+    repeat (3) @(negedge clk_core);
     #1.1;
     rst_core_n = 1'b1;
     repeat (4) drive_idle();
@@ -1787,6 +1969,8 @@ module palette_pkt_tb;
         OP_IDLE: repeat (int'(data)) drive_idle();
         OP_CONTAINER: send_container(line);
         OP_SOF: begin
+          // right after a reset this lands on the third edge
+          while (rst_core_n && !core_accepts()) drive_idle();
           if (core_accepts()) dut_synced = 1;
           drive_word(1, 1, data, edge_id);
         end
@@ -1808,6 +1992,7 @@ module palette_pkt_tb;
           fe_mute = data[0];
           fe_carriers = data[1];
           fe_freeze = data[2];
+          if (data[25]) fe_lag = int'(data[15:8]);
           if (data[24]) begin
             fe_expected = data[23:16];
             fe_highest = data[23:16] - 8'd1;
@@ -1836,6 +2021,10 @@ module palette_pkt_tb;
         end
         OP_REPLAY: replay_scenario(data[7:0], data[15:8], data);
         OP_WATCHDOG: watchdog_cycles = data[31:0];
+        OP_NEXT: begin
+          next_truncate = data[0] ? int'(data[7:4]) : -1;
+          next_null = int'(data[8]);
+        end
         OP_END: finished = 1;
         default: fail($sformatf("unknown command %02h", op));
       endcase
@@ -1847,14 +2036,16 @@ module palette_pkt_tb;
       if (done_ordinal(s) != exp_total[s] || exp_beat[s] != 0)
         fail($sformatf("%s: %0d of %0d deliveries seen", stream_name[s], done_ordinal(s), exp_total[s]));
     end
-    if (owed_edge.size() > 0) fail($sformatf("NAK of %02h never carried upstream", owed_value[0]));
+    for (int i = 0; i < owed_edge.size(); i++) begin
+      if (owed_clear[i] < 0) fail($sformatf("NAK of %02h never carried upstream", owed_value[i]));
+    end
     if (ring_busy || ring_q.size() > 0) fail("ring requests left over");
 
     run_done = 1;
     $display("FIGURE cycles %0d", cycle);
     if (latency_checked > 0) $display("video latency: %0d containers measured, largest %0d cycles",
                                       latency_checked, latency_max);
-    if (test_name == "workload") begin
+    if (figure_cycles > 0) begin
       $display("FIGURE downstream_gbps %0.3f", 64.0 * figure_words / (figure_cycles * period_ns));
       $display("FIGURE video_latency_cycles %0d", latency_max);
       if (figure_words != figure_cycles) fail("pcs_rx_valid was low inside the workload window");

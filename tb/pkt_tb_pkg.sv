@@ -25,6 +25,7 @@ package pkt_tb_pkg;
   localparam logic [7:0] OP_SCHEDULE_STRICT = 8'h14;
   localparam logic [7:0] OP_REPLAY = 8'h15;
   localparam logic [7:0] OP_WATCHDOG = 8'h16;
+  localparam logic [7:0] OP_NEXT = 8'h17;
   localparam logic [7:0] OP_END = 8'h1F;
   localparam logic [7:0] OP_ETH_MESSAGE = 8'h40;
   localparam logic [7:0] OP_CTL_MESSAGE = 8'h41;
@@ -49,6 +50,8 @@ package pkt_tb_pkg;
   localparam int RING_GAPS = 14;
   localparam int RING_PROBE = 15;
   localparam int RING_BENCH_VALUE = 16;
+  localparam int RING_ANY_TIME = 17;
+  localparam int RING_BACK_TO_BACK = 18;
 
   // replay scenarios
   localparam int REPLAY_LEARN_CHECK = 1;
@@ -59,6 +62,10 @@ package pkt_tb_pkg;
   localparam int REPLAY_NAK_SERIES = 6;
   localparam int REPLAY_RATE = 7;
   localparam int REPLAY_INGRESS_FULL = 8;
+  localparam int REPLAY_WAIT_NEW = 9;
+  localparam int REPLAY_STATUS = 10;
+  localparam int REPLAY_WAIT_KNOWN = 11;
+  localparam int REPLAY_NAK_EXPECTED = 12;
 
   localparam logic [31:0] ID_VALUE = 32'h504B5401;
   localparam logic [31:0] BAD_CRC_MASK = 32'h0001_0000;
@@ -118,6 +125,13 @@ package pkt_tb_pkg;
       if (i < nbytes) m[8 * i +: 8] = 8'hFF;
     end
     return m;
+  endfunction
+
+  function automatic int popcount9(input logic [8:0] bits);
+    int n;
+    n = 0;
+    for (int i = 0; i < 9; i++) n += int'(bits[i]);
+    return n;
   endfunction
 
   // 8-bit serial-number distance, b minus a

@@ -37,6 +37,7 @@ OP_FIGURE_STOP = 0x13
 OP_SCHEDULE_STRICT = 0x14
 OP_REPLAY = 0x15
 OP_WATCHDOG = 0x16
+OP_NEXT = 0x17
 OP_END = 0x1F
 # ingress messages
 OP_ETH_MESSAGE = 0x40
@@ -65,12 +66,15 @@ RING_EXTRA_BYTES = 1 << 13
 RING_GAPS = 1 << 14
 RING_PROBE = 1 << 15
 RING_BENCH_VALUE = 1 << 16
+RING_ANY_TIME = 1 << 17
+RING_BACK_TO_BACK = 1 << 18
 
 # far-end modes (data of OP_FAREND)
 FAR_MUTE = 1 << 0
 FAR_CARRIERS = 1 << 1
 FAR_FREEZE = 1 << 2
 FAR_LOAD_EXPECTED = 1 << 24
+FAR_LAG = 1 << 25
 
 # replay scenarios run inside the testbench
 REPLAY_LEARN_CHECK = 1
@@ -81,6 +85,10 @@ REPLAY_BOUNDARY = 5
 REPLAY_NAK_SERIES = 6
 REPLAY_RATE = 7
 REPLAY_INGRESS_FULL = 8
+REPLAY_WAIT_NEW = 9
+REPLAY_STATUS = 10
+REPLAY_WAIT_KNOWN = 11
+REPLAY_NAK_EXPECTED = 12
 
 BENCH_COUNTERS = (0x2B, 0x2C, 0x2D, 0x2E)
 
@@ -113,7 +121,7 @@ class Case:
         self.messages = [0, 0]
         self.released = [0, 0]
         self.ctl_seq = DOWNSTREAM_FIRST_SEQ
-        self.frame_open = {}
+        self.last_events = set()
         self.line(OP_WATCHDOG, data=watchdog)
         for a, b in ((1, 2), (0x10003, 7), (0xFFFFFFFF, 0)):
             self.add_check_mix(a, b)
@@ -145,7 +153,8 @@ class Case:
         self.line(OP_SOF, data=self.rng.getrandbits(64))
 
     def container(self, slot, nbytes, first=False, last=False, seq=0, crc_bad=False,
-                  idles=(), fixed_ack=None):
+                  idles=(), fixed_ack=None, truncate=None):
+        """truncate: payload words sent before a superframe start cuts the container."""
         reserved = self.rng.getrandbits(64)
         ack_fields = fixed_ack or {}
         header = ref.dn_header(slot, nbytes, first, last, seq, reserved=reserved, **ack_fields)
@@ -154,8 +163,16 @@ class Case:
         _, crc = ref.dn_container_words(header, cid)
         fields = {"slot": slot, "nbytes": nbytes, "first": first, "last": last, "seq": seq,
                   "cid": cid}
-        stream, out, events = self.block.container(fields, not crc_bad)
+        if truncate is not None:
+            assert 0 <= truncate <= ref.words_for(nbytes, 8)
+        stream, out, events = self.block.container(fields, not crc_bad, truncate)
+        self.last_events = events
         before = self.deliveries[stream] if stream is not None else 0
+        null_ahead = (stream in (ref.VIDEO0, ref.VIDEO1) and len(out) > 1 and out[0].null
+                      and not out[0].own_entry)
+        if truncate is not None or null_ahead:
+            data = int(truncate is not None) | (truncate or 0) << 4 | int(null_ahead) << 8
+            self.line(OP_NEXT, data=data)
         for delivery in out:
             self.expect_delivery(delivery)
         attr = int(crc_bad) | int(fixed_ack is not None) << 10 | min(before, 0x1FFF) << 11
@@ -173,6 +190,8 @@ class Case:
         if stream is not None:
             info |= 1 << 29 | stream << 30
         self.line(OP_CONTAINER, attr=attr, data=header, aux=crc, info=info)
+        if truncate is not None:
+            self.sof()
         return cid
 
     def expect_delivery(self, delivery):
@@ -183,13 +202,17 @@ class Case:
         self.deliveries[delivery.stream] += 1
 
     def control(self, nbytes=None, seq=None, first=True, last=True, crc_bad=False, idles=(),
-                slot=SLOT_CTL):
+                slot=SLOT_CTL, truncate=None):
         if nbytes is None:
             nbytes = self.rng.randint(1, 64)
         if seq is None:
             seq = self.ctl_seq
             self.ctl_seq = ref.seq_add(self.ctl_seq, 1)
-        return self.container(slot, nbytes, first, last, seq, crc_bad, idles)
+        return self.container(slot, nbytes, first, last, seq, crc_bad, idles, truncate=truncate)
+
+    def control_at(self, offset, **fields):
+        """A control container whose seq is the next one plus offset."""
+        return self.control(seq=ref.seq_add(self.ctl_seq, offset), **fields)
 
     def video_frame(self, slot, sizes, crc_bad_at=(), idles_at=None):
         for i, nbytes in enumerate(sizes):
@@ -220,10 +243,12 @@ class Case:
     def mark(self, label):
         self.line(OP_MARK, data=label)
 
-    def far_end(self, mute=False, carriers=True, freeze=False, load_expected=None):
+    def far_end(self, mute=False, carriers=True, freeze=False, load_expected=None, lag=None):
         data = int(mute) * FAR_MUTE | int(carriers) * FAR_CARRIERS | int(freeze) * FAR_FREEZE
         if load_expected is not None:
             data |= FAR_LOAD_EXPECTED | (load_expected & 0xFF) << 16
+        if lag is not None:
+            data |= FAR_LAG | (lag & 0xFF) << 8
         self.line(OP_FAREND, data=data)
 
     def replay(self, scenario, argument=0, low=0, high=0):
@@ -232,18 +257,19 @@ class Case:
     # register ring
 
     def ring_write(self, addr, value, status=None, blocking=True, race=False, abandon=False,
-                   extra=False, gaps=False):
+                   extra=False, gaps=False, back=False):
         if status is None:
             status = ref.STATUS_OK
             if not abandon:
                 status = self.block.write_register(addr, value)
         attr = status | int(race) * RING_STATUS_RACE | int(abandon) * RING_ABANDON
         attr |= int(extra) * RING_EXTRA_BYTES | int(gaps) * RING_GAPS
+        attr |= int(back) * RING_BACK_TO_BACK
         data = addr | 1 << 8 | int(not blocking) << 9 | (value & ref.MASK32) << 32
         self.line(OP_RING, attr=attr, data=data)
 
     def ring_read(self, addr, blocking=True, status=None, value=None, mask=None, race=False,
-                  abandon=False, alternative=None, extra=False, gaps=False):
+                  abandon=False, alternative=None, extra=False, gaps=False, back=False):
         if status is None and value is None and not abandon:
             status, value, known = self.block.read_register(addr)
             mask = known if mask is None else mask & known
@@ -253,6 +279,7 @@ class Case:
         attr = status | RING_CHECK_DATA * int(not abandon)
         attr |= int(race) * RING_STATUS_RACE | int(abandon) * RING_ABANDON
         attr |= int(extra) * RING_EXTRA_BYTES | int(gaps) * RING_GAPS
+        attr |= int(back) * RING_BACK_TO_BACK
         if addr in BENCH_COUNTERS:
             attr |= RING_BENCH_VALUE
         info = mask
@@ -310,10 +337,16 @@ class Case:
 
     # resets
 
-    def core_reset(self, hold=120, variant=0, ring_sync=0):
-        self.line(OP_CORE_RESET, data=hold | variant << 16 | ring_sync << 24)
+    def core_reset(self, hold=120, variant=0, ring_sync=0, stale=False, probe=None,
+                   probe_value=0):
+        """probe: 2 or 3, the clk_ring edge after the release on which a SEQ_INIT write's
+        command byte lands."""
+        variant |= int(stale) << 2 | int(probe == 2) << 3 | int(probe == 3) << 4
+        self.line(OP_CORE_RESET, data=hold | variant << 16 | ring_sync << 24
+                  | (probe_value & ref.MASK32) << 32)
         self.block.reset()
-        self.ctl_seq_known = False
+        if probe == 3:
+            self.block.write_register(ref.REG_SEQ_INIT, probe_value)
         for stream in range(4):
             self.expected.append(self.pack(OP_DELIVERY_MARKER + stream))
         self.up_marker()
@@ -352,7 +385,7 @@ class Mixer:
     """Interleaves frames of several streams into one container sequence."""
 
     def __init__(self, case, weights, bad_rate=0.0, idle_rate=0.0, inner_idle_rate=0.0,
-                 control_errors=False):
+                 control_errors=False, truncate_rate=0.0):
         self.case = case
         self.rng = case.rng
         self.weights = weights
@@ -361,6 +394,7 @@ class Mixer:
         self.idle_rate = idle_rate
         self.inner_idle_rate = inner_idle_rate
         self.control_errors = control_errors
+        self.truncate_rate = truncate_rate
         self.words = 0
 
     def refill(self, name):
@@ -391,18 +425,22 @@ class Mixer:
         if not self.pending[name]:
             self.refill(name)
         kind, slot, nbytes, first, last = self.pending[name].pop(0)
+        nwords = ref.words_for(nbytes, 8)
         idles = ()
         if rng.random() < self.inner_idle_rate:
-            positions = list(range(1, ref.words_for(nbytes, 8) + 2))
+            positions = list(range(1, nwords + 2))
             idles = tuple(sorted(rng.sample(positions, min(len(positions), rng.randint(1, 2)))))
-        bad = kind in ("video", "eth") and rng.random() < self.bad_rate
+        bad = kind != "ctl" and rng.random() < self.bad_rate
+        truncate = None
+        if kind != "ctl" and rng.random() < self.truncate_rate:
+            truncate = rng.randint(1, nwords)
         if kind == "ctl":
             self.control_container(nbytes, first, last, idles)
         else:
-            case.container(slot, nbytes, first, last, crc_bad=bad, idles=idles)
-            if kind == "eth" and bad:
+            case.container(slot, nbytes, first, last, crc_bad=bad, idles=idles, truncate=truncate)
+            if kind == "eth" and (bad or truncate is not None):
                 case.idle(40)
-        self.words += ref.words_for(nbytes, 8) + 2
+        self.words += nwords + 2
         if rng.random() < self.idle_rate:
             case.idle(rng.randint(1, 4))
 
@@ -413,20 +451,24 @@ class Mixer:
         if not self.control_errors or not known or rng.random() > 0.15:
             case.control(nbytes, first=first, last=last, idles=idles)
             return
-        error = rng.choice(("crc", "gap", "duplicate"))
+        error = rng.choice(("crc", "gap", "duplicate", "truncate"))
         seq = case.ctl_seq
-        if error == "crc":
-            case.control(nbytes, seq=seq, first=first, last=last, crc_bad=True)
-            case.wait_nak(seq)
+        if error in ("crc", "truncate"):
+            truncate = rng.randint(0, ref.words_for(nbytes, 8)) if error == "truncate" else None
+            case.control(nbytes, seq=seq, first=first, last=last, crc_bad=error == "crc",
+                         truncate=truncate)
+            if "nak" in case.last_events:
+                case.wait_nak(seq)
             case.control(nbytes, seq=seq, first=first, last=last)
             case.ctl_seq = ref.seq_add(seq, 1)
         elif error == "gap":
-            case.control(rng.randint(1, 64), seq=ref.seq_add(seq, 1))
-            case.wait_nak(seq)
+            case.control(rng.randint(1, 64), seq=ref.seq_add(seq, rng.randint(1, 127)))
+            if "nak" in case.last_events:
+                case.wait_nak(seq)
             case.control(nbytes, seq=seq, first=first, last=last)
             case.ctl_seq = ref.seq_add(seq, 1)
         else:
-            case.control(rng.randint(1, 64), seq=ref.seq_add(seq, -1))
+            case.control(rng.randint(1, 64), seq=ref.seq_add(seq, -rng.randint(1, 128)))
             case.control(nbytes, first=first, last=last)
 
 
@@ -482,7 +524,8 @@ def run_stress():
     case.ready(vid0=60, vid1=70, eth=50, ctl=45, pcs_tx=55, eth_up=70, ctl_up=65)
     release_traffic(case, 16, 24)
     mixer = Mixer(case, {"vid0": 24, "vid1": 24, "eth": 18, "ctl": 10, "junk": 8},
-                  bad_rate=0.06, idle_rate=0.3, inner_idle_rate=0.15, control_errors=True)
+                  bad_rate=0.05, idle_rate=0.3, inner_idle_rate=0.15, control_errors=True,
+                  truncate_rate=0.02)
     while mixer.words < 1800:
         mixer.step()
         if case.rng.random() < 0.01:
@@ -601,6 +644,32 @@ def run_latency():
         case.eth_frame([64] * 30)
     case.eth_frame([64] * 29 + [63])
     case.wait_drain()
+
+    # the last beat waits for the CRC: idles before the trailer delay it, and a failed
+    # last container still flags its tlast
+    case.mark(6)
+    for nbytes, idles, bad in ((64, (9,), False), (64, (9,), True), (8, (2,), False),
+                               (8, (2,), True), (20, (1, 4), True), (33, (2, 3, 6), False),
+                               (1, (1, 2), True), (57, (8,), True)):
+        slot = SLOT_VID0 if nbytes % 2 else SLOT_VID1
+        case.container(slot, nbytes, first=True, last=True, idles=idles, crc_bad=bad)
+        case.idle(12)
+    case.container(SLOT_VID1, 64, first=True)
+    case.idle(10)
+    case.container(SLOT_VID1, 16, last=True, idles=(3,), crc_bad=True)
+    case.idle(12)
+
+    # a frame that lost its end is closed by a null beat ahead of the next first
+    case.mark(7)
+    for nbytes in (64, 9, 1):
+        case.container(SLOT_VID0, 64, first=True)
+        case.idle(12)
+        case.container(SLOT_VID0, nbytes, first=True, last=True)
+        case.idle(12)
+    case.container(SLOT_VID1, 20)
+    case.idle(12)
+    case.container(SLOT_VID1, 20, first=True, last=True, idles=(3,))
+    case.wait_drain()
     case.wait_up_quiet()
     case.counters()
     return case
@@ -611,7 +680,8 @@ def run_overflow():
     setup(case)
     case.wait_drain()
 
-    # video 0: the middle and last fragments of a frame are dropped
+    # video 0: the middle and last fragments of a frame are dropped; the closing null beat
+    # takes the 32nd descriptor entry
     case.mark(1)
     case.ready(vid0=0)
     case.video_frame(SLOT_VID0, [64] * 20)
@@ -621,12 +691,14 @@ def run_overflow():
     case.ready(vid0=0)
     for i in range(34):
         case.container(SLOT_VID0, 64, first=i == 0)
+    case.container(SLOT_VID0, 64, last=True, crc_bad=True)
     case.ready()
     case.wait_drain(ref.VIDEO0)
     case.container(SLOT_VID0, 64, last=True)
     case.wait_drain(ref.VIDEO0)
 
-    # video 1: a dropped first fragment, and a frame dropped whole
+    # video 1: a first on a full buffer closes the open frame in an entry of its own, and a
+    # frame dropped whole leaves no trace
     case.mark(2)
     case.ready(vid1=0)
     for i in range(31):
@@ -645,18 +717,40 @@ def run_overflow():
     case.container(SLOT_VID1, 20, last=True)
     case.wait_drain(ref.VIDEO1)
 
-    # Ethernet: a full buffer drops the last fragment of the next frame
+    # the reserve entry: 30 containers of one frame, then a frame that ends on the 31st entry
+    case.ready(vid1=0)
+    case.container(SLOT_VID1, 64, first=True)
+    for _ in range(28):
+        case.container(SLOT_VID1, 64)
+    case.container(SLOT_VID1, 8, first=True)
+    case.container(SLOT_VID1, 64, last=True)
+    case.container(SLOT_VID1, 30, first=True, last=True)
+    case.ready()
+    case.wait_drain(ref.VIDEO1)
+
+    # Ethernet: only containers that could be delivered are tested against a full buffer
     case.mark(3)
     case.ready(eth=0)
     case.eth_frame([64] * 30)
+    case.eth_frame([64, 64])
     case.eth_frame([64, 64, 64])
+    case.eth_frame([40], first=False)
+    case.eth_frame([64, 5], first=False)
+    case.eth_frame([9], crc_bad_at=(0,))
+    case.ready()
+    case.wait_drain(ref.ETHERNET)
+    case.idle(100)
+    case.ready(eth=0)
+    case.eth_frame([64] * 29)
+    case.eth_frame([64, 64, 64, 31])
     case.ready()
     case.wait_drain(ref.ETHERNET)
     case.idle(100)
     case.eth_frame([64, 31])
     case.wait_drain(ref.ETHERNET)
 
-    # control: ctl_dn_tready low until the buffer fills; the dropped container is NAKed
+    # control: ctl_dn_tready low until the buffer fills; a dropped container is not received
+    # whatever its seq or CRC, and the NAK is owed once
     case.mark(4)
     case.wait_up_quiet()
     case.ready(ctl=0)
@@ -665,6 +759,10 @@ def run_overflow():
         case.control(64)
     dropped = ref.seq_add(first, 32)
     case.wait_nak(dropped)
+    case.control(20, seq=ref.seq_add(first, 5))
+    case.control(20, seq=dropped, crc_bad=True)
+    case.control(20, seq=ref.seq_add(dropped, 3))
+    case.idle(200)
     case.ready()
     case.wait_drain(ref.CONTROL)
     case.ctl_seq = dropped
@@ -773,7 +871,8 @@ def run_registers():
     for _ in range(20):
         case.up_message(ref.KIND_CONTROL, 64)
     case.release()
-    case.replay(REPLAY_INGRESS_FULL, 1, 256, 256)
+    # 16 containers of 64 bytes, and a few beats more may wait in registers ahead of the buffer
+    case.replay(REPLAY_INGRESS_FULL, 1, 256, 260)
     case.ready(pcs_tx=0)
     for _ in range(10):
         case.up_message(ref.KIND_ETHERNET, 256)
@@ -822,6 +921,15 @@ def run_registers():
     case.ring_read(ref.REG_ID, extra=True)
     case.ring_write(ref.REG_SEQ_INIT, 0x00001234, extra=True)
     case.ring_read(ref.REG_SEQ_INIT, gaps=True, extra=True)
+
+    # a command byte in the cycle after the last response byte is taken
+    case.ring_read(ref.REG_ID, blocking=False, extra=True)
+    case.ring_read(ref.REG_SEQ_INIT, blocking=False, back=True, extra=True)
+    case.ring_write(ref.REG_SEQ_INIT, 0x00005678, blocking=False, back=True, extra=True)
+    case.ring_read(ref.REG_SEQ_INIT, blocking=False, back=True)
+    case.ring_write(0x07, 0x1, blocking=False, back=True)
+    case.ring_read(ref.REG_UP_SCHEDULE, blocking=False, back=True)
+    case.ring_wait()
 
     # first table and superframe
     case.mark(4)
@@ -997,6 +1105,18 @@ def run_reset_core():
     case.wait_drain()
     case.wait_up_quiet()
     case.counters()
+
+    # ring writes whose command byte lands on the second and on the third clk_ring edge
+    # after the core reset is released
+    case.mark(5)
+    case.far_end(mute=True)
+    case.core_reset(hold=40, probe=2, probe_value=0x0000A5C3)
+    case.ring_read(ref.REG_SEQ_INIT)
+    case.core_reset(hold=40, probe=3, probe_value=0x00003C5A)
+    case.ring_read(ref.REG_SEQ_INIT)
+    case.sof()
+    case.idle(50)
+    case.counters()
     return case
 
 
@@ -1086,8 +1206,282 @@ def run_reset_ring():
     return case
 
 
+def run_frames():
+    case = Case("frames", 99, 30000)
+    setup(case)
+    vid0, vid1, eth = SLOT_VID0, SLOT_VID1, SLOT_ETH
+    for _ in range(2):
+        case.control()
+
+    # a first inside an open frame closes it with a null beat
+    case.mark(1)
+    case.container(vid0, 64, first=True)
+    case.container(vid0, 64)
+    case.container(vid0, 30, first=True, last=True)
+    case.container(vid1, 64, first=True)
+    case.container(vid1, 17, first=True)
+    case.container(vid1, 9, last=True)
+    case.container(vid0, 64, first=True, crc_bad=True)
+    case.container(vid0, 8, first=True, last=True)
+    case.container(vid0, 64, first=True, idles=(2,))
+    case.container(SLOT_VID0_B, 40, first=True, last=True)
+    case.wait_drain()
+
+    # a container without first outside a frame starts a flagged frame
+    case.mark(2)
+    case.container(vid0, 20, last=True)
+    case.container(vid1, 64)
+    case.container(vid1, 64)
+    case.container(vid1, 5, last=True)
+    case.container(vid0, 64)
+    case.container(vid0, 3, first=True, last=True)
+    case.container(vid0, 64, first=True, last=True)
+    case.wait_drain()
+
+    # a CRC failure on any slot marks the open frames of both video streams and fails the
+    # open Ethernet frame
+    case.mark(3)
+    for bad in ("vid0", "vid1", "eth", "ctl", "unmapped", "drop"):
+        case.container(vid0, 64, first=True)
+        case.container(vid1, 64, first=True)
+        case.container(eth, 64, first=True)
+        if bad == "ctl":
+            seq = case.ctl_seq
+            case.control(33, seq=seq, crc_bad=True)
+            case.wait_nak(seq)
+            case.control(12, seq=seq)
+            case.ctl_seq = ref.seq_add(seq, 1)
+        else:
+            slot = {"vid0": vid0, "vid1": vid1, "eth": eth, "unmapped": SLOT_UNMAPPED,
+                    "drop": SLOT_DROP}[bad]
+            case.container(slot, 24, crc_bad=True, first=bad in ("unmapped", "drop"))
+        case.container(vid0, 16, last=True)
+        case.container(vid1, 64, last=True)
+        case.container(eth, 20, last=True)
+        case.idle(40)
+    case.wait_drain()
+
+    # frames that closed before the failure keep a clear tuser
+    case.container(vid0, 64, first=True, last=True)
+    case.container(SLOT_UNMAPPED, 64, first=True, last=True, crc_bad=True)
+    case.container(vid0, 64, first=True, last=True)
+    case.container(vid1, 64, first=True, last=True)
+    case.eth_frame([64, 7])
+    case.container(SLOT_DROP, 5, first=True, last=True, crc_bad=True)
+    case.eth_frame([3])
+    case.wait_drain()
+    case.counters()
+
+    # a superframe start truncates an open container
+    case.mark(4)
+    case.container(vid0, 64, first=True)
+    case.container(vid0, 64, truncate=3)
+    case.container(vid0, 64, last=True)
+    case.container(vid1, 64, first=True)
+    case.container(vid1, 40, last=True, truncate=5)
+    case.container(vid1, 64, first=True)
+    case.container(vid1, 40, truncate=5)
+    case.container(vid1, 64, last=True)
+    case.container(vid0, 64, first=True)
+    case.container(vid0, 64)
+    case.container(vid0, 64, truncate=0)
+    case.container(vid0, 12, first=True, truncate=1)
+    case.container(vid0, 12, first=True, last=True)
+    case.container(vid0, 64, first=True, idles=(1, 3), truncate=4)
+    case.container(vid1, 57, first=True, last=True, truncate=8)
+    case.wait_drain()
+    case.eth_frame([64, 64], last=False)
+    case.container(eth, 64, last=True, truncate=8)
+    case.idle(40)
+    case.container(eth, 64, first=True)
+    case.container(eth, 64, truncate=4)
+    case.idle(40)
+    case.eth_frame([30])
+    case.container(vid0, 64, first=True)
+    case.container(eth, 64, first=True)
+    case.container(vid1, 64, first=True, truncate=2)
+    case.container(vid0, 10, last=True)
+    case.container(eth, 10, last=True)
+    seq = case.ctl_seq
+    case.control(50, seq=seq, truncate=3)
+    case.wait_nak(seq)
+    case.control(50, seq=seq)
+    case.ctl_seq = ref.seq_add(seq, 1)
+    case.container(SLOT_UNMAPPED, 64, first=True, last=True, truncate=2)
+    case.container(SLOT_DROP, 64, first=True, last=True, truncate=8)
+    case.container(vid0, 64, first=True, last=True)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+
+    # Ethernet frames of at most 30 containers, and orphans counted one by one
+    case.mark(5)
+    case.eth_frame([10] * 30)
+    case.eth_frame([10] * 31)
+    case.idle(60)
+    case.eth_frame([64] * 29 + [1])
+    case.eth_frame([20], first=False)
+    case.eth_frame([64, 64, 8], first=False)
+    case.eth_frame([64, 64, 64, 64, 5], crc_bad_at=(1,))
+    case.idle(60)
+    case.eth_frame([64, 64], last=False)
+    case.eth_frame([64, 2])
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_acknowledge():
+    case = Case("acknowledge", 111, 40000)
+    setup(case)
+    for _ in range(4):
+        case.control()
+    case.wait_up_quiet()
+
+    # a duplicate owes an acknowledge, which goes alone when upstream is idle
+    case.mark(1)
+    case.control_at(-1)
+    case.wait_up_quiet()
+    case.control_at(-5)
+    case.wait_up_quiet()
+    case.control_at(128)
+    case.wait_up_quiet()
+    case.control_at(127)
+    case.wait_nak(case.ctl_seq)
+    case.control()
+    case.wait_up_quiet()
+
+    # a NAK is owed once for each expected number
+    case.mark(2)
+    expected = case.ctl_seq
+    case.control_at(2)
+    case.wait_nak(expected)
+    case.control_at(3)
+    case.control(seq=expected, crc_bad=True)
+    case.control(seq=expected, truncate=0)
+    case.control_at(1)
+    case.idle(300)
+    case.control()
+    case.control_at(4)
+    case.wait_nak(ref.seq_add(expected, 1))
+    case.control()
+    case.control()
+    case.wait_up_quiet()
+    case.counters()
+
+    # an owed NAK is dropped when the expected number advances before a header carries it
+    case.mark(3)
+    case.ready(pcs_tx=0)
+    case.control_at(-2)
+    case.idle(40)
+    case.control_at(6)
+    case.control()
+    case.idle(200)
+    case.ready()
+    case.wait_up_quiet()
+
+    # the acknowledge is taken when a header is first offered
+    case.mark(4)
+    case.ready(pcs_tx=0)
+    case.up_message(ref.KIND_ETHERNET, 100)
+    case.release()
+    case.idle(80)
+    for _ in range(3):
+        case.control()
+    case.idle(150)
+    case.ready()
+    case.wait_up_quiet()
+    case.ready(pcs_tx=30)
+    release_traffic(case, 3, 0)
+    for _ in range(5):
+        case.control()
+        case.idle(20)
+    case.ready()
+    case.wait_up_quiet()
+
+    # acknowledge-only containers go whatever the schedule
+    case.mark(5)
+    case.ring_write(ref.REG_UP_SCHEDULE, 0)
+    for _ in range(3):
+        case.control()
+        case.idle(30)
+    case.wait_up_quiet()
+    case.control_at(-3)
+    case.wait_up_quiet()
+    case.control_at(9)
+    case.wait_nak(case.ctl_seq)
+    case.control()
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_UP_SCHEDULE, 0xCCCC3333)
+    release_traffic(case, 3, 3)
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+
+    # errors mixed with traffic in both directions
+    case.mark(6)
+    case.ready(pcs_tx=70, ctl=80)
+    release_traffic(case, 6, 12)
+    mixer = Mixer(case, {"vid0": 10, "vid1": 10, "eth": 10, "ctl": 40, "junk": 5},
+                  control_errors=True, idle_rate=0.4)
+    while mixer.words < 1200:
+        mixer.step()
+    finish_frames(case, mixer)
+    case.ready()
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
+def run_relearn():
+    case = Case("relearn", 122, 60000)
+    setup(case)
+    case.ready(pcs_tx=90)
+    case.far_end(lag=8)
+    release_traffic(case, 3, 70, lengths=(64, 128))
+    case.replay(REPLAY_WAIT_NEW, 24)
+
+    # the far end's acknowledges of containers still on the line catch up after the reset
+    case.mark(1)
+    case.core_reset(hold=40, stale=True)
+    case.sof()
+    case.ring_read(ref.REG_STATUS, mask=0xC, value=0)
+    release_traffic(case, 2, 12)
+    case.idle(300)
+    case.replay(REPLAY_LEARN_CHECK)
+    case.replay(REPLAY_STATUS)
+    case.map_slots(STANDARD_MAP)
+    for _ in range(3):
+        case.control()
+    case.far_end(lag=0)
+    case.wait_up_quiet()
+    case.replay(REPLAY_STATUS)
+    case.counters()
+
+    # a NAK is the last acknowledge before the number becomes known
+    case.mark(2)
+    case.far_end(mute=True)
+    case.core_reset(hold=40)
+    case.sof()
+    case.replay(REPLAY_NAK_EXPECTED, 6)
+    case.replay(REPLAY_WAIT_KNOWN)
+    case.replay(REPLAY_STATUS)
+    case.far_end()
+    case.map_slots(STANDARD_MAP)
+    release_traffic(case, 2, 8)
+    mixer = Mixer(case, {"vid0": 10, "vid1": 10, "eth": 10, "ctl": 20, "junk": 5})
+    while mixer.words < 500:
+        mixer.step()
+    finish_frames(case, mixer)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
 RUNS = (run_workload, run_stress, run_latency, run_overflow, run_replay, run_registers,
-        run_reset_core, run_reset_ring)
+        run_reset_core, run_reset_ring, run_frames, run_acknowledge, run_relearn)
 
 
 def main():
