@@ -391,6 +391,8 @@ class Block:
         self.seq_init = 0
         self.replay_timeout = 0x0800
         self.up_schedule = MASK32
+        self.quiet = True
+        self.quiet_good = 0
 
     # registers
 
@@ -408,6 +410,11 @@ class Block:
 
     def seq_load(self):
         self.control.load(self.seq_init >> 8)
+        self.quiet = False
+
+    def quiet_end(self):
+        """The quiet time of REPLAY_TIMEOUT cycles after a core reset has passed."""
+        self.quiet = False
 
     def write_register(self, addr, value):
         """Applies a ring write and returns its status byte."""
@@ -463,7 +470,16 @@ class Block:
     def read_counter(self, index):
         value = self.counters[index]
         self.counters[index] = 0
+        if COUNTER_NAMES[index] == "RX_GOOD":
+            self.quiet_good = 0
         return value
+
+    def counter_alternative(self, index):
+        """A second allowed value of a counter before it is read, or None. Whether a control
+        container of the quiet time counts in RX_GOOD is left open by the interface."""
+        if COUNTER_NAMES[index] != "RX_GOOD" or self.quiet_good == 0:
+            return None
+        return max(0, self.counters[index] - self.quiet_good)
 
     # sink state, for the full-buffer decision; occupancy is known only while a stall
     # that began on an empty buffer lasts
@@ -537,6 +553,10 @@ class Block:
                 out, released = self.ethernet.take(container, crc_ok, dropped, whole)
                 self._occupy(stream, -released)
                 self.count("ETH_FRAME_DROP", self.ethernet.frame_drops - before)
+            elif self.quiet:
+                # ignored, and not counted in any control counter
+                assert crc_ok and not dropped, "keep CRC failures and full buffers out of the quiet time"
+                self.quiet_good += 1
             else:
                 out, events = self.control.take(container, crc_ok, dropped)
                 self._occupy(stream, len(out))

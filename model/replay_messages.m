@@ -50,6 +50,7 @@ type
     expect: seq_t;
     ack_owed: boolean;
     nak_owed: boolean;
+    nak_done: boolean;
   end;
 
 var
@@ -148,6 +149,15 @@ begin
   m.stale := QUIET_WAIT & s = FAR & channel_has_stale(NEAR);
 end;
 
+-- a NAK becomes owed at most once for each expected number
+procedure owe_nak(r: side_t);
+begin
+  if !rx[r].nak_done then
+    rx[r].nak_owed := true;
+    rx[r].nak_done := true;
+  endif;
+end;
+
 -- receiving side of messages sent by s delivers tag t
 procedure check_delivery(s: side_t; t: tag_t);
 begin
@@ -239,21 +249,25 @@ begin
     rx[r].expect := inc(m.seq);
     rx[r].known := true;
     rx[r].ack_owed := true;
+    rx[r].nak_done := false;
     check_delivery(peer(r), m.tag);
     return;
   endif;
 
+  -- the expected number advancing drops an owed NAK
   behind := dist(rx[r].expect, m.seq);
   if drop then
-    rx[r].nak_owed := true;
+    owe_nak(r);
   elsif behind = 0 then
     rx[r].expect := inc(m.seq);
     rx[r].ack_owed := true;
+    rx[r].nak_owed := false;
+    rx[r].nak_done := false;
     check_delivery(peer(r), m.tag);
   elsif behind <= HALF then
     rx[r].ack_owed := true;
   else
-    rx[r].nak_owed := true;
+    owe_nak(r);
   endif;
 end;
 
@@ -269,6 +283,7 @@ begin
     rx[s].expect := 0;
     rx[s].ack_owed := false;
     rx[s].nak_owed := false;
+    rx[s].nak_done := false;
     channel[s].count := 0;
     undefine channel[s].slot;
     source[s] := 0;
@@ -353,7 +368,7 @@ ruleset s: side_t do
       r := peer(s);
       pop(s);
       if nak & rx[r].known & !(r = NEAR & quiet) then
-        rx[r].nak_owed := true;
+        owe_nak(r);
       endif;
     end;
   end;
@@ -394,6 +409,7 @@ begin
   undefine rx[NEAR].expect;
   rx[NEAR].ack_owed := false;
   rx[NEAR].nak_owed := false;
+  rx[NEAR].nak_done := false;
   quiet := QUIET_WAIT;
   for s: side_t do
     for i: 0..CHAN - 1 do
@@ -418,6 +434,11 @@ end;
 invariant "acknowledge owed only while known"
   forall s: side_t do
     (rx[s].ack_owed | rx[s].nak_owed) -> rx[s].known
+  end;
+
+invariant "a NAK owed only once for each expected number"
+  forall s: side_t do
+    rx[s].nak_owed -> rx[s].nak_done
   end;
 
 invariant "window within its size"

@@ -35,11 +35,10 @@ var
   send: seq_t;
   entry_valid: array [entry_t] of boolean;
   entry_seq: array [entry_t] of seq_t;
-  offer_valid: boolean;
-  offer_seq: seq_t;
 
-  -- copy from the control ingress buffer
-  copy_active: boolean;
+  -- copy from the control ingress buffer: the container being read and its
+  -- next word; fill is the next container to complete
+  copy_seq: seq_t;
   copy_word: word_t;
   copy_read: stage_t;
   copy_data: stage_t;
@@ -167,9 +166,7 @@ begin
   fill := (fill + SEQ_MOD - d) % SEQ_MOD;
   send := (send + SEQ_MOD - d) % SEQ_MOD;
   far_expect := (far_expect + SEQ_MOD - d) % SEQ_MOD;
-  if offer_valid then
-    offer_seq := (offer_seq + SEQ_MOD - d) % SEQ_MOD;
-  endif;
+  copy_seq := (copy_seq + SEQ_MOD - d) % SEQ_MOD;
   if !isundefined(tx_seq) then
     tx_seq := (tx_seq + SEQ_MOD - d) % SEQ_MOD;
   endif;
@@ -192,10 +189,8 @@ begin
     entry_valid[i] := false;
   end;
   undefine entry_seq;
-  offer_valid := false;
-  undefine offer_seq;
-  copy_active := false;
-  undefine copy_word;
+  copy_seq := 0;
+  copy_word := 0;
   clear_stage(copy_read);
   clear_stage(copy_data);
   clear_stage(store_write);
@@ -215,7 +210,7 @@ end;
 ruleset c: choice_t; timeout: boolean; go: boolean do
   rule "clock"
     ack_allowed(c) & (timeout -> base != next) &
-    (go -> tx_state != TX_CRC) & (go & tx_state = TX_IDLE -> offer_valid)
+    (go -> tx_state != TX_CRC) & (go & tx_state = TX_IDLE -> send != fill)
   ==>
   var
     is_ack: boolean;
@@ -231,7 +226,6 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
     new_base: seq_t;
     moved: boolean;
     retransmit: boolean;
-    acknowledged: boolean;
     was_active: boolean;
     active_seq: seq_t;
   begin
@@ -276,12 +270,12 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
     -- upstream builder: header, payload reads, CRC
     start := false;
     clear_stage(new_request);
+    -- the offer is the container at send, taken from this cycle's registers
     if go & tx_state = TX_IDLE then
-      assert offer_seq = send "offer is stale";
-      assert entry_valid[offer_seq % WINDOW] & entry_seq[offer_seq % WINDOW] = offer_seq
+      assert entry_valid[send % WINDOW] & entry_seq[send % WINDOW] = send
         "transmission of a container before its copy completed";
       start := true;
-      tx_seq := offer_seq;
+      tx_seq := send;
       tx_word := 0;
       tx_state := TX_WORDS;
     elsif go & tx_state = TX_WORDS then
@@ -298,30 +292,26 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
       tx_state := TX_IDLE;
     endif;
 
-    -- copy: a transmission read on the same macro wins and the copy waits
+    -- copy: one word a cycle while the container is inside the window; a
+    -- transmission read on the same macro wins and the copy waits. The next
+    -- container's copy follows at once, while the last words are still on
+    -- their way to the macro
     clear_stage(new_copy_read);
-    copy_issue := false;
-    if copy_active then
-      copy_issue := !(request.valid & macro_of(request.seq) = macro_of(fill));
-      if SLOT_GUARD & was_active & active_seq % SLOTS = fill % SLOTS then
-        copy_issue := false;
-      endif;
+    copy_issue := dist(copy_seq, base) < WINDOW &
+                  !(request.valid & macro_of(request.seq) = macro_of(copy_seq));
+    if SLOT_GUARD & was_active & active_seq % SLOTS = copy_seq % SLOTS then
+      copy_issue := false;
     endif;
     if copy_issue then
       new_copy_read.valid := true;
-      new_copy_read.seq := fill;
+      new_copy_read.seq := copy_seq;
       new_copy_read.word := copy_word;
       if copy_word = WORDS - 1 then
-        copy_active := false;
-        undefine copy_word;
+        copy_seq := inc(copy_seq);
+        copy_word := 0;
       else
         copy_word := copy_word + 1;
       endif;
-    elsif !copy_active & !copy_read.valid & !copy_data.valid & !store_write.valid &
-          dist(fill, base) < WINDOW then
-      -- a copy begins once the one before it has completed
-      copy_active := true;
-      copy_word := 0;
     endif;
 
     -- transmission in progress until its last read leaves the request register
@@ -345,9 +335,7 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
     new_base := base;
     moved := false;
     retransmit := false;
-    acknowledged := false;
     if is_ack & ack_in_range(v) then
-      acknowledged := true;
       for i: entry_t do
         if entry_valid[i] & at_or_before(entry_seq[i], v) then
           entry_valid[i] := false;
@@ -360,7 +348,6 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
         new_send := new_base;
       endif;
     elsif is_nak & nak_in_range(v) then
-      acknowledged := true;
       for i: entry_t do
         if entry_valid[i] & at_or_before(entry_seq[i], dec(v)) then
           entry_valid[i] := false;
@@ -382,13 +369,6 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
       fill := inc(fill);
     endif;
 
-    -- offer to the upstream builder, withdrawn for a cycle after any change
-    offer_valid := send != fill & !start & !acknowledged & !timeout & !completed;
-    if offer_valid then
-      offer_seq := send;
-    else
-      undefine offer_seq;
-    endif;
     base := new_base;
     send := new_send;
 
@@ -416,7 +396,8 @@ invariant "entries hold exactly the copied, unreleased containers"
 invariant "pointers in order"
   dist(send, base) <= dist(next, base) &
   dist(next, base) <= dist(fill, base) &
-  dist(fill, base) <= WINDOW &
+  dist(fill, base) <= dist(copy_seq, base) &
+  dist(copy_seq, base) <= WINDOW &
   dist(far_expect, base) <= dist(next, base);
 
 liveness "containers keep reaching the far end" progress;

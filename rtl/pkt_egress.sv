@@ -232,7 +232,7 @@ module pkt_egress
 
       pkt_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (push_valid[master] & (tail_q == entry[1:0])),
+        .enable      ((push_valid[master] & (tail_q == entry[1:0])) | ~rst_n),
         .test_enable (scan_en),
         .gclk        (entry_clock)
       );
@@ -336,7 +336,7 @@ module pkt_egress
 
     pkt_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push_valid[STREAM_CTL] & (ctl_tail_q == entry[1:0])),
+      .enable      ((push_valid[STREAM_CTL] & (ctl_tail_q == entry[1:0])) | ~rst_n),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );

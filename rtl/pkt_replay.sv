@@ -61,45 +61,57 @@ module pkt_replay #(
     return bits;
   endfunction
 
-  localparam int INDEX_BITS = index_bits(REPLAY_WINDOW);
-  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(REPLAY_WINDOW - 1);
+  // the copy runs one container beyond the window, so that the copy that a
+  // returning acknowledge lets through is already done; below 64 that slot is
+  // never outstanding
+  localparam int ENTRIES = (REPLAY_WINDOW < 64) ? REPLAY_WINDOW + 1 : REPLAY_WINDOW;
+  localparam int INDEX_BITS = index_bits(ENTRIES);
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(ENTRIES - 1);
   localparam logic [7:0] WINDOW_SIZE = 8'(REPLAY_WINDOW);
+  localparam logic [7:0] COPY_LIMIT = 8'(ENTRIES);
 
-  // sequence state
+  // sequence state. the window runs on internal numbers, which are the numbers
+  // on the link plus number_offset_q; a load changes only the offset, so that
+  // containers copied and not yet sent keep their slots
   logic        tx_known_q;
   logic        rx_known_q;
   logic        quiet_q;
   logic [7:0]  base_q;
   logic [7:0]  next_q;
-  logic [7:0]  fill_q;
   logic [7:0]  send_q;
+  logic [7:0]  fill_q;
+  logic [7:0]  copy_seq_q;
+  logic [7:0]  number_offset_q;
   logic [7:0]  expect_q;
   logic        ack_owed_q;
   logic        nak_owed_q;
+  logic        nak_done_q;
   logic [15:0] timer_q;
 
   // window entries
-  logic [REPLAY_WINDOW-1:0] entry_valid_q;
-  logic [7:0]               entry_seq   [REPLAY_WINDOW];
-  logic [5:0]               entry_count [REPLAY_WINDOW];
-  logic [REPLAY_WINDOW-1:0] entry_first;
-  logic [REPLAY_WINDOW-1:0] entry_last;
-  logic [INDEX_BITS-1:0]    alloc_index_q;
+  logic [ENTRIES-1:0]    entry_valid_q;
+  logic [7:0]            entry_seq   [ENTRIES];
+  logic [5:0]            entry_count [ENTRIES];
+  logic [ENTRIES-1:0]    entry_first;
+  logic [ENTRIES-1:0]    entry_last;
+  logic [INDEX_BITS-1:0] alloc_index_q;
 
-  // copy from the control ingress buffer
-  logic       copy_active_q;
-  logic [3:0] copy_word_q;
-  logic [3:0] copy_last_word_q;
-  logic [5:0] copy_count_q;
-  logic       copy_first_q;
-  logic       copy_last_q;
+  // copy from the control ingress buffer: request, ingress access, replay
+  // macro write
   logic       copy_read_valid_q;
+  logic [5:0] copy_read_slot_q;
   logic [3:0] copy_read_word_q;
   logic       copy_read_end_q;
+  logic [7:0] copy_read_desc_q;
   logic       copy_data_valid_q;
+  logic [5:0] copy_data_slot_q;
   logic [3:0] copy_data_word_q;
   logic       copy_data_end_q;
+  logic [7:0] copy_data_desc_q;
   logic       copy_write_end_q;
+  logic [5:0] copy_write_slot_q;
+  logic [7:0] copy_write_desc_q;
+  logic [3:0] copy_word_q;
 
   // transmission reads
   logic       tx_active_q;
@@ -121,19 +133,14 @@ module pkt_replay #(
   logic [31:0] store_dout   [4];
   logic [31:0] store_data_q [4];
 
-  // offer to the upstream builder
-  logic       offer_valid_q;
-  logic [7:0] offer_seq_q;
-  logic [5:0] offer_count_q;
-  logic       offer_first_q;
-  logic       offer_last_q;
-
   logic [4:0] count_event_q;
 
   // acknowledge field
   logic       ack_usable;
+  logic [7:0] ack_number;
   logic [7:0] ack_base;
   logic [7:0] ack_last;
+  logic [7:0] release_last;
   logic       ack_in_range;
   logic       ack_apply;
   logic       ack_learn;
@@ -142,8 +149,12 @@ module pkt_replay #(
   logic       nak_retransmit;
 
   assign ack_usable = ack_event & ~seq_load & ~quiet_q;
-  assign ack_base = ack_is_nak ? ack_seq : ack_seq + 8'd1;
-  assign ack_last = ack_is_nak ? ack_seq - 8'd1 : ack_seq;
+  assign ack_number = ack_seq + number_offset_q;
+  assign ack_base = ack_is_nak ? ack_number : ack_number + 8'd1;
+  assign ack_last = ack_is_nak ? ack_number - 8'd1 : ack_number;
+
+  // a load releases the outstanding containers through the same compare
+  assign release_last = seq_load ? next_q - 8'd1 : ack_last;
   assign ack_in_range = (ack_base - base_q) <= (next_q - base_q);
   assign ack_apply = ack_usable & tx_known_q & ack_in_range;
   assign ack_learn = ack_usable & ~tx_known_q;
@@ -152,13 +163,13 @@ module pkt_replay #(
   assign nak_retransmit = ack_apply & ack_is_nak & (ack_base != next_q);
 
   // one-cycle compare of every entry against the acknowledge
-  logic [REPLAY_WINDOW-1:0] release_entry;
-  logic [REPLAY_WINDOW-1:0] send_match;
+  logic [ENTRIES-1:0] release_entry;
+  logic [ENTRIES-1:0] send_match;
 
-  for (genvar i = 0; i < REPLAY_WINDOW; i++) begin : g_compare
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
     logic [7:0] behind;
 
-    assign behind = ack_last - entry_seq[i];
+    assign behind = release_last - entry_seq[i];
     assign release_entry[i] = entry_valid_q[i] & ~behind[7];
     assign send_match[i] = entry_valid_q[i] & (entry_seq[i] == send_q);
   end
@@ -180,43 +191,43 @@ module pkt_replay #(
   logic       first_transmission;
   logic [7:0] send_started;
   logic [7:0] next_started;
+  logic       send_behind;
 
   assign first_transmission = tx_start & (send_q == next_q);
   assign send_started = tx_start ? send_q + 8'd1 : send_q;
   assign next_started = first_transmission ? next_q + 8'd1 : next_q;
+  assign send_behind = (send_started - base_q) < (ack_base - base_q);
 
-  // copy
+  // copy: one word a cycle of the ingress head container. a transmission read
+  // on the copy's macro wins, and the copy waits while its slot is still being
+  // read (possible for windows of 32 and above, where an acknowledge can
+  // release the container being sent)
   logic       copy_room;
-  logic       copy_busy;
-  logic       copy_begin;
   logic       copy_blocked;
+  logic       copy_end;
   logic       copy_complete;
-  logic [1:0] copy_macro;
 
-  assign copy_macro = fill_q[1:0];
-  assign copy_room = (fill_q - base_q) < WINDOW_SIZE;
-  assign copy_busy = copy_active_q | copy_read_valid_q | copy_data_valid_q | copy_write_end_q;
-  assign copy_begin = ~copy_busy & copy_avail & tx_known_q & copy_room & ~seq_load;
-
-  // a transmission read on the copy's macro wins, and the copy waits while
-  // its slot is still being read (possible for windows above 32)
-  assign copy_blocked = (tx_rd_en & (tx_slot_q[1:0] == copy_macro)) | (tx_active_q & (tx_slot_q == fill_q[5:0]));
-  assign copy_rd_en = copy_active_q & ~copy_blocked & ~seq_load;
+  assign copy_room = (copy_seq_q - base_q) < COPY_LIMIT;
+  assign copy_blocked = (tx_rd_en & (tx_slot_q[1:0] == copy_seq_q[1:0])) | (tx_active_q & (tx_slot_q == copy_seq_q[5:0]));
+  assign copy_rd_en = copy_avail & tx_known_q & copy_room & ~copy_blocked;
   assign copy_rd_word = copy_word_q;
-  assign copy_complete = copy_write_end_q & ~seq_load;
-  assign copy_done = copy_complete;
+  assign copy_end = copy_word_q == copy_count[5:2];
+  assign copy_done = copy_rd_en & copy_end;
+  assign copy_complete = copy_write_end_q;
 
   // receive sequence
   logic [7:0] rx_diff;
   logic       rx_usable;
   logic       rx_duplicate;
+  logic       rx_failed;
   logic       rx_nak;
 
   assign rx_usable = ctl_rx_done & ~quiet_q;
   assign rx_diff = ctl_rx_seq - expect_q;
   assign ctl_rx_accept = rx_usable & ctl_rx_good & (~rx_known_q | (rx_diff == 8'd0));
   assign rx_duplicate = rx_usable & rx_known_q & ctl_rx_good & rx_diff[7];
-  assign rx_nak = rx_usable & rx_known_q & (~ctl_rx_good | ((rx_diff != 8'd0) & ~rx_diff[7]));
+  assign rx_failed = rx_usable & rx_known_q & (~ctl_rx_good | ((rx_diff != 8'd0) & ~rx_diff[7]));
+  assign rx_nak = rx_failed & ~nak_done_q;
 
   // sequence numbers and window
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,15 +236,26 @@ module pkt_replay #(
       quiet_q <= 1'b1;
       base_q <= 8'd0;
       next_q <= 8'd0;
-      fill_q <= 8'd0;
       send_q <= 8'd0;
+      fill_q <= 8'd0;
+      copy_seq_q <= 8'd0;
+      copy_word_q <= 4'd0;
+      number_offset_q <= 8'd0;
     end else if (seq_load) begin
       tx_known_q <= 1'b1;
       quiet_q <= 1'b0;
-      base_q <= seq_init_next;
-      next_q <= seq_init_next;
-      fill_q <= seq_init_next;
-      send_q <= seq_init_next;
+      number_offset_q <= next_q - seq_init_next;
+      base_q <= next_q;
+      send_q <= next_q;
+      if (copy_complete) begin
+        fill_q <= fill_q + 8'd1;
+      end
+      if (copy_done) begin
+        copy_seq_q <= copy_seq_q + 8'd1;
+      end
+      if (copy_rd_en) begin
+        copy_word_q <= copy_end ? 4'd0 : copy_word_q + 4'd1;
+      end
     end else begin
       if (quiet_end) begin
         quiet_q <= 1'b0;
@@ -242,19 +264,26 @@ module pkt_replay #(
         tx_known_q <= 1'b1;
         base_q <= ack_base;
         next_q <= ack_base;
-        fill_q <= ack_base;
         send_q <= ack_base;
+        fill_q <= ack_base;
+        copy_seq_q <= ack_base;
       end else begin
         next_q <= next_started;
         if (copy_complete) begin
           fill_q <= fill_q + 8'd1;
+        end
+        if (copy_done) begin
+          copy_seq_q <= copy_seq_q + 8'd1;
+        end
+        if (copy_rd_en) begin
+          copy_word_q <= copy_end ? 4'd0 : copy_word_q + 4'd1;
         end
         if (ack_apply) begin
           base_q <= ack_base;
         end
         if (ack_apply & ack_is_nak) begin
           send_q <= ack_base;
-        end else if (ack_apply & ((send_started - base_q) < (ack_base - base_q))) begin
+        end else if (ack_apply & send_behind) begin
           send_q <= ack_base;
         end else if (timeout_fire) begin
           send_q <= base_q;
@@ -284,14 +313,11 @@ module pkt_replay #(
     if (!rst_n) begin
       entry_valid_q <= '0;
       alloc_index_q <= '0;
-    end else if (seq_load) begin
-      entry_valid_q <= '0;
-      alloc_index_q <= '0;
     end else begin
-      for (int i = 0; i < REPLAY_WINDOW; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (copy_complete & (alloc_index_q == INDEX_BITS'(i))) begin
           entry_valid_q[i] <= 1'b1;
-        end else if (ack_apply & release_entry[i]) begin
+        end else if ((ack_apply | seq_load) & release_entry[i]) begin
           entry_valid_q[i] <= 1'b0;
         end
       end
@@ -301,7 +327,7 @@ module pkt_replay #(
     end
   end
 
-  for (genvar i = 0; i < REPLAY_WINDOW; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic       entry_clk;
     logic       entry_load;
     logic [7:0] seq_q;
@@ -311,9 +337,10 @@ module pkt_replay #(
 
     assign entry_load = copy_complete & (alloc_index_q == INDEX_BITS'(i));
 
+    // held open in reset so that the contents clear
     pkt_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (entry_load | ~rst_n),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -326,9 +353,9 @@ module pkt_replay #(
         last_q <= 1'b0;
       end else begin
         seq_q <= fill_q;
-        count_q <= copy_count_q;
-        first_q <= copy_first_q;
-        last_q <= copy_last_q;
+        count_q <= copy_write_desc_q[5:0];
+        first_q <= copy_write_desc_q[6];
+        last_q <= copy_write_desc_q[7];
       end
     end
 
@@ -338,55 +365,41 @@ module pkt_replay #(
     assign entry_last[i] = last_q;
   end
 
-  // copy engine
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_active_q <= 1'b0;
-      copy_word_q <= 4'd0;
-      copy_last_word_q <= 4'd0;
-      copy_count_q <= 6'd0;
-      copy_first_q <= 1'b0;
-      copy_last_q <= 1'b0;
-    end else if (seq_load) begin
-      copy_active_q <= 1'b0;
-      copy_word_q <= 4'd0;
-    end else if (copy_begin) begin
-      copy_active_q <= 1'b1;
-      copy_word_q <= 4'd0;
-      copy_last_word_q <= copy_count[5:2];
-      copy_count_q <= copy_count;
-      copy_first_q <= copy_first;
-      copy_last_q <= copy_last;
-    end else if (copy_rd_en) begin
-      copy_word_q <= copy_word_q + 4'd1;
-      if (copy_word_q == copy_last_word_q) begin
-        copy_active_q <= 1'b0;
-      end
-    end
-  end
-
+  // copy pipeline; a container's count and flags travel with its last word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_read_valid_q <= 1'b0;
+      copy_read_slot_q <= 6'd0;
       copy_read_word_q <= 4'd0;
       copy_read_end_q <= 1'b0;
+      copy_read_desc_q <= 8'd0;
       copy_data_valid_q <= 1'b0;
+      copy_data_slot_q <= 6'd0;
       copy_data_word_q <= 4'd0;
       copy_data_end_q <= 1'b0;
+      copy_data_desc_q <= 8'd0;
       copy_write_end_q <= 1'b0;
+      copy_write_slot_q <= 6'd0;
+      copy_write_desc_q <= 8'd0;
     end else begin
       copy_read_valid_q <= copy_rd_en;
+      copy_read_slot_q <= copy_seq_q[5:0];
       copy_read_word_q <= copy_word_q;
-      copy_read_end_q <= copy_word_q == copy_last_word_q;
-      copy_data_valid_q <= copy_read_valid_q & ~seq_load;
+      copy_read_end_q <= copy_end;
+      copy_read_desc_q <= {copy_last, copy_first, copy_count};
+      copy_data_valid_q <= copy_read_valid_q;
+      copy_data_slot_q <= copy_read_slot_q;
       copy_data_word_q <= copy_read_word_q;
       copy_data_end_q <= copy_read_end_q;
-      copy_write_end_q <= copy_data_valid_q & copy_data_end_q & ~seq_load;
+      copy_data_desc_q <= copy_read_desc_q;
+      copy_write_end_q <= copy_data_valid_q & copy_data_end_q;
+      copy_write_slot_q <= copy_data_slot_q;
+      copy_write_desc_q <= copy_data_desc_q;
     end
   end
 
-  // transmission reads, delayed two cycles so that a copy decided in the
-  // cycle of the request reaches the macros in the same cycle as the read
+  // transmission reads, delayed two cycles so that a copy requested in the
+  // cycle of the read request reaches the macros in the same cycle as the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_active_q <= 1'b0;
@@ -429,7 +442,7 @@ module pkt_replay #(
     logic write_here;
 
     assign read_here = read_delay2_valid_q & (read_delay2_slot_q[1:0] == 2'(m));
-    assign write_here = copy_data_valid_q & ~seq_load & (copy_macro == 2'(m));
+    assign write_here = copy_data_valid_q & (copy_data_slot_q[1:0] == 2'(m));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -442,7 +455,7 @@ module pkt_replay #(
         if (read_here) begin
           store_addr_q[m] <= {read_delay2_slot_q[5:2], read_delay2_word_q};
         end else begin
-          store_addr_q[m] <= {fill_q[5:2], copy_data_word_q};
+          store_addr_q[m] <= {copy_data_slot_q[5:2], copy_data_word_q};
         end
       end
     end
@@ -464,14 +477,16 @@ module pkt_replay #(
 
   assign tx_rd_data = store_data_q[read_data_macro_q];
 
-  // the copy decision keeps a copy write off the macro of a transmission read
+  // the copy request keeps a copy write off the macro of a transmission read,
+  // and containers complete in number order
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read_delay2_valid_q & copy_data_valid_q & (read_delay2_slot_q[1:0] == copy_macro)));
+      assert (!(read_delay2_valid_q & copy_data_valid_q & (read_delay2_slot_q[1:0] == copy_data_slot_q[1:0])));
+      assert (!(copy_complete & (copy_write_slot_q != fill_q[5:0])));
     end
   end
 
-  // offer, withdrawn for a cycle after anything that moves the send pointer
+  // offer to the upstream builder, from the registers of this cycle
   logic [5:0] match_count;
   logic       match_first;
   logic       match_last;
@@ -480,48 +495,46 @@ module pkt_replay #(
     match_count = 6'd0;
     match_first = 1'b0;
     match_last = 1'b0;
-    for (int i = 0; i < REPLAY_WINDOW; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       match_count = match_count | (send_match[i] ? entry_count[i] : 6'd0);
       match_first = match_first | (send_match[i] & entry_first[i]);
       match_last = match_last | (send_match[i] & entry_last[i]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offer_valid_q <= 1'b0;
-      offer_seq_q <= 8'd0;
-      offer_count_q <= 6'd0;
-      offer_first_q <= 1'b0;
-      offer_last_q <= 1'b0;
-    end else begin
-      offer_valid_q <= tx_known_q & (send_q != fill_q) & ~tx_start & ~ack_apply & ~timeout_fire & ~copy_complete & ~seq_load;
-      offer_seq_q <= send_q;
-      offer_count_q <= match_count;
-      offer_first_q <= match_first;
-      offer_last_q <= match_last;
-    end
-  end
+  assign offer_valid = tx_known_q & (send_q != fill_q) & ((send_q - base_q) < WINDOW_SIZE) & ~seq_load;
+  assign offer_seq = send_q - number_offset_q;
+  assign offer_count = match_count;
+  assign offer_first = match_first;
+  assign offer_last = match_last;
 
-  // receive sequence and the acknowledge owed
+  // receive sequence and the acknowledge owed. a NAK becomes owed at most once
+  // for each expected number and is dropped when the number advances
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_known_q <= 1'b0;
       expect_q <= 8'd0;
       ack_owed_q <= 1'b0;
       nak_owed_q <= 1'b0;
+      nak_done_q <= 1'b0;
     end else if (seq_load) begin
       rx_known_q <= 1'b1;
       expect_q <= seq_init_expect;
       ack_owed_q <= 1'b1;
       nak_owed_q <= 1'b0;
+      nak_done_q <= 1'b0;
+    end else if (ctl_rx_accept) begin
+      rx_known_q <= 1'b1;
+      expect_q <= ctl_rx_seq + 8'd1;
+      ack_owed_q <= 1'b1;
+      nak_owed_q <= 1'b0;
+      nak_done_q <= 1'b0;
     end else begin
-      if (ctl_rx_accept) begin
-        rx_known_q <= 1'b1;
-        expect_q <= ctl_rx_seq + 8'd1;
-      end
-      ack_owed_q <= (ack_owed_q & ~ack_taken) | ctl_rx_accept | rx_duplicate;
+      ack_owed_q <= (ack_owed_q & ~ack_taken) | rx_duplicate;
       nak_owed_q <= (nak_owed_q & ~ack_taken) | rx_nak;
+      if (rx_nak) begin
+        nak_done_q <= 1'b1;
+      end
     end
   end
 
@@ -530,19 +543,13 @@ module pkt_replay #(
     if (!rst_n) begin
       count_event_q <= 5'd0;
     end else begin
-      count_event_q[0] <= rx_duplicate & ~seq_load;
-      count_event_q[1] <= rx_nak & ~seq_load & ~(nak_owed_q & ~ack_taken);
+      count_event_q[0] <= rx_duplicate;
+      count_event_q[1] <= rx_nak;
       count_event_q[2] <= ack_ignored;
       count_event_q[3] <= tx_start & ~first_transmission;
       count_event_q[4] <= timeout_fire;
     end
   end
-
-  assign offer_valid = offer_valid_q;
-  assign offer_seq = offer_seq_q;
-  assign offer_count = offer_count_q;
-  assign offer_first = offer_first_q;
-  assign offer_last = offer_last_q;
 
   assign hdr_nak = rx_known_q & nak_owed_q;
   assign hdr_ack = rx_known_q & ~nak_owed_q;
@@ -552,7 +559,7 @@ module pkt_replay #(
   assign tx_known = tx_known_q;
   assign rx_known = rx_known_q;
   assign outstanding = 7'(next_q - base_q);
-  assign next_seq = next_q;
+  assign next_seq = next_q - number_offset_q;
   assign expect_seq = expect_q;
   assign count_event = count_event_q;
 

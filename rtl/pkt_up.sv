@@ -77,98 +77,128 @@ module pkt_up (
     return row;
   endfunction
 
-  // Ethernet ingress, two macros banked by container
-  logic       eth_wr_valid;
-  logic [4:0] eth_wr_container;
-  logic [3:0] eth_wr_word;
+  // Ethernet ingress, a ring of 512 words over two macros, word address bit 0
+  // selecting the macro
+  logic        eth_wr_valid;
+  logic [8:0]  eth_wr_addr;
   logic [31:0] eth_wr_data;
-  logic       eth_wr_accept;
-  logic       eth_head_valid;
-  logic [4:0] eth_head_container;
-  logic [5:0] eth_head_count;
-  logic       eth_head_first;
-  logic       eth_head_last;
-  logic       eth_head_pop;
-  logic       eth_release;
+  logic        eth_wr_accept;
+  logic        eth_head_valid;
+  logic [8:0]  eth_head_addr;
+  logic [5:0]  eth_head_count;
+  logic        eth_head_first;
+  logic        eth_head_last;
+  logic        eth_head_pop;
+  logic        eth_release;
+  logic [3:0]  eth_release_last_word;
 
   pkt_up_ingress #(
-    .CONTAINER_BITS (5)
+    .ADDR_BITS (9),
+    .DESC_BITS (6)
   ) u_eth_ingress (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .s_tdata        (eth_up_tdata),
-    .s_tkeep        (eth_up_tkeep),
-    .s_tvalid       (eth_up_tvalid),
-    .s_tlast        (eth_up_tlast),
-    .s_tready       (eth_up_tready),
-    .wr_valid       (eth_wr_valid),
-    .wr_container   (eth_wr_container),
-    .wr_word        (eth_wr_word),
-    .wr_data        (eth_wr_data),
-    .wr_accept      (eth_wr_accept),
-    .head_valid     (eth_head_valid),
-    .head_container (eth_head_container),
-    .head_count     (eth_head_count),
-    .head_first     (eth_head_first),
-    .head_last      (eth_head_last),
-    .head_pop       (eth_head_pop),
-    .head_release   (eth_release)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .s_tdata           (eth_up_tdata),
+    .s_tkeep           (eth_up_tkeep),
+    .s_tvalid          (eth_up_tvalid),
+    .s_tlast           (eth_up_tlast),
+    .s_tready          (eth_up_tready),
+    .wr_valid          (eth_wr_valid),
+    .wr_addr           (eth_wr_addr),
+    .wr_data           (eth_wr_data),
+    .wr_accept         (eth_wr_accept),
+    .wr_words          (),
+    .head_valid        (eth_head_valid),
+    .head_addr         (eth_head_addr),
+    .head_count        (eth_head_count),
+    .head_first        (eth_head_first),
+    .head_last         (eth_head_last),
+    .head_pop          (eth_head_pop),
+    .release_en        (eth_release),
+    .release_last_word (eth_release_last_word)
   );
 
   // control ingress, one macro of 16 containers
-  logic       ctl_wr_valid;
-  logic [3:0] ctl_wr_container;
-  logic [3:0] ctl_wr_word;
+  logic        ctl_wr_valid;
+  logic [7:0]  ctl_wr_addr;
   logic [31:0] ctl_wr_data;
-  logic       ctl_wr_accept;
-  logic [3:0] ctl_head_container;
+  logic        ctl_wr_accept;
+  logic [3:0]  ctl_wr_words;
+  logic        ctl_head_valid;
+  logic [7:0]  ctl_head_addr;
+  logic [5:0]  ctl_head_count;
+  logic        ctl_head_first;
+  logic        ctl_head_last;
 
   pkt_up_ingress #(
-    .CONTAINER_BITS (4)
+    .ADDR_BITS (8),
+    .DESC_BITS (4)
   ) u_ctl_ingress (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .s_tdata        (ctl_up_tdata),
-    .s_tkeep        (ctl_up_tkeep),
-    .s_tvalid       (ctl_up_tvalid),
-    .s_tlast        (ctl_up_tlast),
-    .s_tready       (ctl_up_tready),
-    .wr_valid       (ctl_wr_valid),
-    .wr_container   (ctl_wr_container),
-    .wr_word        (ctl_wr_word),
-    .wr_data        (ctl_wr_data),
-    .wr_accept      (ctl_wr_accept),
-    .head_valid     (copy_avail),
-    .head_container (ctl_head_container),
-    .head_count     (copy_count),
-    .head_first     (copy_first),
-    .head_last      (copy_last),
-    .head_pop       (copy_done),
-    .head_release   (copy_done)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .s_tdata           (ctl_up_tdata),
+    .s_tkeep           (ctl_up_tkeep),
+    .s_tvalid          (ctl_up_tvalid),
+    .s_tlast           (ctl_up_tlast),
+    .s_tready          (ctl_up_tready),
+    .wr_valid          (ctl_wr_valid),
+    .wr_addr           (ctl_wr_addr),
+    .wr_data           (ctl_wr_data),
+    .wr_accept         (ctl_wr_accept),
+    .wr_words          (ctl_wr_words),
+    .head_valid        (ctl_head_valid),
+    .head_addr         (ctl_head_addr),
+    .head_count        (ctl_head_count),
+    .head_first        (ctl_head_first),
+    .head_last         (ctl_head_last),
+    .head_pop          (copy_done),
+    .release_en        (copy_done),
+    .release_last_word (ctl_head_count[5:2])
   );
 
-  // word pipeline: stage 1 requests replay reads, stage 4 is the macro
-  // operation, stage 6 has the read data and builds the word
-  logic        token_valid_q  [1:6];
-  logic [1:0]  token_kind_q   [1:6];
-  logic [31:0] token_header_q [1:6];
-  logic        token_bank_q   [1:6];
-  logic [7:0]  token_addr_q   [1:6];
-  logic        token_end_q    [1:6];
+  // copy source: the head container, also while it is still being written.
+  // copy_word_q follows the word that pkt_replay requests next
+  logic [3:0] copy_word_q;
+  logic [7:0] copy_addr;
+
+  assign copy_avail = ctl_head_valid ? (copy_word_q <= ctl_head_count[5:2]) : (copy_word_q < ctl_wr_words);
+  assign copy_count = ctl_head_valid ? ctl_head_count : 6'd63;
+  assign copy_first = ctl_head_first;
+  assign copy_last = ctl_head_last;
+  assign copy_addr = ctl_head_addr + {4'd0, copy_rd_word};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_word_q <= 4'd0;
+    end else if (copy_done) begin
+      copy_word_q <= 4'd0;
+    end else if (copy_rd_en) begin
+      copy_word_q <= copy_rd_word + 4'd1;
+    end
+  end
+
+  // word pipeline: stage 1 requests replay reads, stage 3 Ethernet reads,
+  // stage 6 has the read data
+  logic        token_valid_q   [1:6];
+  logic [1:0]  token_kind_q    [1:6];
+  logic [31:0] token_header_q  [1:6];
+  logic [8:0]  token_addr_q    [1:6];
+  logic        token_end_q     [1:6];
   logic        token_release_q [1:6];
+  logic [3:0]  token_words_q   [1:6];
 
   // sequencer
   logic [1:0]  state_q;
   logic [3:0]  slot_q;
   logic        payload_ctl_q;
   logic        payload_eth_q;
-  logic [4:0]  payload_container_q;
+  logic [8:0]  payload_base_q;
   logic [3:0]  payload_word_q;
   logic [3:0]  payload_last_word_q;
   logic [3:0]  credits_used_q;
-  logic        count_event_q;
+  logic [3:0]  headers_pending_q;
 
   logic        credit;
   logic [1:0]  slot_use;
@@ -180,7 +210,7 @@ module pkt_up (
   logic        header_issue;
   logic [1:0]  issue_kind;
   logic [31:0] issue_header;
-  logic [7:0]  issue_addr;
+  logic [8:0]  issue_addr;
   logic        issue_end;
   logic        issue_release;
   logic [1:0]  header_kind;
@@ -190,11 +220,13 @@ module pkt_up (
   logic [7:0]  header_seq;
   logic        out_take;
 
+  // an acknowledge-only container goes out in any slot when nothing is ready;
+  // a header already on its way carries the acknowledge instead
   assign credit = credits_used_q < CREDITS;
   assign slot_use = up_schedule[2 * slot_q +: 2];
   assign send_ctl = slot_use[0] & offer_valid;
   assign send_eth = slot_use[1] & eth_head_valid & ~send_ctl;
-  assign send_ack = (slot_use != 2'd0) & ack_owed & ~send_ctl & ~send_eth;
+  assign send_ack = ack_owed & (headers_pending_q == 4'd0) & ~offer_valid & ~eth_head_valid;
   assign send_any = send_ctl | send_eth | send_ack;
   assign header_issue = (state_q == STATE_IDLE) & credit & send_any;
   assign issue = credit & (header_issue | (state_q == STATE_PAYLOAD) | (state_q == STATE_CRC));
@@ -221,7 +253,8 @@ module pkt_up (
     end
   end
 
-  assign issue_header = {slot_q, hdr_ack_seq, header_seq, hdr_nak, hdr_ack, header_last, header_first, header_count, header_kind};
+  // the acknowledge fields are filled in when the header is offered
+  assign issue_header = {slot_q, 8'd0, header_seq, 2'b00, header_last, header_first, header_count, header_kind};
 
   always_comb begin
     if (state_q == STATE_IDLE) begin
@@ -235,13 +268,12 @@ module pkt_up (
     end
   end
 
-  assign issue_addr = {payload_container_q[4:1], payload_word_q};
+  assign issue_addr = payload_base_q + {5'd0, payload_word_q};
   assign issue_end = payload_word_q == payload_last_word_q;
   assign issue_release = (state_q == STATE_CRC) & payload_eth_q;
 
   assign tx_start = header_issue & send_ctl;
   assign eth_head_pop = header_issue & send_eth;
-  assign ack_taken = header_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,7 +281,7 @@ module pkt_up (
       slot_q <= 4'd0;
       payload_ctl_q <= 1'b0;
       payload_eth_q <= 1'b0;
-      payload_container_q <= 5'd0;
+      payload_base_q <= 9'd0;
       payload_word_q <= 4'd0;
       payload_last_word_q <= 4'd0;
     end else if (state_q == STATE_IDLE) begin
@@ -259,7 +291,7 @@ module pkt_up (
       if (header_issue) begin
         payload_ctl_q <= send_ctl;
         payload_eth_q <= send_eth;
-        payload_container_q <= eth_head_container;
+        payload_base_q <= send_eth ? eth_head_addr : 9'd0;
         payload_word_q <= 4'd0;
         payload_last_word_q <= header_count[5:2];
         state_q <= send_ack ? STATE_CRC : STATE_PAYLOAD;
@@ -279,10 +311,10 @@ module pkt_up (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits_used_q <= 4'd0;
-      count_event_q <= 1'b0;
+      headers_pending_q <= 4'd0;
     end else begin
       credits_used_q <= credits_used_q + {3'd0, issue} - {3'd0, out_take};
-      count_event_q <= header_issue;
+      headers_pending_q <= headers_pending_q + {3'd0, header_issue} - {3'd0, ack_taken};
     end
   end
 
@@ -292,27 +324,27 @@ module pkt_up (
         token_valid_q[s] <= 1'b0;
         token_kind_q[s] <= TOKEN_HEADER;
         token_header_q[s] <= 32'd0;
-        token_bank_q[s] <= 1'b0;
-        token_addr_q[s] <= 8'd0;
+        token_addr_q[s] <= 9'd0;
         token_end_q[s] <= 1'b0;
         token_release_q[s] <= 1'b0;
+        token_words_q[s] <= 4'd0;
       end
     end else begin
       token_valid_q[1] <= issue;
       token_kind_q[1] <= issue_kind;
       token_header_q[1] <= issue_header;
-      token_bank_q[1] <= payload_container_q[0];
       token_addr_q[1] <= issue_addr;
       token_end_q[1] <= issue_end;
       token_release_q[1] <= issue_release;
+      token_words_q[1] <= payload_last_word_q;
       for (int s = 2; s <= 6; s++) begin
         token_valid_q[s] <= token_valid_q[s-1];
         token_kind_q[s] <= token_kind_q[s-1];
         token_header_q[s] <= token_header_q[s-1];
-        token_bank_q[s] <= token_bank_q[s-1];
         token_addr_q[s] <= token_addr_q[s-1];
         token_end_q[s] <= token_end_q[s-1];
         token_release_q[s] <= token_release_q[s-1];
+        token_words_q[s] <= token_words_q[s-1];
       end
     end
   end
@@ -321,9 +353,10 @@ module pkt_up (
   assign tx_rd_word = token_addr_q[1][3:0];
   assign tx_rd_last = token_end_q[1];
 
-  // an Ethernet container's storage is freed once its CRC word has passed the
+  // an Ethernet container's words are freed once its CRC token has passed the
   // macro stage, after its last read
   assign eth_release = token_valid_q[4] & (token_kind_q[4] == TOKEN_CRC) & token_release_q[4];
+  assign eth_release_last_word = token_words_q[4];
 
   // Ethernet macros: a read of stage 3 wins over the ingress write
   logic        eth_en_q   [2];
@@ -335,14 +368,14 @@ module pkt_up (
   logic        eth_read_stage3;
 
   assign eth_read_stage3 = token_valid_q[3] & (token_kind_q[3] == TOKEN_ETH);
-  assign eth_wr_accept = eth_wr_valid & ~(eth_read_stage3 & (token_bank_q[3] == eth_wr_container[0]));
+  assign eth_wr_accept = eth_wr_valid & ~(eth_read_stage3 & (token_addr_q[3][0] == eth_wr_addr[0]));
 
   for (genvar b = 0; b < 2; b++) begin : g_eth
     logic read_here;
     logic write_here;
 
-    assign read_here = eth_read_stage3 & (token_bank_q[3] == 1'(b));
-    assign write_here = eth_wr_accept & (eth_wr_container[0] == 1'(b));
+    assign read_here = eth_read_stage3 & (token_addr_q[3][0] == 1'(b));
+    assign write_here = eth_wr_accept & (eth_wr_addr[0] == 1'(b));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -353,9 +386,9 @@ module pkt_up (
         eth_en_q[b] <= read_here | write_here;
         eth_we_q[b] <= write_here;
         if (read_here) begin
-          eth_addr_q[b] <= token_addr_q[3];
+          eth_addr_q[b] <= token_addr_q[3][8:1];
         end else begin
-          eth_addr_q[b] <= {eth_wr_container[4:1], eth_wr_word};
+          eth_addr_q[b] <= eth_wr_addr[8:1];
         end
       end
     end
@@ -382,15 +415,25 @@ module pkt_up (
     end
   end
 
-  // control macro: a copy read wins over the ingress write
+  // control macro: a copy read wins over the ingress write. a request for the
+  // word written in the cycle before takes it from the write register instead,
+  // so that a copy can trail the ingress without stopping it
   logic        ctl_en_q;
   logic        ctl_we_q;
   logic [7:0]  ctl_addr_q;
   logic [31:0] ctl_din_q;
   logic [31:0] ctl_dout;
   logic [31:0] ctl_data_q;
+  logic        ctl_written_q;
+  logic [7:0]  ctl_written_addr_q;
+  logic        copy_bypass;
+  logic        copy_read;
+  logic        bypass_valid_q [1:3];
+  logic [31:0] bypass_data_q  [1:3];
 
-  assign ctl_wr_accept = ctl_wr_valid & ~copy_rd_en;
+  assign copy_bypass = copy_rd_en & ctl_written_q & (ctl_written_addr_q == copy_addr);
+  assign copy_read = copy_rd_en & ~copy_bypass;
+  assign ctl_wr_accept = ctl_wr_valid & ~copy_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,15 +441,19 @@ module pkt_up (
       ctl_we_q <= 1'b0;
       ctl_addr_q <= 8'd0;
       ctl_din_q <= 32'd0;
+      ctl_written_q <= 1'b0;
+      ctl_written_addr_q <= 8'd0;
     end else begin
-      ctl_en_q <= copy_rd_en | ctl_wr_accept;
+      ctl_en_q <= copy_read | ctl_wr_accept;
       ctl_we_q <= ctl_wr_accept;
-      if (copy_rd_en) begin
-        ctl_addr_q <= {ctl_head_container, copy_rd_word};
+      if (copy_read) begin
+        ctl_addr_q <= copy_addr;
       end else begin
-        ctl_addr_q <= {ctl_wr_container, ctl_wr_word};
+        ctl_addr_q <= ctl_wr_addr;
       end
       ctl_din_q <= ctl_wr_data;
+      ctl_written_q <= ctl_wr_accept;
+      ctl_written_addr_q <= ctl_wr_addr;
     end
   end
 
@@ -423,47 +470,57 @@ module pkt_up (
     ctl_data_q <= ctl_dout;
   end
 
-  assign copy_rd_data = ctl_data_q;
-
-  // stage 6: word select and CRC
-  logic [31:0] crc_q;
-  logic [31:0] word;
-  logic [31:0] crc_state;
-  logic [31:0] crc_next;
-
-  always_comb begin
-    case (token_kind_q[6])
-      TOKEN_HEADER: word = token_header_q[6];
-      TOKEN_ETH: word = eth_data_q[token_bank_q[6]];
-      TOKEN_CTL: word = tx_rd_data;
-      default: word = ~crc_q;
-    endcase
-  end
-
-  assign crc_state = (token_kind_q[6] == TOKEN_HEADER) ? 32'hFFFFFFFF : crc_q;
-
-  for (genvar r = 0; r < 32; r++) begin : g_crc
-    localparam logic [31:0] ROW = crc_row(5'(r));
-    assign crc_next[r] = ^((crc_state ^ word) & ROW);
-  end
-
+  // bypass words follow the three cycles of a macro read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc_q <= 32'hFFFFFFFF;
-    end else if (token_valid_q[6] & (token_kind_q[6] != TOKEN_CRC)) begin
-      crc_q <= crc_next;
+      for (int s = 1; s <= 3; s++) begin
+        bypass_valid_q[s] <= 1'b0;
+      end
+    end else begin
+      bypass_valid_q[1] <= copy_bypass;
+      bypass_valid_q[2] <= bypass_valid_q[1];
+      bypass_valid_q[3] <= bypass_valid_q[2];
     end
   end
 
-  // output queue and the PCS register
-  logic [31:0] queue_q [QUEUE_DEPTH];
+  always_ff @(posedge clk) begin
+    bypass_data_q[1] <= ctl_din_q;
+    bypass_data_q[2] <= bypass_data_q[1];
+    bypass_data_q[3] <= bypass_data_q[2];
+  end
+
+  assign copy_rd_data = bypass_valid_q[3] ? bypass_data_q[3] : ctl_data_q;
+
+  // stage 6: word select into the output queue
+  logic [31:0] stage_word;
+
+  always_comb begin
+    case (token_kind_q[6])
+      TOKEN_HEADER: stage_word = token_header_q[6];
+      TOKEN_ETH: stage_word = eth_data_q[token_addr_q[6][0]];
+      TOKEN_CTL: stage_word = tx_rd_data;
+      default: stage_word = 32'd0;
+    endcase
+  end
+
+  // output queue, then the PCS register; the header takes the acknowledge of
+  // the cycle in which it is offered, and the CRC is folded in there
+  logic [31:0] queue_word_q [QUEUE_DEPTH];
+  logic [1:0]  queue_kind_q [QUEUE_DEPTH];
   logic [2:0]  queue_write_q;
   logic [2:0]  queue_read_q;
   logic [3:0]  queue_count_q;
   logic        out_valid_q;
   logic [31:0] out_data_q;
+  logic [31:0] crc_q;
+  logic        count_event_q;
   logic        out_free;
   logic        queue_pop;
+  logic [31:0] head_word;
+  logic [1:0]  head_kind;
+  logic [31:0] offer_word;
+  logic [31:0] crc_state;
+  logic [31:0] crc_next;
 
   // pcs_tx_ready enables the output register directly, since a valid and
   // ready handshake cannot wait a cycle for it
@@ -473,9 +530,30 @@ module pkt_up (
 
   always_ff @(posedge clk) begin
     if (token_valid_q[6]) begin
-      queue_q[queue_write_q] <= word;
+      queue_word_q[queue_write_q] <= stage_word;
+      queue_kind_q[queue_write_q] <= token_kind_q[6];
     end
   end
+
+  assign head_word = queue_word_q[queue_read_q];
+  assign head_kind = queue_kind_q[queue_read_q];
+
+  always_comb begin
+    case (head_kind)
+      TOKEN_HEADER: offer_word = {head_word[31:28], hdr_ack_seq, head_word[19:12], hdr_nak, hdr_ack, head_word[9:0]};
+      TOKEN_CRC: offer_word = ~crc_q;
+      default: offer_word = head_word;
+    endcase
+  end
+
+  assign crc_state = (head_kind == TOKEN_HEADER) ? 32'hFFFFFFFF : crc_q;
+
+  for (genvar r = 0; r < 32; r++) begin : g_crc
+    localparam logic [31:0] ROW = crc_row(5'(r));
+    assign crc_next[r] = ^((crc_state ^ offer_word) & ROW);
+  end
+
+  assign ack_taken = queue_pop & (head_kind == TOKEN_HEADER);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -484,6 +562,8 @@ module pkt_up (
       queue_count_q <= 4'd0;
       out_valid_q <= 1'b0;
       out_data_q <= 32'd0;
+      crc_q <= 32'hFFFFFFFF;
+      count_event_q <= 1'b0;
     end else begin
       if (token_valid_q[6]) begin
         queue_write_q <= queue_write_q + 3'd1;
@@ -494,10 +574,14 @@ module pkt_up (
       queue_count_q <= queue_count_q + {3'd0, token_valid_q[6]} - {3'd0, queue_pop};
       if (queue_pop) begin
         out_valid_q <= 1'b1;
-        out_data_q <= queue_q[queue_read_q];
+        out_data_q <= offer_word;
       end else if (out_free) begin
         out_valid_q <= 1'b0;
       end
+      if (queue_pop & (head_kind != TOKEN_CRC)) begin
+        crc_q <= crc_next;
+      end
+      count_event_q <= ack_taken;
     end
   end
 

@@ -554,8 +554,6 @@ module palette_pkt_tb;
   bit dut_synced = 0;
   bit dut_tx_known = 0;
   int dut_tx_known_edge = 0;
-  bit learn_started = 0;
-  int learn_edge = 0;
   logic [7:0] dut_base = 0;
   logic [7:0] dut_next = 0;
   int t_ref = 0;
@@ -576,14 +574,57 @@ module palette_pkt_tb;
   int total_timeouts = 0;
   int total_retx = 0;
 
+  // quiet time after each core reset: REPLAY_TIMEOUT cycles from the end of the reset, ended
+  // early by CONTROL.SEQ_LOAD; the far end sends no acknowledge field around its end, since the
+  // block judges a field some cycles after its trailer
+  localparam int QUIET_GUARD = 40;
+  bit quiet_active = 1;
+  int quiet_from = 0;
+  int quiet_end_cycle = 1 << 30;
+  int quiet_cut = 1 << 30;
+
+  function automatic bit quiet_at(input int edge_id);
+    return edge_id >= quiet_from && edge_id < quiet_end_cycle - QUIET_GUARD && edge_id < quiet_cut;
+  endfunction
+
+  function automatic bit quiet_guard_at(input int edge_id);
+    return edge_id >= quiet_end_cycle - QUIET_GUARD && edge_id < quiet_end_cycle + QUIET_GUARD
+           && edge_id < quiet_cut;
+  endfunction
+
+  // the reset value of REPLAY_TIMEOUT counts, since the registers are reset with the core
+  function automatic void quiet_start();
+    quiet_active = 1;
+    quiet_from = cycle;
+    quiet_end_cycle = cycle + 3 + 32'h0800;
+    quiet_cut = 1 << 30;
+  endfunction
+
+  // once the quiet time is over the far end repeats its acknowledge, which the block learns
+  function automatic void update_quiet();
+    if (quiet_active && (cycle >= quiet_end_cycle + QUIET_GUARD || cycle >= quiet_cut)) begin
+      quiet_active = 0;
+      fe_stale_active = 0;
+      if (cycle < quiet_cut) fe_sent_valid = 0;
+    end
+  endfunction
+
   function automatic void process_ack(input bit is_nak, input logic [7:0] value, input int edge_id);
     int span;
     int d;
+    if (quiet_guard_at(edge_id)) begin
+      fail($sformatf("testbench: acknowledge field at the end of the quiet time (cycle %0d, end %0d)", edge_id,
+                     quiet_end_cycle));
+      return;
+    end
+    if (quiet_at(edge_id)) begin
+      if (trace) $display("trace %0d: %s %02h inside the quiet time", edge_id, is_nak ? "NAK" : "ACK", value);
+      return;
+    end
     if (!dut_tx_known) begin
-      if (!learn_started) begin
-        learn_started = 1;
-        learn_edge = edge_id;
-      end
+      if (trace) $display("trace %0d: next-send number learned from %s %02h", edge_id, is_nak ? "NAK" : "ACK", value);
+      dut_tx_known = 1;
+      dut_tx_known_edge = edge_id;
       dut_base = is_nak ? value : value + 8'd1;
       dut_next = dut_base;
       t_ref = edge_id;
@@ -616,18 +657,11 @@ module palette_pkt_tb;
     end
   endfunction
 
-  // the next-send number becomes known a timeout after the first acknowledge field
-  always @(posedge clk_core) begin
-    if (learn_started && !dut_tx_known && cycle >= learn_edge + replay_timeout_reg) begin
-      dut_tx_known = 1;
-      dut_tx_known_edge = learn_edge + replay_timeout_reg - 1;
-    end
-  end
-
   // far end
   logic [7:0] fe_expected = 8'hF0;
   bit fe_stale_active = 0;
   logic [7:0] fe_stale_value = 0;
+  logic [7:0] fe_stale_first = 0;
   int fe_stale_last = 0;
   localparam int FE_STALE_STEP = 60;
   bit fe_mute = 0;
@@ -678,8 +712,15 @@ module palette_pkt_tb;
     return target;
   endfunction
 
+  // a field taken now reaches its trailer within 16 cycles
+  function automatic bit fe_holds_field();
+    update_quiet();
+    return quiet_active && quiet_guard_at(cycle) || quiet_active && quiet_guard_at(cycle + 16);
+  endfunction
+
   function automatic bit fe_wants_carrier();
     if (!fe_carriers) return 0;
+    if (fe_holds_field()) return 0;
     if (fe_oneshot_valid) return 1;
     if (fe_mute) return 0;
     return !fe_sent_valid || !fe_sent_ack || fe_sent_value != fe_ack_target();
@@ -690,6 +731,7 @@ module palette_pkt_tb;
     ack = 0;
     nak = 0;
     value = 0;
+    if (fe_holds_field()) return;
     if (!bad && fe_oneshot_valid) begin
       ack = !fe_oneshot_nak;
       nak = fe_oneshot_nak;
@@ -725,6 +767,13 @@ module palette_pkt_tb;
     bit allow_none;
     bit found;
     bit fresh;
+    if (quiet_at(h_edge)) begin
+      if (ack || nak) fail($sformatf("upstream header of kind %0d carries an acknowledge during the quiet time", kind));
+      if (kind == 2) fail("acknowledge-only container during the quiet time");
+    end
+    if (load_ack_pending && h_edge > load_ack_edge && (ack && value == load_ack_value
+        || load_resp_edge > load_ack_edge && h_edge > load_resp_edge && (ack || nak)))
+      load_ack_pending = 0;
     ws = h_edge - ACK_LAG;
     ok = 0;
     allow_none = dack_edge.size() == 0;
@@ -1039,6 +1088,10 @@ module palette_pkt_tb;
   endtask
 
   int ring_sent_cycle = 0;
+  bit load_ack_pending = 0;
+  logic [7:0] load_ack_value = 0;
+  int load_ack_edge = 0;
+  int load_resp_edge = -1;
   bit schedule_alt_valid = 0;
   logic [31:0] schedule_alt = 0;
   bit timeout_alt_valid = 0;
@@ -1067,8 +1120,15 @@ module palette_pkt_tb;
       dut_tx_known_edge = cycle;
       dut_base = seq_init_reg[7:0];
       dut_next = seq_init_reg[7:0];
+      retx_expect_valid = 0;
       t_ref = cycle;
       dack_push(cycle, 1, seq_init_reg[15:8] - 8'd1);
+      if (quiet_cut > cycle) quiet_cut = cycle;
+      update_quiet();
+      load_ack_pending = 1;
+      load_ack_value = seq_init_reg[15:8] - 8'd1;
+      load_ack_edge = cycle;
+      load_resp_edge = -1;
     end
   endfunction
 
@@ -1123,6 +1183,7 @@ module palette_pkt_tb;
     if (write) begin
       if (addr == 8'h05) schedule_alt_valid = 0;
       if (addr == 8'h04) timeout_alt_valid = 0;
+      if (addr == 8'h01 && line[97] && status == 8'h00) load_resp_edge = cycle;
       return;
     end
     if (status != 8'h00) begin
@@ -1347,6 +1408,8 @@ module palette_pkt_tb;
 
   int next_truncate = -1;
   int next_null = 0;
+  bit next_quiet = 0;
+  int last_trailer_edge = 0;
 
   task automatic send_words(input logic [63:0] header, input int cid, input logic [8:0] idles,
                             input bit bad, input logic [31:0] info, input int prior, input bit carrier,
@@ -1385,6 +1448,7 @@ module palette_pkt_tb;
       end
       if (w == 0) header_edge = edge_id;
     end
+    last_trailer_edge = edge_id;
     if (!(accepted && dut_synced && rst_core_n)) return;
     if (info[16]) begin
       if (info[19]) begin
@@ -1438,8 +1502,18 @@ module palette_pkt_tb;
       header[39:32] = value;
     end
     send_words(header, cid, attr[9:1], attr[0], info, int'(attr[23:11]), 0, next_truncate, next_null);
+    // the case file says which control containers fall in the quiet time
+    if (info[16] && dut_synced && rst_core_n) begin
+      if (next_quiet && !quiet_at(last_trailer_edge))
+        fail($sformatf("testbench: control container %0d was meant for the quiet time, which ended at cycle %0d",
+                       cid, quiet_end_cycle));
+      if (!next_quiet && (quiet_at(last_trailer_edge) || quiet_guard_at(last_trailer_edge)))
+        fail($sformatf("testbench: control container %0d arrived before the quiet time ended at cycle %0d", cid,
+                       quiet_end_cycle));
+    end
     next_truncate = -1;
     next_null = 0;
+    next_quiet = 0;
   endtask
 
   task automatic send_carrier();
@@ -1460,11 +1534,11 @@ module palette_pkt_tb;
 
   // one cycle of waiting, used to carry the far end's acknowledge
   task automatic wait_cycle();
-    // stale acknowledges catch up one step at a time
+    // stale acknowledges from before the reset keep arriving until the quiet time is over
     if (fe_stale_active && cycle >= fe_stale_last + FE_STALE_STEP) begin
       fe_stale_last = cycle;
-      if (fe_stale_value == fe_expected - 8'd1) fe_stale_active = 0;
-      else fe_stale_value = fe_stale_value + 8'd1;
+      fe_stale_value = fe_stale_value + 8'd1;
+      if (fe_stale_value == fe_expected - 8'd1) fe_stale_value = fe_stale_first;
     end
     if (dut_synced && rst_core_n && fe_wants_carrier()) send_carrier();
     else drive_idle();
@@ -1501,10 +1575,11 @@ module palette_pkt_tb;
       if (value_line[159:152] != OP_COUNTER_VALUE) fail("counter list in the case file is short");
       line = '0;
       line[159:152] = OP_RING;
-      line[151:128] = 24'(1 << RING_CHECK_DATA) | (value_line[128] ? 24'(1 << RING_BENCH_VALUE) : 24'h0);
+      line[151:128] = 24'(1 << RING_CHECK_DATA) | (value_line[128] ? 24'(1 << RING_BENCH_VALUE) : 24'h0)
+                      | (value_line[129] ? 24'(1 << RING_ALTERNATIVE) : 24'h0);
       line[71:64] = 8'h20 + 8'(i);
       line[63:32] = value_line[95:64];
-      line[31:0] = 32'hFFFF_FFFF;
+      line[31:0] = value_line[129] ? value_line[63:32] : 32'hFFFF_FFFF;
       ring_command(line, 1);
     end
   endtask
@@ -1540,7 +1615,7 @@ module palette_pkt_tb;
     owed_value.delete();
     owed_clear.delete();
     dup_edge = -2;
-    learn_started = 0;
+    load_ack_pending = 0;
     last_ack_valid = 0;
     tally_carrier = 0;
     carrier_unmapped = 0;
@@ -1575,8 +1650,10 @@ module palette_pkt_tb;
     #1.7;
     if (variant[2]) begin
       fe_stale_value = fe_ack_target();
-      fe_stale_active = 1;
+      fe_stale_first = fe_stale_value;
+      fe_stale_active = fe_stale_value != fe_expected - 8'd1;
       fe_stale_last = cycle;
+      if (!fe_stale_active) fail("testbench: no stale acknowledge for the reset");
     end
     rst_core_n = 1'b0;
     bench_core_reset();
@@ -1608,6 +1685,7 @@ module palette_pkt_tb;
     @(negedge clk_core);
     #1.1;
     rst_core_n = 1'b1;
+    quiet_start();
     pcs_rx_valid = 1'b1;
     pcs_rx_sof = 1'b1;
     pcs_rx_data = junk64();
@@ -1705,6 +1783,7 @@ module palette_pkt_tb;
     if (dack_current_known() && (!last_ack_valid || last_ack_value != dack_current_value()))
       return $sformatf("acknowledge %02h not carried upstream", dack_current_value());
     if (retx_expect_valid) return "retransmission expected";
+    if (load_ack_pending) return $sformatf("acknowledge %02h owed after CONTROL.SEQ_LOAD not carried", load_ack_value);
     return "";
   endfunction
 
@@ -1787,6 +1866,7 @@ module palette_pkt_tb;
     int start;
     logic [7:0] s;
     logic [7:0] n;
+    int count;
     int offsets [6];
     case (scenario)
       REPLAY_LEARN_CHECK: begin
@@ -1858,21 +1938,28 @@ module palette_pkt_tb;
         timeout_watch = 0;
         if (total_timeouts < start + argument) fail("replay timeouts did not happen");
       end
+      // 64-byte containers leave at the pace of pcs_tx, 18 words each, with two container
+      // times of slack over the whole measurement
       REPLAY_RATE: begin
-        measure_span((window_size > 0 ? window_size : 32) + 32, span);
+        count = (window_size > 0 ? window_size : 32) + 32;
+        measure_span(count, span);
         rate_span = span;
-        $display("control rate: %0d new containers in %0d cycles, acknowledged at once",
-                 (window_size > 0 ? window_size : 32) + 32, span);
+        $display("control rate: %0d new containers in %0d cycles, acknowledged at once", count, span);
+        if (span > 18 * (count - 1) + 36)
+          fail($sformatf("control below the pace of pcs_tx: %0d containers in %0d cycles, expected %0d",
+                         count, span, 18 * (count - 1)));
       end
+      // the far end acknowledges container k when the header of k + window - 1 has left, so the
+      // round trip equals the window
       REPLAY_ROUND_TRIP: begin
-        // a container is copied only once it fits the window and the copy takes about a container
-        // time, so full rate is measured at a round trip one container short of the window
-        fe_lag = (window_size > 0 ? window_size : 32) - 2;
-        measure_span((window_size > 0 ? window_size : 32) + 32, span);
-        $display("control rate: %0d new containers in %0d cycles, round trip of %0d containers",
-                 (window_size > 0 ? window_size : 32) + 32, span, fe_lag + 1);
-        if (rate_span > 0 && span * 100 > rate_span * 102 + 800)
-          fail($sformatf("control held back by the window: %0d cycles against %0d", span, rate_span));
+        count = (window_size > 0 ? window_size : 32) + 32;
+        fe_lag = (window_size > 0 ? window_size : 32) - 1;
+        measure_span(count, span);
+        $display("control rate: %0d new containers in %0d cycles, round trip of %0d containers", count, span,
+                 fe_lag + 1);
+        if (span > 18 * (count - 1) + 36 || rate_span > 0 && span * 100 > rate_span * 102 + 800)
+          fail($sformatf("control held back by the window: %0d containers in %0d cycles, %0d with acknowledges at once",
+                         count, span, rate_span));
         fe_lag = 0;
       end
       REPLAY_INGRESS_FULL: begin
@@ -1906,9 +1993,15 @@ module palette_pkt_tb;
         if (!dut_tx_known) fail("the next-send number was never learned");
         wait_cycles(100);
       end
+      // the first field sets the number, and a later one out of range is ignored
       REPLAY_NAK_EXPECTED: begin
-        if (argument > 0) oneshot(0, fe_expected - 8'd1 - 8'(argument));
+        if (dut_tx_known || quiet_active) fail("testbench: NAK scenario outside the time after the quiet time");
         oneshot(1, fe_expected);
+        if (argument > 0) oneshot(0, fe_expected - 8'd1 - 8'(argument));
+      end
+      REPLAY_QUIET_END: begin
+        while (cycle < quiet_end_cycle + QUIET_GUARD && cycle < quiet_cut) wait_cycle();
+        update_quiet();
       end
       default: fail($sformatf("unknown replay scenario %0d", scenario));
     endcase
@@ -1957,6 +2050,7 @@ module palette_pkt_tb;
     repeat (3) @(negedge clk_core);
     #1.1;
     rst_core_n = 1'b1;
+    quiet_start();
     repeat (4) drive_idle();
 
     finished = 0;
@@ -2024,6 +2118,7 @@ module palette_pkt_tb;
         OP_NEXT: begin
           next_truncate = data[0] ? int'(data[7:4]) : -1;
           next_null = int'(data[8]);
+          next_quiet = data[12];
         end
         OP_END: finished = 1;
         default: fail($sformatf("unknown command %02h", op));
@@ -2040,6 +2135,7 @@ module palette_pkt_tb;
       if (owed_clear[i] < 0) fail($sformatf("NAK of %02h never carried upstream", owed_value[i]));
     end
     if (ring_busy || ring_q.size() > 0) fail("ring requests left over");
+    if (load_ack_pending) fail($sformatf("acknowledge %02h owed after CONTROL.SEQ_LOAD never carried", load_ack_value));
 
     run_done = 1;
     $display("FIGURE cycles %0d", cycle);

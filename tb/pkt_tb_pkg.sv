@@ -66,6 +66,7 @@ package pkt_tb_pkg;
   localparam int REPLAY_STATUS = 10;
   localparam int REPLAY_WAIT_KNOWN = 11;
   localparam int REPLAY_NAK_EXPECTED = 12;
+  localparam int REPLAY_QUIET_END = 13;
 
   localparam logic [31:0] ID_VALUE = 32'h504B5401;
   localparam logic [31:0] BAD_CRC_MASK = 32'h0001_0000;

@@ -89,6 +89,7 @@ REPLAY_WAIT_NEW = 9
 REPLAY_STATUS = 10
 REPLAY_WAIT_KNOWN = 11
 REPLAY_NAK_EXPECTED = 12
+REPLAY_QUIET_END = 13
 
 BENCH_COUNTERS = (0x2B, 0x2C, 0x2D, 0x2E)
 
@@ -170,8 +171,10 @@ class Case:
         before = self.deliveries[stream] if stream is not None else 0
         null_ahead = (stream in (ref.VIDEO0, ref.VIDEO1) and len(out) > 1 and out[0].null
                       and not out[0].own_entry)
-        if truncate is not None or null_ahead:
+        quiet = stream == ref.CONTROL and self.block.quiet
+        if truncate is not None or null_ahead or quiet:
             data = int(truncate is not None) | (truncate or 0) << 4 | int(null_ahead) << 8
+            data |= int(quiet) << 12
             self.line(OP_NEXT, data=data)
         for delivery in out:
             self.expect_delivery(delivery)
@@ -254,6 +257,21 @@ class Case:
     def replay(self, scenario, argument=0, low=0, high=0):
         self.line(OP_REPLAY, data=scenario | argument << 8 | low << 16 | high << 32)
 
+    def quiet_end(self):
+        """Waits out the quiet time after a core reset; the far end then sends its
+        acknowledge afresh."""
+        self.replay(REPLAY_QUIET_END)
+        self.block.quiet_end()
+
+    def seq_load(self, next_send, expected, mute_after=False):
+        """Link bring-up: both ends start from SEQ_INIT."""
+        self.ring_write(ref.REG_SEQ_INIT, next_send | expected << 8)
+        self.far_end(mute=True, load_expected=next_send)
+        self.ring_write(ref.REG_CONTROL, 2)
+        self.ctl_seq = expected
+        if not mute_after:
+            self.far_end()
+
     # register ring
 
     def ring_write(self, addr, value, status=None, blocking=True, race=False, abandon=False,
@@ -305,9 +323,11 @@ class Case:
     def counters(self):
         self.line(OP_COUNTERS)
         for index in range(len(ref.COUNTER_NAMES)):
+            alternative = self.block.counter_alternative(index)
             value = self.block.read_counter(index)
             bench = int(ref.COUNTER_BASE + index in BENCH_COUNTERS)
-            self.line(OP_COUNTER_VALUE, attr=bench, data=value)
+            attr = bench | int(alternative is not None) << 1
+            self.line(OP_COUNTER_VALUE, attr=attr, data=value, aux=alternative or 0)
 
     # upstream ingress
 
@@ -369,11 +389,18 @@ class Case:
 
 # common pieces
 
-def setup(case, mapping=None, far_end=True):
+def setup(case, mapping=None, far_end=True, bring_up="learn"):
+    """bring_up: "learn" waits out the quiet time after the reset, so that the first
+    acknowledge and control container after it set the numbers; "load" loads them through
+    CONTROL.SEQ_LOAD, which ends the quiet time."""
     case.far_end(mute=not far_end)
     case.ready()
     case.map_slots(mapping or STANDARD_MAP)
     case.sof()
+    if bring_up == "load":
+        case.seq_load(FAR_END_FIRST_SEQ, DOWNSTREAM_FIRST_SEQ, mute_after=not far_end)
+    elif bring_up == "learn":
+        case.quiet_end()
 
 
 def random_sizes(rng, count, full=True):
@@ -487,7 +514,7 @@ def release_traffic(case, eth_frames, ctl_messages, lengths=None):
 
 def run_workload():
     case = Case("workload", 11, 20000)
-    setup(case)
+    setup(case, bring_up="load")
     release_traffic(case, 14, 30)
     case.ring_read(ref.REG_ID, blocking=False)
     mixer = Mixer(case, {"vid0": 30, "vid1": 30, "eth": 22, "ctl": 12, "junk": 6})
@@ -602,7 +629,7 @@ def run_stress():
 
 def run_latency():
     case = Case("latency", 33, 25000)
-    setup(case)
+    setup(case, bring_up=None)
     case.line(OP_LATENCY, data=1)
     rng = case.rng
 
@@ -786,6 +813,7 @@ def run_replay():
     case.idle(500)
     case.replay(REPLAY_LEARN_CHECK)
     case.ring_read(ref.REG_STATUS, mask=0x4, value=0)
+    case.quiet_end()
     case.far_end()
     case.wait_up_quiet()
 
@@ -827,7 +855,7 @@ def run_replay():
     case.wait_up_quiet()
     case.ring_write(ref.REG_REPLAY_TIMEOUT, 0x0800)
 
-    # full control rate with a round trip equal to the window
+    # full control rate with acknowledges at once, then with a round trip equal to the window
     case.mark(5)
     for _ in range(100):
         case.up_message(ref.KIND_CONTROL, 64)
@@ -871,13 +899,13 @@ def run_registers():
     for _ in range(20):
         case.up_message(ref.KIND_CONTROL, 64)
     case.release()
-    # 16 containers of 64 bytes, and a few beats more may wait in registers ahead of the buffer
-    case.replay(REPLAY_INGRESS_FULL, 1, 256, 260)
+    # 16 containers of 64 bytes and two beats at the port; Ethernet 2,048 bytes and two beats
+    case.replay(REPLAY_INGRESS_FULL, 1, 258, 258)
     case.ready(pcs_tx=0)
     for _ in range(10):
         case.up_message(ref.KIND_ETHERNET, 256)
     case.release()
-    case.replay(REPLAY_INGRESS_FULL, 0, 512, 528)
+    case.replay(REPLAY_INGRESS_FULL, 0, 514, 514)
     case.ready()
 
     # read-write registers and their unused bits
@@ -1061,16 +1089,20 @@ def run_reset_core():
     case.ring_read(ref.REG_SHADOW_SLOT + 22, value=0)
     case.ring_read(ref.REG_CONTROL, value=0)
 
-    # relearning: no control is sent or delivered until the numbers are learned
+    # relearning: inside the quiet time control containers are ignored and nothing is sent;
+    # after it the first good control container is delivered
     case.mark(2)
     release_traffic(case, 2, 4)
     case.idle(300)
     case.replay(REPLAY_LEARN_CHECK)
     case.ring_read(ref.REG_STATUS, mask=0xC, value=0)
     case.map_slots(STANDARD_MAP)
-    case.ctl_seq = ref.seq_add(case.ctl_seq, 3)
-    for _ in range(3):
-        case.control()
+    stale = case.ctl_seq
+    for offset in (-1, 0, 1, -1):
+        case.control(seq=ref.seq_add(stale, offset))
+    case.replay(REPLAY_LEARN_CHECK)
+    case.quiet_end()
+    case.ctl_seq = ref.seq_add(stale, 3)
     case.far_end()
     while mixer.words < 1300:
         mixer.step()
@@ -1084,20 +1116,23 @@ def run_reset_core():
     release_traffic(case, 4, 6)
     while mixer.words < 1600:
         mixer.step()
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0x3000)
     case.ring_write(ref.REG_SHADOW_SLOT + 20, 0x9, blocking=False, race=True)
     case.core_reset(hold=150, variant=3, ring_sync=1)
     mixer.pending = {name: [] for name in mixer.weights}
     case.sof()
     case.container(SLOT_UNMAPPED, 16, True, True)
     case.ring_read(ref.REG_SHADOW_SLOT + 20, value=0)
+    case.ring_read(ref.REG_REPLAY_TIMEOUT)
     case.ring_write(ref.REG_SHADOW_SLOT + 21, 0x3)
     case.ring_read(ref.REG_SHADOW_SLOT + 21)
     case.ring_read(0x20)
     case.ring_read(0x22)
 
-    # traffic again after the tables are rebuilt
+    # traffic again after the tables are rebuilt and the quiet time has passed
     case.mark(4)
     case.map_slots(STANDARD_MAP)
+    case.quiet_end()
     release_traffic(case, 3, 6)
     while mixer.words < 2100:
         mixer.step()
@@ -1319,6 +1354,16 @@ def run_frames():
     case.eth_frame([10] * 30)
     case.eth_frame([10] * 31)
     case.idle(60)
+
+    # the rest of a failed frame up to its last is discarded with it and counted once
+    case.eth_frame([10] * 34)
+    case.idle(60)
+    case.container(eth, 64, first=True)
+    case.container(vid0, 64, first=True, last=True, crc_bad=True)
+    case.container(eth, 64)
+    case.container(eth, 64)
+    case.container(eth, 8, last=True)
+    case.idle(60)
     case.eth_frame([64] * 29 + [1])
     case.eth_frame([20], first=False)
     case.eth_frame([64, 64, 8], first=False)
@@ -1334,7 +1379,7 @@ def run_frames():
 
 def run_acknowledge():
     case = Case("acknowledge", 111, 40000)
-    setup(case)
+    setup(case, bring_up="load")
     for _ in range(4):
         case.control()
     case.wait_up_quiet()
@@ -1440,18 +1485,28 @@ def run_relearn():
     case.ready(pcs_tx=90)
     case.far_end(lag=8)
     release_traffic(case, 3, 70, lengths=(64, 128))
+    for _ in range(4):
+        case.control()
     case.replay(REPLAY_WAIT_NEW, 24)
 
-    # the far end's acknowledges of containers still on the line catch up after the reset
+    # M1: the far end's acknowledges from before the reset keep arriving through the quiet
+    # time and are ignored; the first one after it gives the next-send number
     case.mark(1)
     case.core_reset(hold=40, stale=True)
     case.sof()
     case.ring_read(ref.REG_STATUS, mask=0xC, value=0)
     release_traffic(case, 2, 12)
-    case.idle(300)
+    case.map_slots(STANDARD_MAP)
+
+    # M2: control containers from before the reset, a retransmission among them, arrive
+    # inside the quiet time; none is delivered or acknowledged, and the far end's next new
+    # container after it is
+    stale = case.ctl_seq
+    for offset in (-2, -1, -2):
+        case.control(seq=ref.seq_add(stale, offset))
     case.replay(REPLAY_LEARN_CHECK)
     case.replay(REPLAY_STATUS)
-    case.map_slots(STANDARD_MAP)
+    case.quiet_end()
     for _ in range(3):
         case.control()
     case.far_end(lag=0)
@@ -1459,16 +1514,22 @@ def run_relearn():
     case.replay(REPLAY_STATUS)
     case.counters()
 
-    # a NAK is the last acknowledge before the number becomes known
+    # the expected number is learned on its own while no acknowledge field arrives; then the
+    # first field is a NAK, and a later ACK out of range is ignored
     case.mark(2)
     case.far_end(mute=True)
     case.core_reset(hold=40)
     case.sof()
+    case.map_slots(STANDARD_MAP)
+    release_traffic(case, 0, 3)
+    case.quiet_end()
+    for _ in range(2):
+        case.control()
+    case.idle(200)
+    case.ring_read(ref.REG_STATUS, mask=0xFF00000C, value=0x8 | case.block.control.expected << 24)
     case.replay(REPLAY_NAK_EXPECTED, 6)
-    case.replay(REPLAY_WAIT_KNOWN)
     case.replay(REPLAY_STATUS)
     case.far_end()
-    case.map_slots(STANDARD_MAP)
     release_traffic(case, 2, 8)
     mixer = Mixer(case, {"vid0": 10, "vid1": 10, "eth": 10, "ctl": 20, "junk": 5})
     while mixer.words < 500:
@@ -1476,6 +1537,44 @@ def run_relearn():
     finish_frames(case, mixer)
     case.wait_drain()
     case.wait_up_quiet()
+    case.counters()
+
+    # link bring-up: CONTROL.SEQ_LOAD inside the quiet time ends it and owes an acknowledge
+    case.mark(3)
+    case.far_end(mute=True)
+    case.core_reset(hold=40)
+    case.sof()
+    case.map_slots(STANDARD_MAP)
+    case.idle(100)
+    case.replay(REPLAY_STATUS)
+    case.seq_load(0x3C, 0xA0, mute_after=True)
+    case.wait_up_quiet(timeout=2000)
+    case.far_end()
+    release_traffic(case, 1, 4)
+    for _ in range(3):
+        case.control()
+    case.wait_up_quiet()
+    case.replay(REPLAY_STATUS)
+
+    # CONTROL.SEQ_LOAD empties the window: nothing outstanding is sent again
+    case.mark(4)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0xFFFF)
+    case.far_end(freeze=True)
+    for _ in range(6):
+        case.up_message(ref.KIND_CONTROL, 64)
+    case.release()
+    case.replay(REPLAY_WAIT_NEW, 6)
+    case.idle(100)
+    case.replay(REPLAY_STATUS)
+    case.seq_load(0x70, ref.seq_add(case.ctl_seq, 40))
+    case.replay(REPLAY_STATUS)
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 64)
+    case.idle(400)
+    release_traffic(case, 1, 4, lengths=(64,))
+    for _ in range(3):
+        case.control()
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_REPLAY_TIMEOUT, 0x0800)
     case.counters()
     return case
 

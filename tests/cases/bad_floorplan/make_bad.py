@@ -1,4 +1,4 @@
-"""Write a copy of a placed database with four faults that check_floorplan.py must catch.
+"""Write a copy of a placed database with five faults that check_floorplan.py must catch.
 
 Run as: openroad -python make_bad.py PLACED.odb BAD.odb
 """
@@ -49,6 +49,11 @@ def main():
     stray.setLocation(cell.getBBox().xMin() - 100 * dbu, cell.getBBox().yMin())
     stray.setPlacementStatus("PLACED")
     print("added a plain flop")
+
+    # outline: the die loses a micron of height, so it is no longer twice as wide as tall
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() - dbu))
+    print("took a micron off the die's height")
 
     odb.write_db(db, target)
     sys.stdout.flush()
