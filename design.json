@@ -69,7 +69,7 @@
       "+test=stress",
       "+test=latency",
       "+test=overflow",
-      "+test=replay +window=32",
+      "+test=replay +window=16",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_ring",

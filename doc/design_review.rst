@@ -5,6 +5,8 @@ The plan was reviewed against the specification before design work, by
 working concrete cases through it. Each finding below has its failing case,
 its severity, the fix taken into the plan or the reason for none, and the test
 or run that covers it. A cover marked *open* has no test or run yet.
+Bench runs are those of the self-checking testbench, selected by
+``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - Containers carry 1 to 8 payload words with the trailer right after
        the last. The CRC result reaches the egress on its own register path
        at least one cycle ahead of the data, so no video word waits.
-     - *open*
+     - bench ``latency`` (last fragments of 1 to 64 bytes, one-word containers, each beat's cycle) and ``workload`` (``video_latency_cycles``)
    * - DR-02
      - The far end has delivered up to 149 and ``rst_core_n`` pulses alone.
        The expected number returns to 0, 150 is taken as a duplicate, 255 is
@@ -33,7 +35,7 @@ or run that covers it. A cover marked *open* has no test or run yet.
        next-send number is learned from the first good acknowledge field and
        the expected number from the first good control container.
        Acknowledges outside the outstanding range are ignored and counted.
-     - *open*
+     - Murphi messages model with a core reset; bench ``reset_core`` and ``relearn``
    * - DR-03
      - After an odd number of accesses both toggles are 1. A ring reset alone
        clears the request and the core performs an access nobody asked for.
@@ -42,21 +44,21 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - Both ends of the handshake are reset by either reset, each through a
        synchronizer of its own domain that asserts asynchronously, and a
        pending request ends with the error status.
-     - *open*
+     - bench ``reset_core`` and ``reset_ring`` (ring accesses across each reset alone, first access after it)
    * - DR-04
      - ``scan_en`` was held at 0 in ``func`` and 1 in ``shift``, so an
        inserted enable kept one value in every mode.
      - serious
      - ``shift`` sets only ``test_mode``. ``scan_en`` is timed as an input
        at 10 ns.
-     - *open*
+     - ``make early`` in CI (both modes); the full sign-off run is *open*
    * - DR-05
      - ``scan_in[7]`` and ``scan_out[7]`` reach ``clk_ring`` flip-flops. On
        ``clk_core`` with 3.6 ns, the 0.1 ns edge spacing of 7.3 and 50 ns
        gives about -3.5 ns of slack.
      - serious
      - Chain 7's ports are referenced to ``clk_ring`` in ``func``.
-     - *open*
+     - ``make early`` in CI; the full sign-off run is *open*
    * - DR-06
      - ``ctl_dn`` is held back and the control buffer fills. Container 42
        arrives good and in order, is dropped for the full buffer, and is
@@ -64,7 +66,7 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - serious
      - A full-buffer drop counts as not received. The expected number stays
        and a NAK is sent for it.
-     - *open*
+     - Murphi messages model with receiver drops; bench ``overflow``
    * - DR-07
      - ``vid0_tready`` low for 640 cycles fills the video 0 buffer. A dropped
        middle fragment shortens a frame with tuser clear, and a dropped last
@@ -72,7 +74,7 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - serious
      - A drop marks the frame, whose tlast carries tuser. A dropped frame end
        is closed by a null beat from a descriptor entry kept in reserve.
-     - *open*
+     - bench ``overflow`` (middle and last fragments dropped, every boundary and flag)
    * - DR-08
      - Containers 40 to 47 are outstanding and a NAK of 40 arrives while 47
        goes out. The read of 40 must start while 47 is still being copied
@@ -81,21 +83,21 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - Every transmission reads the replay store, each container is copied
        before its first transmission, container ``n`` lives in macro
        ``n mod 4``, and a transmission read wins over a copy.
-     - *open*
+     - Murphi pipeline model; bench ``replay`` (NAK during a transmission, payload and CRC)
    * - DR-09
      - Four replay macros need 1,666.56 um, against the 1,320 um of half the
        south edge.
      - serious
      - One row from the east corner, from about x = 940 um, with the south
        ports to its west.
-     - *open*
+     - ``scripts/check_floorplan.py`` in CI; placed picture in runs/
    * - DR-10
      - Two back-to-back 2,048-byte Ethernet frames with the sink ready. The
        first fills all 32 containers and the second's first fragment finds
        the buffer full.
      - serious
      - Frames are limited to 1,920 bytes (30 containers).
-     - *open*
+     - bench ``latency`` (back-to-back 1,920-byte frames, none dropped)
    * - DR-11
      - The Liberty gives SRAM input hold of 0.76 to 1.09 ns at the slow
        corner, so a 0.45 to 0.75 ns clock lead leaves about 664 inputs short.
@@ -103,27 +105,27 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - A lead of 0.6 to 0.9 ns at the slow corner, about 700 delay cells
        budgeted, and the ECO's size estimated from the hold endpoints within
        20 ps of zero at the first full pass.
-     - *open*
+     - *open*: first full pass
    * - DR-12
      - The clock tree and repair add 15 to 20% to the placed cell area, so an
        outline sized at placement reads about 55% when routed.
      - minor
      - 52% is counted on the routed base design and the outline is sized
        from the first full pass at RTL freeze.
-     - *open*
+     - *open*: utilization on the routed base
    * - DR-13
      - Dividing 64N bits by the N - 1 periods between the first and last
        word gives 8.86 Gb/s for N = 100.
      - minor
      - Divide by N cycles. The goal is at least 8.76 Gb/s.
-     - *open*
+     - bench ``workload`` (``downstream_gbps`` over N cycles)
    * - DR-14
      - About one PCS cycle in eleven is idle. An idle between a header and
        its first payload word delays the word by a cycle.
      - minor
      - The PCS presents a container's words on consecutive cycles, with
        idles between containers. Idles inside a container only add latency.
-     - *open*
+     - bench ``latency`` (idles inside and between containers)
    * - DR-15
      - Choosing ``REPLAY_WINDOW`` by cell count was held to add logic to
        reach a size.
@@ -131,7 +133,7 @@ or run that covers it. A cover marked *open* has no test or run yet.
      - Not adopted. The specification accepts any window from 16 to 64, and
        every entry serves control at full rate for longer round trips, so
        the window is chosen in that range by the first synthesis's count.
-     - *open*
+     - runs/replay_window.rst
 
 Review of the interface definition
 ----------------------------------
@@ -158,14 +160,14 @@ document.
      - A ``first`` in an open frame closes it with a null beat carried in
        the new container's descriptor. A container without ``first``
        outside a frame starts a flagged frame. No frame spans a swap.
-     - *open*
+     - bench ``frames``
    * - IR-02
      - A middle container's slot field is corrupted. The stream that lost
        it sees ``first`` and ``last`` and passes a short frame as good.
      - serious
      - Every CRC failure marks the open frames of both video streams and
        fails the open Ethernet frame.
-     - *open*
+     - bench ``frames`` and ``stress``
    * - IR-03
      - The video reserve was counted in containers. A null beat can take
        the last free entry while a new frame is open, which can then not be
@@ -173,26 +175,26 @@ document.
      - serious
      - Counted in descriptor entries: a container is taken while fewer
        than 31 entries are in use. A frame dropped whole needs no null beat.
-     - *open*
+     - bench ``overflow``
    * - IR-04
      - An idle between the last payload word and the trailer makes the CRC
        result late for the tlast beat.
      - serious
      - A container's last beat waits for its CRC result. Such an idle
        delays the last beat by one cycle.
-     - *open*
+     - bench ``latency``
    * - IR-05
      - A corrupted ``count`` misaligns the receiver with no way back.
      - serious
      - ``pcs_rx_sof`` always starts a superframe and truncates an open
        container, which counts as a CRC failure.
-     - *open*
+     - bench ``frames`` and ``stress``
    * - IR-06
      - With upstream idle, a lost acknowledge is never repeated, because a
        duplicate did not make an acknowledge owed.
      - serious
      - A duplicate makes an acknowledge owed.
-     - *open*
+     - bench ``acknowledge``
    * - IR-07
      - After a core reset alone, a stale acknowledge sets the next-send
        number behind containers still on the line. New messages are then
@@ -200,31 +202,31 @@ document.
      - serious
      - Every good acknowledge field sets the numbers, which become known
        ``REPLAY_TIMEOUT`` cycles after the first.
-     - *open*
+     - Murphi messages model (M1, M2); bench ``relearn`` and ``reset_core``
    * - IR-08
      - At a window of 64, copying ahead of the window overwrites an
        outstanding container's replay slot.
      - serious
      - A container is copied only while ``n - base`` is below the window.
-     - *open*
+     - Murphi pipeline model; bench ``replay`` (round trip equal to the window at full rate)
    * - IR-09
      - Control containers that arrive during a core reset are lost though
        acknowledged later, and delivery can start mid-message.
      - minor
      - Stated as the behaviour. The AXI4-Stream peers share ``rst_core_n``.
-     - *open*
+     - bench ``reset_core``
    * - IR-10
      - An owed NAK outlives the advance of the expected number and causes a
        needless go-back. Each gap owes another NAK.
      - minor
      - A NAK is owed once for each expected number and is cleared when it
        advances.
-     - *open*
+     - bench ``acknowledge``
    * - IR-11
      - One container can meet several counters with two readings.
      - minor
      - The counter rules are stated once in the register section.
-     - *open*
+     - bench ``frames`` and ``overflow`` (exact counters)
    * - IR-12
      - Ring framing: stray bytes after a one-sided ring reset, gaps inside a
        frame, a byte in the last response cycle, and the first ring access
@@ -233,14 +235,14 @@ document.
      - The ring master shares ``rst_ring_n``. Gaps are waited out, bytes up
        to the last response byte are ignored, and ``0x02`` is answered up to
        the third ``clk_ring`` edge after the core reset ends.
-     - *open*
+     - bench ``registers`` and ``reset_core``
    * - IR-13
      - Shared resources without an outcome: ingress macro write against
        read, ``SEQ_LOAD`` against a commit, a swap in the cycle of the
        superframe start, a NAK during a transmission.
      - minor
      - Each has a row in the table of the interface document.
-     - *open*
+     - bench ``acknowledge`` and ``relearn`` for ingress and NAK rows; the same-cycle rows cannot be aligned from the ports and are *open*
    * - IR-14
      - Port bits with two readings: a header held by ``pcs_tx_ready``, pad
        bytes upstream, a ``seq`` exactly 128 away, acknowledges in skip
@@ -249,4 +251,4 @@ document.
      - The acknowledge is taken when the header is first offered, pad bytes
        are zero, 128 away is a duplicate, and acknowledge-only containers
        ignore the schedule.
-     - *open*
+     - bench ``acknowledge``

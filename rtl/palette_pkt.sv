@@ -1,7 +1,7 @@
 module palette_pkt
   import pkt_pkg::*;
 #(
-  parameter int REPLAY_WINDOW = 32
+  parameter int REPLAY_WINDOW = 16
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
