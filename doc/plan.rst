@@ -291,6 +291,16 @@ multiplexer of the active bank, stream decode and the drop decision), the
 64-bit CRC update and the acknowledge compare (``REPLAY_WINDOW`` 8-bit
 serial-number compares, release and window update).
 
+Replay window
+-------------
+
+``REPLAY_WINDOW`` may lie between 16 and 64 and was planned at 32. It is set
+to the value whose placed cell count comes nearest 32,000. The placed counts
+were 33,816 at 16, 35,210 at 32 and 37,502 at 64 (runs/replay_window.rst),
+so the window is 16. Control runs at full rate for acknowledge round trips
+of up to 16 containers. The replay store keeps its 64 slots, since its
+macros are the kit's smallest.
+
 .. list-table::
    :header-rows: 1
 
@@ -351,9 +361,11 @@ The outline is a rectangle twice as wide as tall. Its size comes from 52%
 utilization, counted as standard cells (fill and decap aside) plus macros over
 the core area, on the routed base design. With about 0.70 mm2 of cells and
 1.12 mm2 of macros the core is about 3.5 mm2, near 2,640 x 1,320 um. The
-trial floorplan uses that outline. The outline is fixed at RTL freeze from the
-routed cell area of the first full pass, since the clock tree and repair add
-15 to 20% to the placed cell area.
+first placement on that outline read 53.7% before the clock tree and repair
+(runs/place_trial.rst), which rules out 52% on the routed design, so the
+trial floorplan uses 2,750 x 1,375 um. The outline is fixed at RTL freeze
+from the routed cell area of the first full pass, since the clock tree and
+repair add 15 to 20% to the placed cell area.
 
 .. code-block:: text
 
