@@ -4,41 +4,59 @@ Control replay
 Upstream control containers are protected by go-back-N with a cumulative
 acknowledge. ``pkt_up`` takes control messages on ``ctl_up`` into its ingress
 macro and cuts them into containers of up to 64 bytes. ``pkt_replay`` gives
-each container its 8-bit sequence number ``n``, copies it into replay slot
-``n mod 64`` (macro ``n mod 4``, rows ``(n mod 64) / 4``) and keeps it there
-until the far end acknowledges it. Every transmission, first or repeated, is
-read from the replay store. The same unit tracks the sequence numbers of
-received control containers and supplies the acknowledge that every upstream
-header carries.
+each container its 8-bit sequence number, copies it into a slot of the replay
+store and keeps it there until the far end acknowledges it. Every
+transmission, first or repeated, is read from the replay store. The same unit
+tracks the sequence numbers of received control containers and supplies the
+acknowledge that every upstream header carries.
 
 The rules seen at the ports are those of the interface document (Replay,
-Control and Reset), with the changes given under Core reset below. This
-document gives the implementation, the two Murphi models that were run before
-it was written, what they found and the decisions taken.
+Control, Upstream framing and Reset). One detail, the cycle in which
+``REPLAY_RETRANSMIT`` counts, departs from it and is listed under Decisions. This document gives the implementation, the two
+Murphi models, what they found and the decisions taken.
 
 Window
 ------
 
-``pkt_replay`` keeps four 8-bit numbers. ``base`` is the oldest container not
-yet acknowledged, ``next`` the next container to be sent for the first time,
+``pkt_replay`` keeps its window in internal numbers, which are the numbers on
+the link plus an offset. The offset is zero after a core reset and changes
+only with ``CONTROL.SEQ_LOAD`` (see Core reset). Container ``n`` in internal
+numbers is held in slot ``n mod 64``, that is in macro ``n mod 4`` at rows
+``(n mod 64) / 4``.
+
+Five numbers describe the window. ``base`` is the oldest container not yet
+acknowledged, ``next`` the next container to be sent for the first time and
 ``send`` the next container to be sent (``send`` lies behind ``next`` while a
-retransmission runs) and ``fill`` the next number to be copied. They stay in
-the order ``base``, ``send``, ``next``, ``fill``, and ``fill - base`` never
-exceeds ``REPLAY_WINDOW``. The status field of outstanding containers is
-``next - base``.
+retransmission runs). ``fill`` is the next container whose copy completes and
+``copy`` the container being read from the ingress buffer. They stay in the
+order ``base``, ``send``, ``next``, ``fill``, ``copy``. The status field of
+outstanding containers is ``next - base``.
 
-The window has ``REPLAY_WINDOW`` entries (16 to 64, default 32). An entry holds
-a valid flag, the container's sequence number, its byte count and its first
-and last flags. Entries are allocated in circular order when a copy completes,
-so any window size in the range can be built, not only powers of two. The
-contents of an entry are loaded only at allocation, on a clock of their own
-(``pkt_clock_gate``, test enable on ``scan_en``). The valid flags are not gated.
+A container is sent for the first time only while ``send - base`` is below
+``REPLAY_WINDOW``, so at most ``REPLAY_WINDOW`` containers are outstanding. The
+copy limit is one container more, ``REPLAY_WINDOW + 1``, for windows below
+64, and 64 for a window of 64: a container is copied only while ``copy -
+base`` is below the limit, as the interface document has it. The slot of the
+container one beyond the window is never outstanding for windows below 64, so
+a copy never overwrites an outstanding container. The extra container lets the copy that an acknowledge
+makes possible finish before that acknowledge opens the window for it (see
+Pace).
 
-An acknowledge field with a good CRC is taken in one cycle:
+The window has one entry for each container up to the copy limit. An entry
+holds a valid flag, the container's internal number, its byte count and its
+first and last flags. Entries are allocated in circular order when a copy
+completes, so any window size from 16 to 64 can be built, not only powers of
+two. The contents of an entry are loaded only at allocation, on a clock of
+their own (``pkt_clock_gate``, test enable on ``scan_en``). That clock is held
+open while the reset is asserted, so that the contents clear also in a
+simulation that starts in reset. The valid flags are not gated.
+
+An acknowledge field with a good CRC is taken in one cycle. Its number is
+first converted to an internal number by adding the offset.
 
 * ACK ``a`` is in range when ``a + 1 - base <= next - base`` (8-bit
   arithmetic). Every valid entry whose number lies in the half-space at or
-  before ``a`` (``a - seq`` below 128) is released, ``base`` becomes ``a + 1``,
+  before ``a`` (``a - n`` below 128) is released, ``base`` becomes ``a + 1``,
   and ``send`` moves up to ``a + 1`` if it was behind.
 * NAK ``n`` is in range when ``n - base <= next - base``. Every valid entry
   before ``n`` is released and ``base`` and ``send`` become ``n``.
@@ -49,33 +67,48 @@ and the timer are all written at the end of the same cycle.
 
 The timer runs while ``next`` differs from ``base``. It is cleared when
 ``base`` moves, when a NAK starts a retransmission, when a timeout fires and
-while nothing is outstanding. A timeout sets ``send`` to ``base`` and is
-dropped in a cycle whose acknowledge moves ``base`` or starts a
-retransmission.
+while nothing is outstanding. It expires when it reaches ``REPLAY_TIMEOUT - 1``
+or more, compared with the register value of the same cycle, so a value
+written at or below the running count expires at once. A timeout sets
+``send`` to ``base`` and is dropped in a cycle whose acknowledge moves
+``base`` or starts a retransmission.
 
 Copy and transmission
 ---------------------
 
-A copy starts when the control ingress buffer holds a complete container,
-the next-send number is known, ``fill - base`` is below the window and the
-previous copy has completed. It then reads one word a cycle from the ingress
-macro and writes it into replay macro ``fill mod 4``. The copy completes in
-the cycle in which its last word is written. The entry then becomes valid,
-``fill`` advances and the ingress container is freed.
+The copy reads the head container of the control ingress buffer one word a
+cycle, also while that container is still arriving. ``pkt_up`` reports with
+``copy_avail`` whether the next word of the head container can be requested,
+and gives the container's byte count once it is complete (63 before). A word
+is requested when it is available, the next-send number is known, ``copy -
+base`` is below the copy limit and the copy is not held off (see below). The
+request of a container's last word pops and frees the container in the
+ingress buffer (``copy_done``) and advances ``copy``. The copy of the
+following container can begin in the next cycle, while the last words of the
+one before are still on their way to the macro.
 
-``pkt_replay`` offers the container at ``send`` to ``pkt_up`` from registers.
-The offer carries the entry's count and flags, found by comparing ``send``
-with every valid entry. It is withdrawn for one cycle after a start, an
-acknowledge in range, a timeout, a completed copy or ``CONTROL.SEQ_LOAD``, so
-that the container started is always the one at ``send``. A start advances
-``send``, and also ``next`` when ``send`` equalled ``next``.
+In ``pkt_up`` a request for a word already in the ingress macro is a macro
+read, and the ingress write waits that cycle. A request for the word written
+in the cycle before takes it from the write register instead and passes it
+through three registers, so that a copy can trail the ingress one word behind
+without stopping it. Either way the word is on ``copy_rd_data`` three cycles
+after the request.
+
+``pkt_replay`` offers the container at ``send`` to ``pkt_up``. The offer is
+formed from the registers of the cycle: it is valid when the next-send number
+is known, ``send`` differs from ``fill`` (the container is copied), ``send -
+base`` is below ``REPLAY_WINDOW`` and no load is written in the cycle. Its
+count and flags are found by comparing ``send`` with every valid entry. Since
+nothing in it is held from an earlier cycle, an offer is never stale. A start
+(``tx_start``) advances ``send``, and also ``next`` when ``send`` equalled
+``next``.
 
 ``pkt_up`` then issues one read request a word. Each request spends two
 cycles in delay registers inside ``pkt_replay`` before it loads the macro's
-inputs. A copy decided in the cycle of a request therefore reaches the macros
-in the same cycle as that read, and the decision sees both:
+inputs. A copy requested in the cycle of a read request therefore reaches the
+macros in the same cycle as that read, and the request sees both:
 
-.. list-table:: One copy word and one transmission read decided in cycle 0
+.. list-table:: One copy word and one transmission read requested in cycle 0
    :header-rows: 1
 
    * - cycle
@@ -85,46 +118,65 @@ in the same cycle as that read, and the decision sees both:
      - ``copy_rd_en`` decided against the read request of this cycle
      - request in ``pkt_up`` stage 1 (``tx_rd_en``)
    * - 1
-     - ingress macro operation
+     - ingress macro operation, or the word in the write register
      - first delay register
    * - 2
-     - ingress access, captured at the end
+     - ingress access, captured at the end (or second bypass register)
      - second delay register, replay macro inputs loaded at the end
    * - 3
-     - replay macro write, data from the ingress capture register
+     - replay macro write, data from ``copy_rd_data``
      - replay macro read
    * - 4
      - entry valid if it was the last word
      - replay access, captured at the end
    * - 5
      -
-     - ``tx_rd_data`` from the capture register, word built in ``pkt_up``
+     - ``tx_rd_data`` from the capture register, word selected in ``pkt_up``
 
 A transmission read on the copy's macro wins and the copy waits a cycle. A
 copy also waits while its slot is the slot of the container being
 transmitted and that transmission still has reads to request. This can only
-happen for windows above 32, where an acknowledge can release the container
-being sent and let the copy of the container 64 numbers later into its slot
-(counterexample P1 below).
+happen for windows of 32 and above, where an acknowledge can release the
+container being sent and let the copy of the container 64 numbers later into
+its slot (counterexample P1 below).
+
+Pace
+~~~~
+
+Container ``n + 1`` lies in another macro than container ``n``, so its copy
+runs during the transmission of ``n``. With acknowledges returned at once and
+``pcs_tx`` always ready, a 64-byte control container leaves every 18 cycles,
+also while ``ctl_up`` delivers the messages at full rate, since the copy then
+trails the ingress one word behind and costs no macro cycle.
+
+With a round trip of ``r`` containers (the acknowledge of ``n`` arrives while
+``n + r - 1`` is sent), the copy of a container may start once the
+acknowledge that brings it below the copy limit arrives. For windows below 64
+that acknowledge comes one container before the one that opens the window,
+so round trips up to ``REPLAY_WINDOW`` containers run at full pace. For a
+window of 64 the store holds no spare slot and full pace needs round trips
+of at most 63 containers.
 
 Receive side
 ------------
 
 ``ctl_rx_accept`` is formed in the cycle of ``ctl_rx_done`` from the
 registered expected number. A good container with the expected number is
-accepted and the expected number advances. A good container within 128
-behind is a duplicate and is acknowledged again. A good container ahead, a
-container with a bad CRC and one dropped for a full buffer make a NAK owed.
-``CTL_NAK`` counts each time a NAK becomes owed, which equals the NAKs sent
-except across a reset. A NAK stays owed until a header has carried it, even
-if the expected container arrives meanwhile, and the header then carries the
-current expected number.
+accepted, the expected number advances and an acknowledge is owed. A good
+container whose ``seq - expected`` is 128 to 255 is a duplicate: it is
+counted in ``CTL_DUPLICATE`` and an acknowledge is owed. A good container
+whose ``seq - expected`` is 1 to 127, a container with a bad CRC and one
+dropped for a full buffer make a NAK owed, unless a NAK already became owed at
+the same expected number. ``CTL_NAK`` counts each NAK that becomes owed. An
+owed NAK, and the record that one was owed, are dropped when the expected
+number advances.
 
 The header fields are combinational from the registers: ``nak`` with the
 expected number while a NAK is owed, else ``ack`` with the expected number
-minus one, and neither while the expected number is unknown. ``pkt_up``
-pulses ``ack_taken`` with every header, which clears what was owed unless a
-new event of the same cycle owes it again.
+minus one, and neither while the expected number is unknown. ``pkt_up`` pulses
+``ack_taken`` in the cycle in which a header enters its output register, that
+is when the header is first offered on ``pcs_tx``. The pulse clears what was
+owed unless a new event of the same cycle owes it again.
 
 Core reset
 ----------
@@ -134,10 +186,10 @@ quiet time of ``REPLAY_TIMEOUT`` cycles (the reset value of the register
 gives 2,048 cycles) before it learns either of them. During the quiet time
 acknowledge fields are ignored without being counted, ``ctl_rx_accept`` stays
 low and nothing is owed to the far end. After it, the first acknowledge field
-with a good CRC sets ``base``, ``next``, ``send`` and ``fill`` (ACK ``a``
-gives ``a + 1``, NAK ``n`` gives ``n``), and the first good control container
-sets the expected number to its own number plus one and is delivered.
-``CONTROL.SEQ_LOAD`` ends the quiet time at once.
+with a good CRC sets ``base``, ``send``, ``next``, ``fill`` and ``copy`` (ACK
+``a`` gives ``a + 1``, NAK ``n`` gives ``n``), and the first good control
+container sets the expected number to its own number plus one and is
+delivered. The quiet time runs on the replay timer.
 
 The quiet time answers counterexamples M1 and M2. Containers and acknowledge
 fields that were on the link when the block was reset still arrive after the
@@ -159,17 +211,23 @@ Across a core reset the following holds, and the messages model checks it:
 * No container is released by either end before it was delivered, except
   the downstream ones just named.
 
-``CONTROL.SEQ_LOAD`` discards the window. Entries are cleared, a copy in
-progress is abandoned and its container stays in the ingress buffer, and an
-acknowledge-only container is owed so that the far end sees the new
-expected number. A control container checked in the cycle of the load is
-judged against the numbers from before it.
+``CONTROL.SEQ_LOAD`` ends the quiet time and marks both numbers known. It sets
+the offset so that ``next`` takes the number of ``SEQ_INIT`` and moves
+``base`` and ``send`` to ``next``. The outstanding containers are released
+through the acknowledge compare, which empties the window. Containers copied
+and not yet sent, and a copy under way, keep their slots and entries and go
+out with the numbers that follow the loaded one, so no message in the block is
+lost. A container whose header was issued before the load completes with its
+old number. The expected number is loaded, an owed NAK is dropped and an
+acknowledge-only container is owed so that the far end sees the new expected
+number. A control container checked in the cycle of the load is judged
+against the numbers from before it, and its duplicate or NAK is counted.
 
 Connections between ``pkt_up`` and ``pkt_replay``
 --------------------------------------------------
 
-All signals are on ``clk_core``. "Registered" means the signal leaves a
-register of the sending unit.
+All signals are on ``clk_core``. "From registers" means the signal is formed
+from registers of the sending unit, without an input of the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -177,25 +235,33 @@ register of the sending unit.
    * - signal
      - from
      - meaning
-   * - ``copy_avail``, ``copy_count[5:0]``, ``copy_first``, ``copy_last``
+   * - ``copy_avail``
      - ``pkt_up``
-     - registered: a complete control container heads the ingress buffer,
-       with its byte count minus one and flags
+     - from registers: the next word of the head control container can be
+       requested (the container is complete and the word lies within it, or
+       the word was written in an earlier cycle). ``pkt_up`` follows the
+       word requested next from ``copy_rd_en`` and ``copy_rd_word``
+   * - ``copy_count[5:0]``, ``copy_first``, ``copy_last``
+     - ``pkt_up``
+     - from registers: byte count minus one of the head container, 63 while
+       it is still arriving, and its flags, valid once it is complete
    * - ``copy_rd_en``, ``copy_rd_word[3:0]``
      - ``pkt_replay``
-     - combinational: read this word of the head container; the ingress
-       write waits
+     - combinational: request this word of the head container; a macro read
+       makes the ingress write wait
    * - ``copy_rd_data[31:0]``
      - ``pkt_up``
-     - ingress capture register, three cycles after ``copy_rd_en``; drives
-       the data inputs of all four replay macros
+     - ingress capture register or bypass register, three cycles after the
+       request; drives the data inputs of all four replay macros
    * - ``copy_done``
      - ``pkt_replay``
-     - pulse: the head container is copied; pop and free it
+     - combinational: the head container's last word is requested; pop and
+       free it
    * - ``offer_valid``, ``offer_seq[7:0]``, ``offer_count[5:0]``,
        ``offer_first``, ``offer_last``
      - ``pkt_replay``
-     - registered: the control container that may be started
+     - from registers and ``seq_load``: the control container that may be
+       started, its number on the link, count and flags
    * - ``tx_start``
      - ``pkt_up``
      - pulse, combinational: the offered container's header is issued
@@ -208,41 +274,81 @@ register of the sending unit.
        cycles after ``tx_rd_en``
    * - ``hdr_ack``, ``hdr_nak``, ``hdr_ack_seq[7:0]``
      - ``pkt_replay``
-     - the acknowledge for the next header
+     - from registers: the acknowledge for a header that enters the output
+       register in this cycle
    * - ``ack_owed``
      - ``pkt_replay``
      - an acknowledge or NAK is owed
    * - ``ack_taken``
      - ``pkt_up``
-     - pulse, combinational: a header was issued and carries the fields above
+     - pulse, combinational: a header enters the output register and carries
+       the fields above
 
 Upstream builder
 ----------------
 
 ``pkt_up`` has one ingress unit (``pkt_up_ingress``) for each slave. It takes
-beats into a two-beat buffer behind a registered ``tready``, cuts them into
-containers of 16 words or at ``tlast``, and keeps a descriptor (count, first,
-last) for each container on a gated clock. ``tready`` is low during reset and
-while the buffer is full. The Ethernet ingress writes container ``k`` into
-macro ``k mod 2``. A read of the upstream pipeline wins over an ingress write
-on the same macro, and so does a copy read on the control macro.
+beats into a two-beat buffer behind a registered ``tready`` and writes them
+into a ring of words. It cuts the stream into containers of 16 words or at
+``tlast`` and keeps a descriptor (count, first, last) for each container, on
+gated clocks that are held open in reset. A container's words follow the
+words of the container before it, so a descriptor needs no address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ingress
+     - ring
+     - macros
+     - descriptors
+   * - Ethernet
+     - 512 words (2,048 bytes)
+     - 2, word address bit 0 selects the macro
+     - 64
+   * - control
+     - 256 words
+     - 1
+     - 16
+
+A beat is written while the ring has a free word and a descriptor is free for
+its container. ``tready`` is low during reset and while the two-beat buffer is
+full, so the port takes two beats beyond a full ring. A short container takes
+only the words it needs, so the Ethernet ring fills all 512 words whatever
+the frame lengths, as long as its containers average 8 words (32 bytes) or
+more. Smaller containers fill the 64 descriptors first. A ``tlast`` beat counts its bytes from byte
+0 up to its highest kept byte, and at least one byte when ``tkeep`` is zero.
+Bytes above that count are written as zero.
+
+A read wins over an ingress write on the same macro: an Ethernet read of the
+upstream pipeline on its macro, and a copy read on the control macro. The
+write waits a cycle and ``tready`` can then fall for a cycle. An Ethernet
+container's words are freed when its CRC token passes stage 4, after its last
+read. A control container is freed when the copy requests its last word.
 
 The sequencer issues at most one word a cycle into a six-stage pipeline. It
 counts the words issued and not yet taken by the PCS and stops at nine, the
 eight places of the output queue and the output register, so the queue never
-overflows and a PCS that is always ready takes a word every cycle. Stage 1 carries the replay read
-request, stage 4 is the macro operation, and in stage 6 the word is selected
-(header, Ethernet capture register, ``tx_rd_data`` or the inverted CRC),
-folded into the CRC-32 and written into the queue. An Ethernet container's
-storage is freed when its CRC word passes stage 4, after its last read.
-``pcs_tx_ready`` enables the output register directly, since a valid and
-ready handshake cannot wait a cycle for it.
+overflows and a PCS that is always ready takes a word every cycle. Stage 1
+carries the replay read request, stage 3 the Ethernet read request (macro
+operation in stage 4), and in stage 6 the word is selected (header,
+Ethernet capture register or ``tx_rd_data``) and written into the queue with
+its kind. The CRC is formed where a word enters the output register. A header
+takes the acknowledge fields of that cycle and starts the CRC, payload words
+are folded in, and the CRC token is replaced by the inverted CRC. The header
+is then first offered, and ``ack_taken`` and the ``TX_CONTAINERS`` event are
+pulsed. ``pcs_tx_ready`` enables the output register directly, since a valid
+and ready handshake cannot wait a cycle for it. Once ``pcs_tx_valid`` is high,
+the register holds it and the word until ``pcs_tx_ready``.
 
 The schedule is stepped once for every container sent and once for every
-slot skipped. A slot allowed control sends the offered control container, a
-slot allowed Ethernet sends a complete Ethernet container, and a slot that is
-not a skip slot and has nothing else sends an acknowledge-only container while
-one is owed. A skip slot never sends.
+slot skipped, a skipped slot taking one cycle. A slot allowed control (use 1
+or 3) sends the offered control container. A slot allowed Ethernet (use 2 or
+3) sends a complete Ethernet container when no control container goes. A slot
+with neither is skipped. An acknowledge-only container is sent in the current
+slot, whatever its use, when an acknowledge is owed, no control or Ethernet
+container is ready and no header issued earlier is still waiting to be
+offered, since that header will carry the acknowledge. ``UP_SCHEDULE`` is read
+in every cycle, so a new value is used from the next slot.
 
 Murphi models
 -------------
@@ -260,13 +366,15 @@ Messages model
 each with a go-back-N sender and an in-order receiver, joined by one channel
 each way. Every container carries its sender's acknowledge. A container is
 lost, arrives with a bad CRC (the receiver may then owe a NAK) or arrives
-intact, and channels keep their order. Timeouts can fire at any time while
-containers are outstanding. The near end can be reset alone, which clears its
-numbers, window and owed acknowledge, and its receiver can drop a good
-container for a full buffer. The far end can send an acknowledge at any time,
-standing for the video and Ethernet containers that carry it. Each message
-carries a tag from a counter, and the checker follows the tags that each end
-should deliver next.
+intact, and channels keep their order. A receiver owes a NAK at most once for
+each expected number and drops it when the number advances. Timeouts can fire
+at any time while containers are outstanding. The near end can be reset
+alone, which clears its numbers, window and owed acknowledge, and its receiver
+can drop a good container for a full buffer. Either end can send an
+acknowledge-only container at any time while one is owed, and the far end
+also at any other time, standing for the video and Ethernet containers that
+carry its acknowledge. Each message carries a tag from a counter, and the
+checker follows the tags that each end should deliver next.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +406,7 @@ Properties:
   message.
 * Data and order: each end delivers the tag it expects next, with the
   exceptions across a reset given under Core reset.
+* A NAK is owed only while one has not yet been owed at the expected number.
 * Progress (liveness): from every state a delivery can still be reached.
   With the reset used up, no reset can restore progress.
 * No deadlock (rumur's stuttering check).
@@ -307,20 +416,23 @@ one way and acknowledges both ways, and the two runs are made; both together
 exceeded 100 million states in 31 minutes), a reset of the far end, the time
 of the quiet period (the near end leaves it once no container sent before the
 reset is left in either channel), ``CONTROL.SEQ_LOAD``, buffer occupancy (a
-full-buffer drop is a free choice) and the schedule.
+full-buffer drop is a free choice) and the schedule, in place of which an
+acknowledge-only container may go out even when a container is ready.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
 ``model/replay_pipeline.m`` fires one rule a clock cycle and holds the window
-numbers, the entries with their numbers and valid flags, the offer register,
-the copy engine and its three stages, the transmission read request and its
-two delay registers, the macro operation registers and the store contents.
-The ingress buffer always has a container. The upstream builder may stall in
-any cycle, also in the middle of a container, and spends one cycle on the
-CRC word. In each cycle the far end may send an ACK of any number it has
-received, a NAK of its expected number, or one of each kind out of range, and
-a timeout may fire while containers are outstanding.
+numbers, the entries with their numbers and valid flags, the copy engine and
+its three stages, the transmission read request and its two delay registers,
+the macro operation registers and the store contents. The ingress buffer
+always holds the copy's next word, so the copy runs whenever the copy limit
+and the transmission reads let it. The upstream builder may stall in any
+cycle, also in the middle of a container, and spends one cycle on the CRC
+word. It starts the container at ``send`` as the offer of that cycle gives
+it. In each cycle the far end may send an ACK of any number it has received,
+a NAK of its expected number, or one of each kind out of range, and a
+timeout may fire while containers are outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -329,36 +441,40 @@ a timeout may fire while containers are outstanding.
      - value
    * - sequence numbers
      - modulo 16
-   * - window
-     - 8 entries
    * - store
      - 4 macros of 2 slots (8 slots), 2 words a container
+   * - window and copy limit
+     - 8 and 8 (run ``pipeline``), 7 and 8 (run ``pipeline_below``)
    * - pipeline
      - as in the table under Copy and transmission
 
 A window equal to the store size stands for ``REPLAY_WINDOW`` = 64, and 8 of
-16 numbers for the design's 64 of 256. A container and the one 4 later share
-a macro, the one 8 later a slot, and the one 16 later a number. Every rule is
-unchanged when one constant is added to all numbers with macros, slots and
-entries renumbered alike, so the model keeps every state with ``base`` at 0.
+16 numbers for the design's 64 of 256. The second run stands for a window
+below 64, whose copy limit of one more fills the store. A container and the
+one 4 later share a macro, the one 8 later a slot, and the one 16 later a
+number. Every rule is unchanged when one constant is added to all numbers with
+macros, slots and entries renumbered alike, so the model keeps every state
+with ``base`` at 0.
 
 Properties:
 
 * Every word read for a transmission holds the container it was requested
   for, so a copy completes before the first transmission of its container.
-* The builder starts only the container at ``send``, and only once its entry
-  is valid.
+* The builder starts only a container whose entry is valid.
 * A transmission read and a copy write never meet on one macro.
+* Copies complete in number order.
 * After every cycle, the valid entries are exactly ``base`` to ``fill - 1``,
   which checks the compare against the arithmetic of ``base``.
-* The numbers stay in order within the window.
+* The numbers stay in order, ``copy`` within the copy limit and ``next``
+  within the window.
 * Progress (liveness): containers keep reaching the far end.
 
 Left out: reset, learning and ``CONTROL.SEQ_LOAD``, the receive side, byte
-counts and flags, Ethernet and acknowledge-only containers (builder stalls
-stand for them), the timer value, and the capture and output stages. A word is
-checked at its macro read, so the far end can acknowledge a container two
-cycles earlier than the hardware allows, which only adds behaviour.
+counts and flags, the ingress running behind the copy, the bypass of the word
+written in the cycle before, Ethernet and acknowledge-only containers (builder
+stalls stand for them), the timer value, and the capture and output stages. A
+word is checked at its macro read, so the far end can acknowledge a container
+two cycles earlier than the hardware allows, which only adds behaviour.
 
 Results
 ~~~~~~~
@@ -372,25 +488,25 @@ Results
      - time
      - result
    * - messages, data upstream
-     - 873,456
-     - 7,560,928
-     - 23 s
+     - 694,000
+     - 5,881,768
+     - 20 s
      - no error
    * - messages, data downstream
-     - 525,136
-     - 5,176,344
+     - 443,568
+     - 4,298,592
      - 17 s
      - no error
-   * - pipeline
-     - 192,168
-     - 4,540,686
-     - 87 s
+   * - pipeline, window 8
+     - 67,820
+     - 1,816,793
+     - 57 s
      - no error
-
-The messages model was also run once with two resets and tags modulo 16
-(``make -C model RESETS=2 TAGS=16``): 6,929,104 states in 191 s upstream and
-1,664,432 states in 55 s downstream, with no error. Both runs come close to
-the time limit and are not part of the default target.
+   * - pipeline, window 7
+     - 48,353
+     - 1,234,680
+     - 33 s
+     - no error
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -430,50 +546,57 @@ design as stated. Each is a test for the testbench.
      - The dropped container is acknowledged and never delivered.
      - the full-buffer drop rule (design review finding DR-06)
    * - P1
-     - pipeline, copy not held off the slot being read
-     - A timeout moves ``send`` back to container 0, which the far end
-       already has. In the cycle in which the builder starts 0 again, an ACK
-       of 0 releases it. With the window equal to the store, the copy of
-       container 8 into slot 0 begins in the next cycle. Its first word is
-       written one cycle before the first read of container 0 reaches the
-       macro, so the retransmitted container 0 carries a word of 8.
+     - pipeline (both runs), copy not held off the slot being read
+     - A timeout moves ``send`` back to a container that the far end already
+       has. In the cycle in which the builder starts it again, an ACK
+       releases it, and the copy of the container 8 numbers later (64 in
+       the design) begins in its slot. Its first word is written before the
+       first read of the retransmission reaches the macro, so the
+       retransmitted container carries a word of the later one.
      - a copy waits while its slot is being read
    * - P2
      - pipeline, copy not held off the read's macro
      - A copy write and a transmission read are scheduled on one macro.
      - the transmission read wins and the copy waits (design review finding
        DR-08); also an assertion in ``pkt_replay``
-   * - P3
-     - pipeline, offer not withdrawn after an acknowledge
-     - A timeout moves ``send`` from 1 back to 0, and in the next cycle the
-       builder starts container 1 from the offer made before the timeout.
-     - offer withdrawn for a cycle
 
 Decisions
 ---------
 
-The following were decided where the interface document is silent or had to
-be changed:
+The first point departs from the interface document. The others fill in what
+it leaves open or follow from the models.
 
+* ``REPLAY_RETRANSMIT`` counts when the header of a container sent again is
+  issued into the upstream pipeline, seven cycles or more before the header
+  is offered on ``pcs_tx``, where the interface document counts it. Counting
+  at the offer would need a further signal from ``pkt_up``.
+* Copy limit of ``REPLAY_WINDOW + 1`` for windows below 64. With a limit of
+  ``REPLAY_WINDOW`` a copy can only begin when the acknowledge that opens the
+  window for its container arrives, and a round trip of ``REPLAY_WINDOW``
+  containers ran at 35 cycles for each 64-byte container against 18 (scratch
+  testbench, windows 16 and 32).
 * Quiet time of ``REPLAY_TIMEOUT`` cycles after a core reset before either
-  number is learned (M1, M2). The interface document's Replay and Control
-  sections say that the first good field or container after the reset is
-  used, and need this change.
-* A copy waits while its slot is being read (P1). It costs nothing for
-  windows up to 32.
-* Replay read requests are delayed two cycles so that the copy decision
-  sees the read in the cycle of its macro operation.
-* The offer is withdrawn for a cycle after any change of ``send``.
+  number is learned (M1, M2).
+* A copy waits while its slot is being read (P1).
+* Replay read requests are delayed two cycles so that the copy request sees
+  the read in the cycle of its macro operation.
+* The copy trails the ingress and takes the word written in the cycle before
+  from the write register, so that a stream on ``ctl_up`` costs one macro
+  cycle a word.
 * Entries are allocated in circular order and found by number, so
   ``REPLAY_WINDOW`` need not be a power of two.
-* ``CTL_NAK`` counts the events that make a NAK owed while none is owed.
-  ``ACK_IGNORED`` counts only fields out of range while the next-send number
-  is known, not those of the quiet time or of a ``CONTROL.SEQ_LOAD`` cycle.
-  ``REPLAY_RETRANSMIT`` counts at the start of each container sent again.
-* ``CONTROL.SEQ_LOAD`` discards the window and owes an acknowledge. A control
-  container checked in the same cycle is judged against the old numbers.
-* An acknowledge-only container is sent in a slot that is not a skip slot and
-  has nothing else to send.
+* ``CTL_NAK`` counts each NAK that becomes owed. ``ACK_IGNORED`` counts only
+  fields out of range while the next-send number is known, not those of the
+  quiet time or of a ``CONTROL.SEQ_LOAD`` cycle.
+* ``CONTROL.SEQ_LOAD`` renumbers instead of discarding: containers copied and
+  not yet sent go out with the loaded numbers. After a load, a container's
+  slot follows its internal number, not its number on the link.
+* An acknowledge-only container goes out only when no control or Ethernet
+  container is ready. An Ethernet container that waits in a schedule without
+  an Ethernet slot counts as ready, so such a schedule holds acknowledges back
+  until a container goes.
+* The Ethernet ingress ring holds 64 containers, which limits it below 2,048
+  bytes only for frames whose containers average less than 32 bytes.
 * On ``ctl_up`` and ``eth_up``, a ``tlast`` beat counts its bytes from byte 0
   to its highest kept byte, and at least one byte when ``tkeep`` is zero.
 
@@ -481,17 +604,49 @@ What was run
 ------------
 
 ``make model`` as in the table above, and each changed model of the
-counterexample table, which failed as described. A scratch unit testbench of
-``pkt_up`` and ``pkt_replay`` together (Verilator, the kit's behavioural macro
-model, a behavioural clock gate) was run for windows of 16, 32 and 64. It checks
-the CRC-32, fields and payload of every container leaving on ``pcs_tx``
-against what was offered, ACK release, NAK and timeout retransmission, the
-window limit, the receive rules, learning after reset, and 300 messages
-against a far end that loses containers and acknowledges. It is not the
-project's testbench, which is written separately. The synthesis figures
-below are from Yosys with ABC on the slow Liberty, and the timing from
-OpenSTA on that netlist with ideal clocks, no wires and 5% derates, so they
-are estimates.
+counterexample table (M1, P1 in both runs and P2 with the present models),
+which failed as described. The messages model was also run once with two
+resets and tags modulo 16 (``make -C model RESETS=2 TAGS=16
+MODEL_SECONDS=600``): 5,623,248 states in 194 s upstream and 1,402,784 states
+in 57 s downstream, with no error. These runs come close to the time limit and
+are not part of the default target.
+
+A scratch unit testbench of ``pkt_up`` and ``pkt_replay`` together
+(Verilator, the kit's behavioural macro model, a behavioural clock gate) was
+run for windows of 16, 32 and 64. It checks the CRC-32, fields and payload of
+every container leaving on ``pcs_tx`` against what was offered, the order of
+Ethernet and control containers, that a word on ``pcs_tx`` stays until taken,
+and that every header carries the acknowledge of the cycle before it is first
+offered. Its runs cover ACK release, NAK and timeout retransmission, the
+window limit, a lowered timeout, the receive rules, learning after reset,
+``CONTROL.SEQ_LOAD`` during traffic, the ingress capacities, the schedule with
+both streams saturated, acknowledge-only containers under an all-skip
+schedule, and 300 messages against a far end that loses containers and
+acknowledges. It is not the project's testbench, which is written separately.
+
+.. list-table:: Control pace in the scratch testbench, 64-byte containers, 64 measured
+   :header-rows: 1
+
+   * - window
+     - acknowledged at once
+     - round trip of ``REPLAY_WINDOW`` containers
+     - round trip of ``REPLAY_WINDOW - 1``
+   * - 16
+     - 18.0 cycles each
+     - 18.0
+     - 18.0
+   * - 32
+     - 18.0
+     - 18.0
+     - 18.0
+   * - 64
+     - 18.0
+     - 35.0
+     - 18.0
+
+The synthesis figures below are from Yosys with ABC on the slow Liberty, and
+the timing from OpenSTA on that netlist with ideal clocks, no wires and 5%
+derates, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -502,27 +657,31 @@ are estimates.
      - clock gates
      - worst register path slack at 7.30 ns
    * - ``pkt_replay``, window 16
-     - 3,289
-     - 588
-     - 16
-     - 3.20 ns
+     - 3,650
+     - 633
+     - 17
+     - 2.44 ns
    * - ``pkt_replay``, window 32
-     - 4,527
-     - 861
-     - 32
-     - 3.19 ns
+     - 4,781
+     - 906
+     - 33
+     - 2.77 ns
    * - ``pkt_replay``, window 64
-     - 6,677
-     - 1,406
+     - 6,954
+     - 1,433
      - 64
-     - 3.37 ns
+     - 2.77 ns
    * - ``pkt_up``
-     - 6,029
-     - 1,382
-     - 48
-     - 3.26 ns
+     - 7,959
+     - 1,788
+     - 80
+     - 1.56 ns
 
 The slack excludes the macro read paths, which start 5.38 ns after the clock
-and leave 1.50 ns. Synthesized together at window 32, the two units' worst
-register path runs from the schedule slot through ``tx_start`` into ``send``
-with 2.93 ns of slack.
+and leave 1.50 ns. The worst path of ``pkt_replay`` runs from the number
+offset through the acknowledge compare into ``base`` or ``send``. That of
+``pkt_up`` runs from the Ethernet ingress buffer through the byte count into
+the descriptors. Synthesized together at window 32, the two units have 12,302
+cells and a worst register path slack of 1.55 ns, and ``pcs_tx_ready`` with
+its 2.6 ns input delay reaches the output register and the CRC with 2.49 ns
+to spare.

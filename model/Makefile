@@ -8,7 +8,7 @@ MODEL_SECONDS ?= 300
 RESETS ?= 1
 TAGS ?= 8
 
-RUNS := messages_up messages_down pipeline
+RUNS := messages_up messages_down pipeline pipeline_below
 LOGS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(RUNS)))
 
 .PHONY: all clean
@@ -33,9 +33,15 @@ $(MODEL_BUILD)/messages_down.m: replay_messages.m Makefile
 	    -e 's/^  TAG_MOD: .*/  TAG_MOD: $(TAGS);/' \
 	    -e 's/^  TAG_HALF: .*/  TAG_HALF: $(shell expr $(TAGS) / 2);/' $< > $@
 
+# the pipeline model runs with the window equal to the store (REPLAY_WINDOW
+# 64) and one below it, where the copy runs one container beyond the window
 $(MODEL_BUILD)/pipeline.m: replay_pipeline.m Makefile
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
+
+$(MODEL_BUILD)/pipeline_below.m: replay_pipeline.m Makefile
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  WINDOW: .*/  WINDOW: 7;/' $< > $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<

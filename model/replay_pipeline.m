@@ -2,6 +2,8 @@ const
   SEQ_MOD: 16;
   HALF: 8;
   WINDOW: 8;
+  -- entries, and the copy limit: one beyond the window while that slot is free
+  COPY_LIMIT: 8;
   MACROS: 4;
   SLOTS: 8;
   WORDS: 2;
@@ -13,7 +15,7 @@ const
 type
   seq_t: 0..SEQ_MOD - 1;
   count_t: 0..SEQ_MOD - 1;
-  entry_t: 0..WINDOW - 1;
+  entry_t: 0..COPY_LIMIT - 1;
   macro_t: 0..MACROS - 1;
   slot_t: 0..SLOTS - 1;
   word_t: 0..WORDS - 1;
@@ -154,9 +156,9 @@ begin
     end;
   end;
   for i: entry_t do
-    entry_valid[i] := old_valid[(i + d) % WINDOW];
+    entry_valid[i] := old_valid[(i + d) % COPY_LIMIT];
     if entry_valid[i] then
-      entry_seq[i] := (old_seq[(i + d) % WINDOW] + SEQ_MOD - d) % SEQ_MOD;
+      entry_seq[i] := (old_seq[(i + d) % COPY_LIMIT] + SEQ_MOD - d) % SEQ_MOD;
     else
       undefine entry_seq[i];
     endif;
@@ -210,7 +212,7 @@ end;
 ruleset c: choice_t; timeout: boolean; go: boolean do
   rule "clock"
     ack_allowed(c) & (timeout -> base != next) &
-    (go -> tx_state != TX_CRC) & (go & tx_state = TX_IDLE -> send != fill)
+    (go -> tx_state != TX_CRC) & (go & tx_state = TX_IDLE -> send != fill & dist(send, base) < WINDOW)
   ==>
   var
     is_ack: boolean;
@@ -272,7 +274,7 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
     clear_stage(new_request);
     -- the offer is the container at send, taken from this cycle's registers
     if go & tx_state = TX_IDLE then
-      assert entry_valid[send % WINDOW] & entry_seq[send % WINDOW] = send
+      assert entry_valid[send % COPY_LIMIT] & entry_seq[send % COPY_LIMIT] = send
         "transmission of a container before its copy completed";
       start := true;
       tx_seq := send;
@@ -292,12 +294,12 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
       tx_state := TX_IDLE;
     endif;
 
-    -- copy: one word a cycle while the container is inside the window; a
+    -- copy: one word a cycle while the container is within the copy limit; a
     -- transmission read on the same macro wins and the copy waits. The next
     -- container's copy follows at once, while the last words are still on
     -- their way to the macro
     clear_stage(new_copy_read);
-    copy_issue := dist(copy_seq, base) < WINDOW &
+    copy_issue := dist(copy_seq, base) < COPY_LIMIT &
                   !(request.valid & macro_of(request.seq) = macro_of(copy_seq));
     if SLOT_GUARD & was_active & active_seq % SLOTS = copy_seq % SLOTS then
       copy_issue := false;
@@ -363,9 +365,9 @@ ruleset c: choice_t; timeout: boolean; go: boolean do
       new_send := new_base;
     endif;
     if completed then
-      assert !entry_valid[fill % WINDOW] "entry reused before release";
-      entry_valid[fill % WINDOW] := true;
-      entry_seq[fill % WINDOW] := fill;
+      assert !entry_valid[fill % COPY_LIMIT] "entry reused before release";
+      entry_valid[fill % COPY_LIMIT] := true;
+      entry_seq[fill % COPY_LIMIT] := fill;
       fill := inc(fill);
     endif;
 
@@ -389,15 +391,16 @@ end;
 
 invariant "entries hold exactly the copied, unreleased containers"
   forall i: entry_t do
-    entry_valid[i] = ((i + WINDOW - base % WINDOW) % WINDOW < dist(fill, base)) &
-    (entry_valid[i] -> entry_seq[i] = (base + (i + WINDOW - base % WINDOW) % WINDOW) % SEQ_MOD)
+    entry_valid[i] = ((i + COPY_LIMIT - base % COPY_LIMIT) % COPY_LIMIT < dist(fill, base)) &
+    (entry_valid[i] -> entry_seq[i] = (base + (i + COPY_LIMIT - base % COPY_LIMIT) % COPY_LIMIT) % SEQ_MOD)
   end;
 
 invariant "pointers in order"
   dist(send, base) <= dist(next, base) &
   dist(next, base) <= dist(fill, base) &
   dist(fill, base) <= dist(copy_seq, base) &
-  dist(copy_seq, base) <= WINDOW &
+  dist(copy_seq, base) <= COPY_LIMIT &
+  dist(next, base) <= WINDOW &
   dist(far_expect, base) <= dist(next, base);
 
 liveness "containers keep reaching the far end" progress;

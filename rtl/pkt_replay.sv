@@ -152,15 +152,15 @@ module pkt_replay #(
   assign ack_number = ack_seq + number_offset_q;
   assign ack_base = ack_is_nak ? ack_number : ack_number + 8'd1;
   assign ack_last = ack_is_nak ? ack_number - 8'd1 : ack_number;
-
-  // a load releases the outstanding containers through the same compare
-  assign release_last = seq_load ? next_q - 8'd1 : ack_last;
   assign ack_in_range = (ack_base - base_q) <= (next_q - base_q);
   assign ack_apply = ack_usable & tx_known_q & ack_in_range;
   assign ack_learn = ack_usable & ~tx_known_q;
   assign ack_ignored = ack_usable & tx_known_q & ~ack_in_range;
   assign base_moves = ack_apply & (ack_base != base_q);
   assign nak_retransmit = ack_apply & ack_is_nak & (ack_base != next_q);
+
+  // a load releases the outstanding containers through the same compare
+  assign release_last = seq_load ? next_q - 8'd1 : ack_last;
 
   // one-cycle compare of every entry against the acknowledge
   logic [ENTRIES-1:0] release_entry;
