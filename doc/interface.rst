@@ -514,7 +514,8 @@ The scheduler steps through 16 slots, one for each container that it sends.
 only, 3 control first, else Ethernet. A slot whose streams have no ready
 container is skipped without sending. A new value of ``UP_SCHEDULE`` is used
 from the next slot. When the block owes the far end an acknowledge and no
-container is ready, it sends an acknowledge-only container, whatever the
+container is ready for the current slot, it sends an acknowledge-only
+container, whatever the
 schedule, with the current slot number in its header. An acknowledge is owed
 when the expected number advances, when a duplicate is received, and when a
 NAK becomes owed, until a header has carried it.
@@ -557,7 +558,7 @@ of 64 each release at a full window costs one copy time. At most ``REPLAY_WINDOW
   again yet, and they are skipped.
 
 Every container sent again is counted in ``REPLAY_RETRANSMIT`` when its
-header is offered. ``ACK_IGNORED`` counts only fields taken while the
+transmission starts, a few cycles before its header is offered. ``ACK_IGNORED`` counts only fields taken while the
 next-send number is known, and not those of a ``CONTROL.SEQ_LOAD`` cycle.
 
 With acknowledges returned at once and a free window, control containers
