@@ -501,8 +501,8 @@ with tkeep zero counts as one byte. A container is sent only when it is
 complete in the ingress buffer, and a control container only once it has
 been copied into the replay store, which runs ahead of the schedule while
 the window allows. tready is low while the ingress buffer is full (Ethernet
-2,048 bytes, control 16 containers, each with two more beats held at the
-port), and
+2,048 bytes or 64 containers, whichever comes first, control 16 containers,
+each with two more beats held at the port), and
 can also be low for single cycles in which a read of the same single-port
 macro takes precedence over the write.
 

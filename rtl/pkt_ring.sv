@@ -153,12 +153,12 @@ module pkt_ring (
     end
   end
 
-  // write data, low byte first
+  // write data, low byte first, shifted in at the top
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_wdata <= 32'h0;
     end else if ((state == DATA) && in_valid) begin
-      reg_wdata[8 * data_index +: 8] <= in_data;
+      reg_wdata <= {in_data, reg_wdata[31:8]};
     end
   end
 

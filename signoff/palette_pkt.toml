@@ -22,7 +22,7 @@ name = "shift"
 sdc = ["constraints/palette_pkt_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
