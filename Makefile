@@ -12,12 +12,19 @@ PYTHON_EXE ?= python3
 # the specification's utilization, which the routed design must meet
 UTILIZATION_MAX ?= 0.52
 
+# trial outline, twice as wide as tall
+DIE_WIDTH ?= 2750
+DIE_HEIGHT ?= 1375
+
+# empty keeps the RTL's own REPLAY_WINDOW
+REPLAY_WINDOW ?=
+
 # rtl from design.json, or every file in rtl/ until it exists
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 RTL_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("defines") or []))' 2>/dev/null)
 
 export OUT := $(BUILD)
-export TOP THREADS CLOCK_PERIOD_NS SDC_FUNC SDC_SHIFT RTL_FILES RTL_DEFINES
+export TOP THREADS CLOCK_PERIOD_NS SDC_FUNC SDC_SHIFT RTL_FILES RTL_DEFINES DIE_WIDTH DIE_HEIGHT REPLAY_WINDOW
 export FLOW_DIR := flow
 
 KEYS := $(BUILD)/keys
@@ -25,7 +32,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn place report ci-flow check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
 
 all: report
 
@@ -39,8 +46,9 @@ report: $(REPORTS)/timing.txt
 # a stage reruns when the content of its inputs changes: each key holds a hash of them and is
 # rewritten only when that hash differs, so its date moves only then.
 KEY_synth := $(RTL_FILES) flow/synth.tcl
-VARS_synth := $(TOP) $(CLOCK_PERIOD_NS) $(RTL_DEFINES) $(RTL_FILES)
+VARS_synth := $(TOP) $(CLOCK_PERIOD_NS) $(RTL_DEFINES) $(RTL_FILES) $(REPLAY_WINDOW)
 KEY_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
+VARS_floorplan := $(DIE_WIDTH) $(DIE_HEIGHT)
 KEY_scan := $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETUP) $(SDC_FUNC)
 KEY_pdn := $(BUILD)/3_scan.odb flow/pdn.tcl $(SETUP) $(SDC_FUNC)
 KEY_place := $(BUILD)/4_pdn.odb flow/place.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
@@ -101,7 +109,11 @@ test-check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) -python tests/cases/bad_floorplan/make_bad.py $(BUILD)/5_place.odb $(BUILD)/bad_floorplan.odb
 	@if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/bad_floorplan.odb > $(LOGS)/bad_floorplan.log 2>&1; then \
 	  cat $(LOGS)/bad_floorplan.log; echo "check_floorplan.py passed a bad placement"; exit 1; \
-	else grep FAIL $(LOGS)/bad_floorplan.log; echo "check_floorplan.py rejected the bad placement, as it must"; fi
+	else grep FAIL $(LOGS)/bad_floorplan.log; \
+	  for check in orientation keep_outs pins scan outline; do \
+	    grep -q "^FAIL $$check:" $(LOGS)/bad_floorplan.log || { echo "check_floorplan.py missed the $$check fault"; exit 1; }; \
+	  done; \
+	  echo "check_floorplan.py rejected the bad placement, as it must"; fi
 
 # the report must count a constraint that matches nothing and an endpoint left untimed
 test-report-checks: $(BUILD)/5_place.odb
@@ -131,11 +143,22 @@ ci-flow: report
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/5_place.odb $(UTILIZATION_MAX)
 	$(MAKE) test-check-floorplan test-report-checks
 
+# constraints on the placed design before routing; an early run's best verdict is SIGNOFF PARTIAL
+EARLY_CONFIG ?= signoff/$(TOP).toml
+EARLY_OUT ?= build/signoff_early
+
+early: $(BUILD)/5_place.odb
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/5_place.odb --out $(EARLY_OUT)
+	@grep -Eq '"verdict": *"PARTIAL"' $(EARLY_OUT)/report.json \
+	  || { echo "the early run did not end in SIGNOFF PARTIAL"; exit 1; }
+
 # picture of the placed design as it stands, without rebuilding it
+PICTURE ?= $(BUILD)/5_place.png
+
 picture:
 	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/5_place.odb $(BUILD)/5_place.def > $(BUILD)/write_def.tcl
 	$(OPENROAD) -no_init -exit $(BUILD)/write_def.tcl > $(LOGS)/write_def.log 2>&1
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/5_place.def $(BUILD)/5_place.png \
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/5_place.def $(PICTURE) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \

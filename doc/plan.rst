@@ -394,8 +394,9 @@ is held near 50% to leave room for hold buffers at the SRAM inputs in both
 revisions.
 
 The four replay macros need 1,666.56 um of the south edge, more than half of
-it, so they stand in one row from about x = 940 um to the east corner, and
-the south ports lie to their west. The three upstream macros stand on the
+it, so they stand in one row that ends at the east corner, and the south
+ports lie to their west. On the 2,750 um trial outline the row starts at
+x = 1,045 um, which leaves about 1,025 um of edge for the south ports. The three upstream macros stand on the
 north edge, east half, with their pins facing south, and the north ports lie
 to their west on about 1,390 um of edge.
 
@@ -422,7 +423,12 @@ Power grid
 ~~~~~~~~~~
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
-running east to west and TopMetal1 straps running north to south. The
+running east to west and TopMetal1 straps running north to south. Each
+Metal5 strap (2 um wide, 60.48 um pitch) runs mid-row between two rails,
+because the grid generator makes no via stack from a rail to TopMetal1 under
+a Metal5 strap. The rails reach TopMetal1 through their own stacks, and the
+Metal5 straps join TopMetal1 where they cross. The straps take 9.3% of
+Metal5 over the core. The
 block's supply pins are its TopMetal1 straps. Over every SRAM, Metal5 straps
 cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2
 belongs to the chip. For the IR check the block is fed where the chip's

@@ -54,8 +54,16 @@ foreach inst $macros {
 }
 puts "removed $removed tie cells at SRAM pins"
 
-# outline, twice as wide as tall
-initialize_floorplan -die_area {0 0 2640 1320} -core_area {9.6 7.56 2630.4 1312.44} -site CoreSite
+# outline, twice as wide as tall, with a margin of two rows' height and twenty sites
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+if {$die_width != 2 * $die_height} {
+  error "the outline must be twice as wide as tall, not $die_width x $die_height"
+}
+set margin_x 9.6
+set margin_y 7.56
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] -site CoreSite
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -10,14 +10,24 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: Metal1 rails and TopMetal1 north-south as the block's supply pins. Metal5 straps
-# run only over the SRAMs: over the rows, each one cut the via stacks of the rails beside it.
+# core grid: Metal1 rails, Metal5 east-west, and TopMetal1 north-south as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# one TopMetal1 pair runs down the gap between the buffer columns, whose short rows no other strap reaches
+# Metal5 straps lie between two rails. The stacks from the rails to TopMetal1 pass through Metal5,
+# and a strap over a rail cut that rail's stacks along the whole row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set strap_width 2.0
+set strap_pitch [expr {16 * $row_height}]
+set strap_spacing [expr {7 * $row_height - $strap_width}]
+set strap_offset [expr {4.5 * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
+
+# one TopMetal1 pair runs down the gap between the buffer columns, whose short rows no other strap reaches
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
@@ -27,10 +37,11 @@ foreach inst [$block getInsts] {
 lassign [lsort -integer [dict keys $columns]] west_start east_edge
 set west_edge [dict get $columns $west_start]
 set pitch 75.6
-set gap_center [expr {($west_edge + $east_edge) / 2.0 / $dbu - [[$block getCoreArea] xMin] / double($dbu)}]
+set gap_center [expr {($west_edge + $east_edge) / 2.0 / $dbu - [$core xMin] / double($dbu)}]
 set offset [expr {fmod($gap_center - 7.5, $pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # macro grid: Metal5 straps across each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
@@ -45,5 +56,39 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/pdn_${net}.rpt
 }
+
+# share of Metal5 that the straps take from signal routing, over the core and over the macros
+set strap_area 0.0
+set macro_strap_area 0.0
+set macro_area 0.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set macro_area [expr {$macro_area + [$box getDX] * double([$box getDY])}]
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} continue
+      set strap_area [expr {$strap_area + [$wire getDX] * double([$wire getDY])}]
+      foreach macro $macro_boxes {
+        lassign $macro lx ly ux uy
+        set width [expr {min($ux, [$wire xMax]) - max($lx, [$wire xMin])}]
+        set height [expr {min($uy, [$wire yMax]) - max($ly, [$wire yMin])}]
+        if {$width > 0 && $height > 0} {
+          set macro_strap_area [expr {$macro_strap_area + $width * double($height)}]
+        }
+      }
+    }
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set handle [open $out/reports/pdn_metal5.txt w]
+puts $handle [format "metal5_share_core %.3f" [expr {$strap_area / $core_area}]]
+puts $handle [format "metal5_share_rows %.3f" [expr {($strap_area - $macro_strap_area) / ($core_area - $macro_area)}]]
+puts $handle [format "metal5_share_macros %.3f" [expr {$macro_strap_area / $macro_area}]]
+close $handle
 
 write_checkpoint 4_pdn.odb

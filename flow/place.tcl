@@ -3,8 +3,85 @@ load_checkpoint 4_pdn.odb
 routing_layers
 set_dont_use $dont_use
 
-# pins follow the logic once it has a first position
+# first position of the logic, without the pins
 global_placement -skip_io -density 0.60
+
+# a tie cell for each constant pin (the reset of every flop without one) becomes one for up to
+# eight pins that the first placement put near each other, taken in bands 20 um high
+proc count_ties {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc share_ties {band reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set kind [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $kind]} continue
+    set net [[$inst findITerm [expr {$kind eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      set box [[$load getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set row [expr {int($y / $band)}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      dict lappend pins $kind [list $row $key $x $y $load $inst $net]
+    }
+  }
+  set removed 0
+  dict for {kind loads} $pins {
+    set loads [lsort -real -index 1 $loads]
+    set loads [lsort -integer -index 0 $loads]
+    set group {}
+    foreach load [concat $loads [list {}]] {
+      if {[llength $group] && ([llength $group] == 8 || $load eq ""
+          || abs([lindex $load 2] - [lindex $group 0 2]) + abs([lindex $load 3] - [lindex $group 0 3]) > $reach)} {
+        lassign [lindex $group 0] row key x y iterm kept kept_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $group {
+          set sum_x [expr {$sum_x + [lindex $member 2]}]
+          set sum_y [expr {$sum_y + [lindex $member 3]}]
+        }
+        foreach member [lrange $group 1 end] {
+          lassign $member row key x y iterm tie net
+          $iterm disconnect
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          $iterm connect $kept_net
+          incr removed
+        }
+        set count [llength $group]
+        $kept setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+        set group {}
+      }
+      if {$load ne ""} {
+        lappend group $load
+      }
+    }
+  }
+  return $removed
+}
+
+set ties_before [count_ties]
+set removed [share_ties 20.0 60.0]
+set ties_after [count_ties]
+puts "tie cells: $ties_before before sharing, $ties_after after ($removed removed)"
+set handle [open $out/reports/place_ties.txt w]
+puts $handle "ties_before $ties_before"
+puts $handle "ties_after $ties_after"
+close $handle
+
+# pins follow the logic
 source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2
 global_placement -timing_driven -density 0.60

@@ -17,6 +17,9 @@ set slang_args [list --top $::env(TOP) --ignore-assertions]
 foreach define $::env(RTL_DEFINES) {
   lappend slang_args -D $define
 }
+if {[info exists ::env(REPLAY_WINDOW)] && $::env(REPLAY_WINDOW) ne ""} {
+  lappend slang_args -G REPLAY_WINDOW=$::env(REPLAY_WINDOW)
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 

@@ -95,9 +95,18 @@ def main():
                and not fnmatch.fnmatch(inst.getMaster().getName(), "*_decap_*")]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (sum(map(area, counted)) + sum(map(area, macros))) / core_area
+    # the limit binds the routed design, which the clock tree and repair make 15 to 20% larger, so
+    # meeting it at placement is necessary and not sufficient
     limit = float(sys.argv[2]) if len(sys.argv) == 3 else UTILIZATION_MAX
     report("utilization", [f"{utilization:.3f} is over {limit}"] if utilization > limit else [],
-           f"{utilization:.3f} of the core with {len(counted)} cells and {len(macros)} macros")
+           f"{utilization:.3f} of the core with {len(counted)} cells and {len(macros)} macros, "
+           f"at most {limit} (necessary at placement, not sufficient for the routed design)")
+
+    # outline twice as wide as tall, to the database unit
+    width = block.getDieArea().dx()
+    height = block.getDieArea().dy()
+    report("outline", [f"{width / dbu:g} x {height / dbu:g} um is not twice as wide as tall"] if width != 2 * height else [],
+           f"die {width / dbu:g} x {height / dbu:g} um")
 
     # macros: inside the core, on the grid, apart from each other
     grid = tech.getManufacturingGrid()
