@@ -32,7 +32,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn place report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
+.PHONY: ci all synth floorplan scan pdn place report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
 
 all: report
 
@@ -169,3 +169,7 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# the README's test command: sign-off checks on the sources, the flow through placement, early sign-off
+ci:
+	bash scripts/ci.sh

@@ -25,7 +25,7 @@ step() {
 # sign-off groups that need only the sources; the verdict must be PARTIAL (or OPEN with pending rows)
 function_checks() {
   local out=build/ci/function
-  signoff run signoff/palette_pkt.toml --only "$SIGNOFF_FUNCTION" --out "$out" || return 1
+  signoff run signoff/palette_pkt.toml --only "$SIGNOFF_FUNCTION" -j "${SIGNOFF_CORES:-8}" --out "$out" || return 1
   grep -Eq '"verdict": *"(PARTIAL|OPEN)"' "$out/report.json"
 }
 
