@@ -502,7 +502,9 @@ complete in the ingress buffer, and a control container only once it has
 been copied into the replay store, which runs ahead of the schedule while
 the window allows. tready is low while the ingress buffer is full (Ethernet
 2,048 bytes or 64 containers, whichever comes first, control 16 containers,
-each with two more beats held at the port), and
+each with two more beats held at the port). A container's place is freed
+when its transmission starts, so while ``pcs_tx`` is stalled up to two
+further containers can be taken. tready
 can also be low for single cycles in which a read of the same single-port
 macro takes precedence over the write.
 
@@ -627,6 +629,9 @@ Each reset is asserted asynchronously and released through two flip-flop
 stages of its own clock. The logic behind it leaves reset after the second
 rising edge of its clock following the release, and the first transfer taken
 is on the third rising edge.
+
+In ``test_mode`` the raw reset ports drive the flip-flops directly, without
+the synchronizers, so the logic enters and leaves reset with the port.
 
 ``rst_core_n`` asserted:
 

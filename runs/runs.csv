@@ -1,4 +1,5 @@
 run,date,commit_or_snapshot,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,cells,note
+place_first,2026-12-20,rtl of 00:52 (REPLAY_WINDOW 32),place,0.000,0.000,-0.503,not read,not run,718388,37059,plan outline 2640 x 1320 um; setup worst slack +0.113 ns func slow; utilization 0.537 rules the outline out; 2618 tie cells
 replay_window_16,2026-12-20,rtl md5 19253a46,place,0.000,0.000,-0.554,0.099,not run,678829,33816,REPLAY_WINDOW 16 by override; setup worst slack +0.291 ns func slow; utilization 0.484; hold not repaired
 replay_window_32,2026-12-20,rtl md5 19253a46,place,0.000,0.000,-0.488,0.098,not run,705330,35210,REPLAY_WINDOW 32 by override; setup worst slack +0.151 ns func slow; utilization 0.492; hold not repaired
 replay_window_64,2026-12-20,rtl md5 19253a46,place,0.000,0.000,-0.499,0.099,not run,757276,37502,REPLAY_WINDOW 64 by override; setup worst slack +0.254 ns func slow; utilization 0.506; hold not repaired

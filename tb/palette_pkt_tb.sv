@@ -169,8 +169,9 @@ module palette_pkt_tb;
     else if (ring_since_release < 1000) ring_since_release <= ring_since_release + 1;
   end
 
-  wire core_quiet = !rst_core_n || core_since_release < 3;
-  wire ring_quiet = !rst_ring_n || ring_since_release < 3;
+  // in scan test mode the reset ports reach the flops directly
+  wire core_quiet = !rst_core_n || (!test_mode && core_since_release < 3);
+  wire ring_quiet = !rst_ring_n || (!test_mode && ring_since_release < 3);
 
   // outputs are judged only once a reset has acted, since gate-level runs start flops at random
   bit core_armed = 0;
@@ -1757,6 +1758,90 @@ module palette_pkt_tb;
     end
   endtask
 
+  // test_mode with scan_en low: each reset acts and releases at once, with no synchronizer stages
+  task automatic scan_resets();
+    logic [7:0] request [2];
+    int taken;
+    while (ring_busy || ring_q.size() > 0) drive_idle();
+    repeat (8) drive_idle();
+    test_mode = 1'b1;
+    repeat (8) drive_idle();
+
+    // core reset: outputs idle while it is low
+    @(negedge clk_core);
+    #1.7;
+    rst_core_n = 1'b0;
+    bench_core_reset();
+    #0.2;
+    if (dn_valid !== 4'b0000 || pcs_tx_valid !== 1'b0 || in_ready !== 2'b00)
+      fail("test_mode: outputs not idle as rst_core_n falls");
+    repeat (6) drive_idle();
+    @(negedge clk_core);
+    #1.1;
+    rst_core_n = 1'b1;
+    quiet_start();
+    // without the synchronizer the logic is out of reset by the first edge, so a transfer is
+    // taken on the second; in functional operation it would still be in reset there
+    repeat (2) @(posedge clk_core);
+    taken = in_ready === 2'b11;
+    repeat (4) drive_idle();
+    if (!taken) fail("test_mode: ingress tready not high on the second edge after rst_core_n rises");
+
+    // a read of ID whose command byte lands on the first ring edge after rst_core_n rises
+    ring_resp_n = 0;
+    ring_expect_len = 5;
+    ring_req_active = 1;
+    request = '{8'h52, 8'h00};
+    @(negedge clk_ring);
+    #1.0;
+    rst_core_n = 1'b0;
+    bench_core_reset();
+    #2.0;
+    rst_core_n = 1'b1;
+    quiet_start();
+    for (int i = 0; i < 2; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = request[i];
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 1'b0;
+    ring_wait_response("a read on the first ring edge after rst_core_n rises in test_mode");
+    if (ring_resp_n == 5 && (ring_resp[0] != 0 || {ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]} != ID_VALUE))
+      fail($sformatf("test_mode: read of ID after rst_core_n: status %02h data %02h%02h%02h%02h",
+                     ring_resp[0], ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]));
+
+    // ring reset: a request during it is ignored, one on the first edge after it is answered
+    @(negedge clk_ring);
+    #1.0;
+    rst_ring_n = 1'b0;
+    ring_reset_count++;
+    for (int i = 0; i < 4; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = request[i % 2];
+      @(negedge clk_ring);
+    end
+    #1.0;
+    rst_ring_n = 1'b1;
+    ring_resp_n = 0;
+    ring_expect_len = 5;
+    ring_req_active = 1;
+    for (int i = 0; i < 2; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = request[i];
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 1'b0;
+    ring_wait_response("a read on the first ring edge after rst_ring_n rises in test_mode");
+    if (ring_resp_n == 5 && (ring_resp[0] != 0 || {ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]} != ID_VALUE))
+      fail($sformatf("test_mode: read of ID after rst_ring_n: status %02h data %02h%02h%02h%02h",
+                     ring_resp[0], ring_resp[4], ring_resp[3], ring_resp[2], ring_resp[1]));
+
+    // back to functional mode once both synchronizers have filled
+    repeat (4) @(negedge clk_ring);
+    test_mode = 1'b0;
+    repeat (4) drive_idle();
+  endtask
+
   // waits
   function automatic int upx_target(input int s);
     if (in_released[s] == 0) return 0;
@@ -2120,6 +2205,7 @@ module palette_pkt_tb;
           next_null = int'(data[8]);
           next_quiet = data[12];
         end
+        OP_SCAN_RESETS: scan_resets();
         OP_END: finished = 1;
         default: fail($sformatf("unknown command %02h", op));
       endcase

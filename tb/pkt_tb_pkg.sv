@@ -26,6 +26,7 @@ package pkt_tb_pkg;
   localparam logic [7:0] OP_REPLAY = 8'h15;
   localparam logic [7:0] OP_WATCHDOG = 8'h16;
   localparam logic [7:0] OP_NEXT = 8'h17;
+  localparam logic [7:0] OP_SCAN_RESETS = 8'h18;
   localparam logic [7:0] OP_END = 8'h1F;
   localparam logic [7:0] OP_ETH_MESSAGE = 8'h40;
   localparam logic [7:0] OP_CTL_MESSAGE = 8'h41;

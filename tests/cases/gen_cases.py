@@ -38,6 +38,7 @@ OP_SCHEDULE_STRICT = 0x14
 OP_REPLAY = 0x15
 OP_WATCHDOG = 0x16
 OP_NEXT = 0x17
+OP_SCAN_RESETS = 0x18
 OP_END = 0x1F
 # ingress messages
 OP_ETH_MESSAGE = 0x40
@@ -373,6 +374,15 @@ class Case:
 
     def ring_reset(self, hold=6, variant=0, sync=0, sync_bytes=0):
         self.line(OP_RING_RESET, data=hold | variant << 16 | sync << 24 | sync_bytes << 32)
+
+    def scan_resets(self):
+        """Both resets pulsed with test_mode high; the core reset falls twice."""
+        self.line(OP_SCAN_RESETS)
+        for _ in range(2):
+            self.block.reset()
+            for stream in range(4):
+                self.expected.append(self.pack(OP_DELIVERY_MARKER + stream))
+            self.up_marker()
 
     # output
 
@@ -880,7 +890,7 @@ def run_replay():
 
 
 def run_registers():
-    case = Case("registers", 66, 60000)
+    case = Case("registers", 66, 150000)
     case.far_end(mute=True)
     case.ready()
 
@@ -907,6 +917,25 @@ def run_registers():
     case.release()
     case.replay(REPLAY_INGRESS_FULL, 0, 514, 514)
     case.ready()
+    case.idle(2500)
+
+    # 64 containers fill the Ethernet ingress before 2,048 bytes do, from an even and an odd
+    # container count. The transmitter can already hold the first two containers read out.
+    for turn in range(2):
+        case.ready(pcs_tx=0)
+        beats = []
+        for index in range(70):
+            length = 8 if index >= 64 else 1 + (index * 5 + turn) % 8
+            case.up_message(ref.KIND_ETHERNET, length)
+            beats.append((length + 3) // 4)
+        case.release()
+        held = sum(beats[:64]) + 2
+        case.replay(REPLAY_INGRESS_FULL, 0, held, held + beats[64] + beats[65])
+        case.ready()
+        case.idle(1000)
+        case.up_message(ref.KIND_ETHERNET, 4)
+        case.release()
+        case.idle(300)
 
     # read-write registers and their unused bits
     case.mark(1)
@@ -1052,6 +1081,22 @@ def run_registers():
     case.idle(20)
     case.counters()
     case.counters()
+
+    # every entry of both slot-table banks, in both bank orders
+    case.mark(9)
+    for bank in range(2):
+        for index in range(64):
+            value = (index + (index >> 4) * 5 + bank * 9) & 0xF
+            case.ring_write(ref.REG_SHADOW_SLOT + index, value)
+        case.ring_write(ref.REG_CONTROL, 1)
+        case.sof()
+        case.ring_wait()
+    for turn in range(2):
+        for addr in range(ref.REG_SHADOW_SLOT, ref.REG_SHADOW_SLOT + 128):
+            case.ring_read(addr)
+        case.ring_write(ref.REG_CONTROL, 1)
+        case.sof()
+        case.ring_wait()
     return case
 
 
@@ -1238,11 +1283,15 @@ def run_reset_ring():
     case.wait_drain()
     case.wait_up_quiet()
     case.counters()
+
+    # scan test mode: no synchronizer stages behind either reset
+    case.mark(7)
+    case.scan_resets()
     return case
 
 
 def run_frames():
-    case = Case("frames", 99, 30000)
+    case = Case("frames", 99, 60000)
     setup(case)
     vid0, vid1, eth = SLOT_VID0, SLOT_VID1, SLOT_ETH
     for _ in range(2):
@@ -1373,6 +1422,47 @@ def run_frames():
     case.eth_frame([64, 2])
     case.wait_drain()
     case.wait_up_quiet()
+    case.counters()
+
+    # a cut before any word closes the open frame, and an unmapped cut leaves it open
+    case.mark(6)
+    case.map_slots(STANDARD_MAP, swap=False)
+    case.ring_write(ref.REG_SHADOW_SLOT + 11, 0x2)
+    case.ring_write(ref.REG_CONTROL, 1)
+    case.sof()
+    for slot in (vid0, vid1):
+        case.container(slot, 64, first=True)
+        case.container(slot, 64, truncate=0)
+        case.container(slot, 20, last=True)
+        case.container(slot, 64, first=True)
+        case.container(SLOT_UNMAPPED, 64, first=True, truncate=0)
+        case.container(11, 64, first=True, truncate=0)
+        case.container(slot, 64)
+        case.container(SLOT_UNMAPPED, 64, truncate=3)
+        case.container(11, 64, last=True, truncate=8)
+        case.container(slot, 20, last=True)
+    case.wait_drain()
+
+    # cuts in every descriptor entry of both video streams, with entries waiting behind a slow sink
+    case.mark(7)
+    case.ready(vid0=30, vid1=30)
+    rng = case.rng
+    for index in range(96):
+        for slot in (vid0, vid1):
+            nbytes = rng.choice((64, 40, 17, 8))
+            nwords = ref.words_for(nbytes, 8)
+            first = rng.random() < 0.3
+            last = rng.random() < 0.3
+            kind = index % 3
+            if kind == 0 and nwords > 1:
+                case.container(slot, nbytes, first, last, truncate=rng.randint(1, nwords - 1))
+            elif kind == 1:
+                case.container(slot, nbytes, first, last, truncate=nwords)
+            else:
+                case.container(slot, nbytes, first, last)
+        case.idle(6)
+    case.ready()
+    case.wait_drain()
     case.counters()
     return case
 
