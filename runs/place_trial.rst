@@ -51,4 +51,43 @@ as a necessary condition. Each flop without a reset had its own tie cell;
 the tie cells are now shared between up to eight neighbouring pins, which
 removed about 1,800 cells (runs/replay_window.rst).
 
+Second placement
+----------------
+
+The same flow on the 2,750 x 1,375 um outline, with shared tie cells, Metal5
+straps over the whole core and ``REPLAY_WINDOW`` = 16 (RTL of commit
+``d3e3aaa``), placed 34,366 cells (6,038 buffers, 2,121 inverters, 797 tie
+cells, 6,901 flops, 134 clock gates) at 48.5% utilization, with the worst
+``func`` setup slack +0.272 ns at the slow corner and no negative setup slack
+in either mode at either corner. The worst paths, traced back to the RTL by
+their register names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - start, end
+     - RTL
+   * - +0.272
+     - ``u_egress.g_read[0].rd_slot_q`` to ``rd_word_q``
+     - pkt_egress.sv, read word counter (lines 132 to 141)
+   * - +0.372
+     - ``ctl_dn_tready`` to ``u_egress.ctl_out_data_q``
+     - pkt_egress.sv line 392, output register enabled by the pin's tready
+   * - +0.389
+     - ``eth_dn_tready`` to ``u_egress.g_master[2].out_data_q``
+     - pkt_egress.sv line 285
+   * - +0.396
+     - ``u_replay.base_q`` to ``u_up.u_ctl_ingress.free_addr_q``
+     - pkt_up_ingress.sv line 162, release of control ingress words
+
+The tready paths are the port budget (3.3 to 3.6 ns) plus the output
+register's enable. No path needed an RTL change to reach the issue's bound
+of -0.37 ns.
+
+The placer pulled the receiver logic about 250 um west of the east pins,
+toward the corridor launch registers, and left the east strip nearly empty.
+The PCS inputs have 4.5 ns inside the block, so this costs no slack now; it
+is a point for the first full pass.
+
 Not run: clock tree, hold repair, routing, sign-off.
