@@ -82,8 +82,8 @@ their register names:
      - pkt_up_ingress.sv line 162, release of control ingress words
 
 The tready paths are the port budget (3.3 to 3.6 ns) plus the output
-register's enable. No path needed an RTL change to reach the issue's bound
-of -0.37 ns.
+register's enable. No path needed an RTL change to stay within 5% of the period
+(-0.37 ns) at placement.
 
 The placer pulled the receiver logic about 250 um west of the east pins,
 toward the corridor launch registers, and left the east strip nearly empty.
