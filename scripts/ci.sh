@@ -29,7 +29,7 @@ function_checks() {
   grep -Eq '"verdict": *"(PARTIAL|OPEN)"' "$out/report.json"
 }
 
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}
 
 step function function_checks
 step flow make ci-flow
