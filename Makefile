@@ -32,7 +32,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 SETUP := flow/setup.tcl
 
-.PHONY: ci all synth floorplan scan pdn place report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
+.PHONY: ci all synth floorplan scan pdn place cts groute report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow FORCE
 
 all: report
 
@@ -41,6 +41,8 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
 report: $(REPORTS)/timing.txt
 
 # a stage reruns when the content of its inputs changes: each key holds a hash of them and is
@@ -52,12 +54,16 @@ VARS_floorplan := $(DIE_WIDTH) $(DIE_HEIGHT)
 KEY_scan := $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETUP) $(SDC_FUNC)
 KEY_pdn := $(BUILD)/3_scan.odb flow/pdn.tcl $(SETUP) $(SDC_FUNC)
 KEY_place := $(BUILD)/4_pdn.odb flow/place.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_cts := $(BUILD)/5_place.odb flow/cts.tcl $(SETUP) $(SDC_FUNC)
+KEY_groute := $(BUILD)/6_cts.odb flow/groute.tcl $(SETUP) $(SDC_FUNC)
 KEY_report := $(BUILD)/5_place.odb flow/report.tcl $(SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 
 $(KEYS)/floorplan.key: $(BUILD)/1_synth.v
 $(KEYS)/scan.key: $(BUILD)/2_floorplan.odb
 $(KEYS)/pdn.key: $(BUILD)/3_scan.odb
 $(KEYS)/place.key: $(BUILD)/4_pdn.odb
+$(KEYS)/cts.key: $(BUILD)/5_place.odb
+$(KEYS)/groute.key: $(BUILD)/6_cts.odb
 $(KEYS)/report.key: $(BUILD)/5_place.odb
 
 $(KEYS)/%.key: FORCE
@@ -88,6 +94,12 @@ $(BUILD)/4_pdn.odb: $(KEYS)/pdn.key
 
 $(BUILD)/5_place.odb: $(KEYS)/place.key
 	$(call stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+$(BUILD)/6_cts.odb: $(KEYS)/cts.key
+	$(call stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(BUILD)/7_groute.odb: $(KEYS)/groute.key
+	$(call stage,groute,$(OPENROAD) -no_init -exit flow/groute.tcl)
 
 # timing in both modes at both corners, each in a session of its own
 REPORT_RUNS := func_slow func_fast shift_slow shift_fast

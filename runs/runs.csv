@@ -4,3 +4,5 @@ replay_window_16,2026-12-20,rtl md5 19253a46,place,0.000,0.000,-0.554,0.099,not 
 replay_window_32,2026-12-20,rtl md5 19253a46,place,0.000,0.000,-0.488,0.098,not run,705330,35210,REPLAY_WINDOW 32 by override; setup worst slack +0.151 ns func slow; utilization 0.492; hold not repaired
 replay_window_64,2026-12-20,rtl md5 19253a46,place,0.000,0.000,-0.499,0.099,not run,757276,37502,REPLAY_WINDOW 64 by override; setup worst slack +0.254 ns func slow; utilization 0.506; hold not repaired
 place_trial,2026-12-20,d3e3aaa (rtl),place,0.000,0.000,-0.517,0.099,not run,682356,34366,default build on the 2750 x 1375 um outline with REPLAY_WINDOW 16 from the RTL; setup worst slack +0.272 ns func slow; utilization 0.485; 797 tie cells; hold not repaired
+cts_first,2026-12-20,d3e3aaa (rtl),cts,0.000,0.000,0.063,not run,not run,788841,,SRAM lead 0.825 ns slow mean; register spread 0.868 ns slow; 804 hold buffers (1.67% of cell area); fast setup +1.844 hold +0.048
+groute_first,2026-12-20,d3e3aaa (rtl),groute,-3.150,-1854,-0.437,4169,not run,788841,,stopped with GRT-0116 after 50 passes; figures from a 10-pass test (overflow 3245); Metal4 hot spots
