@@ -60,7 +60,8 @@
       "tests/cases/reset_ring.memh",
       "tests/cases/frames.memh",
       "tests/cases/acknowledge.memh",
-      "tests/cases/restart.memh"
+      "tests/cases/restart.memh",
+      "tests/cases/reset_control.memh"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
@@ -75,7 +76,8 @@
       "+test=reset_ring",
       "+test=frames",
       "+test=acknowledge",
-      "+test=restart"
+      "+test=restart",
+      "+test=reset_control"
     ]
   },
   "spec": "doc/interface.rst",

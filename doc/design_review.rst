@@ -216,8 +216,10 @@ document.
      - Control containers that arrive during a core reset are lost though
        acknowledged later, and delivery can start mid-message.
      - minor
-     - Stated as the behaviour. The AXI4-Stream peers share ``rst_core_n``.
-     - bench ``reset_core``
+     - Stated as the behaviour at first. Later changed by RV-01 and RV-02:
+       only delivered containers are acknowledged, and delivery after a core
+       reset starts at a message boundary.
+     - bench ``reset_core`` and ``reset_control``
    * - IR-10
      - An owed NAK outlives the advance of the expected number and causes a
        needless go-back. Each gap owes another NAK.
@@ -359,21 +361,23 @@ messages model.
        number to 23, so 20 to 22 are never delivered. A copy of the model
        with delivery as a step of its own shows it.
      - serious
-     - *Open*. The fix is to acknowledge only containers whose last beat
-       was taken on ``ctl_dn`` and to hold an owed NAK while an accepted
-       container waits. Until then up to 32 acknowledged containers can
-       be lost at a core reset.
-     - *open*: bench run of the case, and the model with delivery as a
-       step
+     - Fixed. A control container is acknowledged only once its last beat
+       has been taken on ``ctl_dn``. An owed NAK and the answer to a
+       restart request are held while accepted containers wait, so neither
+       claims a container that was not delivered.
+     - bench ``reset_control``; messages model with delivery on ``ctl_dn``
+       as a step of its own (fails under the old rule, holds under the new)
    * - RV-02
      - A message of containers 10 to 12 is cut by a core reset after 11 was
        delivered but before ACK 11 arrived. The far end sends 11 and 12
        again, and ``ctl_dn`` carries a message without its first container.
      - minor
-     - *Open*. Containers would be dropped after the exchange until one
-       with ``first`` arrives, which needs ``first`` in the control
-       descriptor.
-     - *open*
+     - Fixed. After a core reset, in-sequence control containers without
+       ``first`` are acknowledged and discarded until one with ``first``
+       arrives, so ``ctl_dn`` starts at a message boundary. The reassembly
+       passes ``first`` to the replay unit.
+     - bench ``reset_control`` (cut message, and a framing check on
+       ``ctl_dn`` in every run)
    * - RV-03
      - ``rst_ring_n`` is released and the ring's view of the core reset
        still shows reset for two edges, so a command in the first ring

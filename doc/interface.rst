@@ -426,10 +426,10 @@ sink is ready.
 Control
 ~~~~~~~
 
-A control container is delivered on ``ctl_dn`` only if its CRC passes, its
-buffer had room, and its ``seq`` is the next expected number. Delivery starts
-after the trailer has been checked. The expected number then advances by one
-(modulo 256).
+A control container is accepted only if its CRC passes, its buffer had room,
+and its ``seq`` is the next expected number. The expected number then
+advances by one (modulo 256), and delivery on ``ctl_dn`` starts after the
+trailer has been checked.
 
 The cases are taken in this order:
 
@@ -438,7 +438,7 @@ The cases are taken in this order:
   and a NAK for it is owed.
 * A container whose ``seq - expected`` (modulo 256) is 128 to 255 is a
   duplicate. It is dropped, counted in ``CTL_DUPLICATE``, and an acknowledge
-  of ``expected - 1`` is owed again.
+  is owed again.
 * A container whose ``seq - expected`` is 1 to 127 is a gap. It is dropped
   and a NAK for the expected number is owed.
 
@@ -447,10 +447,25 @@ failures and gaps at the same expected number owe nothing more, and the
 owed NAK is cleared when the expected number advances. ``CTL_NAK`` counts
 each NAK that becomes owed.
 
-After ``rst_core_n`` the expected number is unknown until the restart
-exchange has set it (see Restart). Until then control containers are not
-delivered and not counted, no NAK becomes owed and the block sends no
-acknowledge. The peers of the AXI4-Stream ports share ``rst_core_n``.
+A control container is acknowledged only once the beat that ends it has been
+taken on ``ctl_dn``, because a core reset clears the control buffer. An ACK
+therefore names the last control container taken whole on ``ctl_dn``, which
+is ``expected - 1 - w``, where ``w`` is the number of accepted containers
+whose last beat has not yet been taken. An owed NAK is carried only while
+``w`` is zero, since a NAK of the expected number would report the waiting
+containers as received. Until then headers carry the ACK, and the NAK stays
+owed unless the expected number advances.
+
+A control message is the run of containers from one with ``first`` to one
+with ``last``, and ``ctl_dn`` marks its end with tlast. After ``rst_core_n``
+the expected number is unknown until the restart exchange has set it (see
+Restart). Until then control containers are not delivered and not counted, no
+NAK becomes owed and the block sends no acknowledge. The peers of the
+AXI4-Stream ports share ``rst_core_n``, so the tunnel has lost any message
+that the reset cut. After the reset, containers that would be accepted are
+therefore discarded up to the first one with ``first``. A discarded container
+advances the expected number and is acknowledged at once, as if it had been
+delivered, and it counts in no control counter.
 
 Upstream framing
 ----------------
@@ -536,15 +551,17 @@ from the next slot. When the block owes the far end an acknowledge and no
 container is ready for the current slot, it sends an acknowledge-only
 container, whatever the
 schedule, with the current slot number in its header. An acknowledge is owed
-when the expected number advances, when a duplicate is received, and when a
-NAK becomes owed, until a header has carried it. An owed request or answer
-(see Restart) is sent as a link container before any container that has not
-yet been started, whatever the schedule, with the current slot number in its
-header.
+when a control container has been taken whole on ``ctl_dn`` or discarded
+after a core reset, when a duplicate is received, and when an owed NAK can be
+carried (see Control), until a header has carried it. An owed request or
+answer (see Restart) is sent as a link container before any container that
+has not yet been started, whatever the schedule, with the current slot number
+in its header.
 
 Every Ethernet, control and acknowledge-only header carries the block's
-current acknowledge: ``nak`` with ``expected`` while a NAK is owed, otherwise
-``ack`` with ``expected - 1`` once the expected number is known, otherwise
+current acknowledge: ``nak`` with ``expected`` while a NAK is owed and can be
+carried, otherwise ``ack`` with the last control container taken whole on
+``ctl_dn`` (see Control) once the expected number is known, otherwise
 neither. The acknowledge is taken when the header is first offered. A link
 header carries no acknowledge.
 
@@ -641,10 +658,12 @@ state is answered, and the end becomes known with its reset numbers: ``base``
 and ``next`` 0 and expected number 0. An answer that arrives later is
 ignored. In the waiting and known states every good request is answered with
 the end's current numbers. Several requests received before the answer is
-sent owe one answer. An owed request or answer is sent before any container
-that has not yet been started. The numbers of an answer are taken when its
-header is first offered on ``pcs_tx``, as the acknowledge of other headers
-is.
+sent owe one answer. The block sends an owed answer only while no accepted
+control container waits for ``ctl_dn``, so that the expected number in it is
+also the next container not yet taken on ``ctl_dn``. An owed request or
+answer is sent before any container that has not yet been started. The
+numbers of an answer are taken when its header is first offered on
+``pcs_tx``, as the acknowledge of other headers is.
 
 An answer changes nothing at the end that sends it, so repeated requests are
 harmless. While one end is quiet or waiting it sends no acknowledge and no
@@ -658,13 +677,13 @@ it takes that end's answer or its request, also uses 0 and 0.
 
 The exchange gives the following behaviour across a reset of the block:
 
-* Downstream, the exchange itself loses no control container of the far end.
-  Containers that the block delivered on ``ctl_dn`` before the reset and
-  that the far end had not yet seen acknowledged are delivered again, in
-  order, from the far end's ``base``. Containers that the block had accepted
-  and acknowledged but not yet delivered on ``ctl_dn`` when the reset came
-  are lost with its control buffer (up to 32 while ``ctl_dn_tready`` is
-  held low), because the acknowledge is given at acceptance.
+* Downstream, the far end releases only control containers that were taken
+  whole on ``ctl_dn`` before the reset. Every container that the block had
+  not acknowledged, whether delivered or still waiting for ``ctl_dn``, is
+  sent again in order from the far end's ``base``. Containers that continue
+  a message whose first container was acknowledged before the reset are
+  discarded (see Control), so ``ctl_dn`` carries no message without its
+  first container.
 * Upstream, control messages still in the block at the reset (ingress buffer
   and replay store) are lost, and those that the far end delivered stay
   delivered. Messages taken on ``ctl_up`` after the reset are delivered in
@@ -1008,5 +1027,10 @@ Where requests meet
      - one retransmission from ``base``, counted once in
        ``REPLAY_RETRANSMIT`` for each container and not in
        ``REPLAY_TIMEOUT_COUNT``
-   * - a control container's commit and an upstream header in the same cycle
-     - the header carries the acknowledge from before the commit
+   * - a control container's check and an upstream header in the same cycle
+     - the header carries the acknowledge from before the check
+   * - the beat that ends a control container taken on ``ctl_dn``, and an
+       upstream header first offered on ``pcs_tx`` in the same cycle or in
+       the two cycles after it
+     - the header carries the acknowledge from before that container. A
+       header first offered from the third cycle on carries the new one

@@ -88,7 +88,8 @@ All signals are on ``clk_core`` unless stated. A pulse is high for one cycle.
      - ``pkt_up``
      - ``pkt_replay``
      - pulse: a link header was first offered on ``pcs_tx``
-   * - ``ctl_rx_done``, ``ctl_rx_seq[7:0]``, ``ctl_rx_good``
+   * - ``ctl_rx_done``, ``ctl_rx_seq[7:0]``, ``ctl_rx_first``,
+       ``ctl_rx_good``
      - ``pkt_reasm``
      - ``pkt_replay``
      - pulse: a control container was checked; good means CRC passed and it
@@ -96,7 +97,13 @@ All signals are on ``clk_core`` unless stated. A pulse is high for one cycle.
    * - ``ctl_rx_accept``
      - ``pkt_replay``
      - ``pkt_reasm``
-     - combinational answer to ``ctl_rx_done``: deliver the container
+     - combinational answer to ``ctl_rx_done``: commit the container to the
+       control buffer (in sequence, and not discarded after a core reset)
+   * - ``ctl_delivered``
+     - ``pkt_egress``
+     - ``pkt_replay``
+     - pulse, the cycle after the beat that ends a control container was
+       taken on ``ctl_dn``
    * - ``seq_load``, ``seq_init_next[7:0]``, ``seq_init_expect[7:0]``
      - ``pkt_regs``
      - ``pkt_replay``

@@ -4,6 +4,7 @@ const
   WINDOW: 2;
   STORE: 2;
   CHAN: 2;
+  HOLD: 2;
   TAG_MOD: 16;
   TAG_HALF: 8;
   MAX_RESETS: 2;
@@ -28,6 +29,11 @@ const
   -- once the one before and its answer have left the link; false lets
   -- requests overlap
   REQUEST_SPACED: true;
+
+  -- the near end acknowledges a control container once it has left on ctl_dn,
+  -- and holds an owed NAK or answer while accepted containers wait; false
+  -- acknowledges at acceptance and gives RV-01
+  ACK_DELIVERED: true;
 
 type
   seq_t: 0..SEQ_MOD - 1;
@@ -60,8 +66,12 @@ type
     store: array [0..STORE - 1] of tag_t;
   end;
 
+  -- held counts the containers accepted into the near end's control buffer and
+  -- not yet delivered, oldest first in buffer; the far end delivers at once
   receiver_t: record
     expect: seq_t;
+    held: 0..HOLD;
+    buffer: array [0..HOLD - 1] of tag_t;
     ack_owed: boolean;
     nak_owed: boolean;
     nak_done: boolean;
@@ -170,17 +180,27 @@ begin
   channel[s].count := channel[s].count - 1;
 end;
 
+-- a NAK or an answer would also report the containers still held as received
+function none_held(s: side_t): boolean;
+begin
+  return rx[s].held = 0 | !ACK_DELIVERED;
+end;
+
 -- the acknowledge of side s, carried by every data and acknowledge header
 procedure attach_ack(s: side_t; var m: message_t);
 begin
-  if rx[s].nak_owed then
+  if rx[s].nak_owed & none_held(s) then
     m.ack := NAK;
     m.ack_seq := rx[s].expect;
+    rx[s].nak_owed := false;
   else
     m.ack := ACK;
-    m.ack_seq := dec(rx[s].expect);
+    if ACK_DELIVERED then
+      m.ack_seq := (rx[s].expect + SEQ_MOD - 1 - rx[s].held) % SEQ_MOD;
+    else
+      m.ack_seq := dec(rx[s].expect);
+    endif;
   endif;
-  rx[s].nak_owed := false;
   rx[s].ack_owed := false;
 end;
 
@@ -208,6 +228,11 @@ begin
   for i: 0..CHAN - 1 do
     if i < channel[s].count & channel[s].slot[i].kind = DATA then
       channel[s].slot[i].tag := tag_dist(channel[s].slot[i].tag, shift);
+    endif;
+  end;
+  for i: 0..HOLD - 1 do
+    if i < rx[peer(s)].held then
+      rx[peer(s)].buffer[i] := tag_dist(rx[peer(s)].buffer[i], shift);
     endif;
   end;
   source[s] := tag_dist(source[s], shift);
@@ -288,16 +313,25 @@ begin
     return;
   endif;
 
-  -- the expected number advancing drops an owed NAK
+  -- the expected number advancing drops an owed NAK. the near end puts the
+  -- container into its buffer, and a full buffer drops it
   behind := dist(rx[r].expect, m.seq);
-  if drop then
+  if drop | (r = NEAR & behind = 0 & rx[r].held = HOLD) then
     owe_nak(r);
   elsif behind = 0 then
     rx[r].expect := inc(m.seq);
-    rx[r].ack_owed := true;
     rx[r].nak_owed := false;
     rx[r].nak_done := false;
-    check_delivery(peer(r), m.tag);
+    if r = NEAR then
+      rx[r].buffer[rx[r].held] := m.tag;
+      rx[r].held := rx[r].held + 1;
+      if !ACK_DELIVERED then
+        rx[r].ack_owed := true;
+      endif;
+    else
+      rx[r].ack_owed := true;
+      check_delivery(peer(r), m.tag);
+    endif;
   elsif behind <= HALF then
     rx[r].ack_owed := true;
   else
@@ -312,6 +346,8 @@ begin
   tx[s].resend := 0;
   undefine tx[s].store;
   rx[s].expect := 0;
+  rx[s].held := 0;
+  undefine rx[s].buffer;
   rx[s].ack_owed := false;
   rx[s].nak_owed := false;
   rx[s].nak_done := false;
@@ -383,7 +419,8 @@ ruleset s: side_t do
   -- every downstream container carries the far end's acknowledge, whatever its
   -- stream, so the far end can send one at any time once its numbers are known
   rule "send acknowledge only"
-    phase[s] = KNOWN & (s = FAR | rx[s].ack_owed | rx[s].nak_owed) & channel[s].count < CHAN
+    phase[s] = KNOWN & (s = FAR | rx[s].ack_owed | (rx[s].nak_owed & none_held(s))) &
+    channel[s].count < CHAN
   ==>
   var
     m: message_t;
@@ -414,7 +451,7 @@ ruleset s: side_t do
   end;
 
   rule "send answer"
-    answer_owed[s] & channel[s].count < CHAN
+    answer_owed[s] & none_held(s) & channel[s].count < CHAN
   ==>
   var
     m: message_t;
@@ -529,6 +566,25 @@ ruleset s: side_t do
     phase[s] := WAITING;
   end;
 
+end;
+
+-- the near end delivers its oldest buffered container on ctl_dn
+rule "deliver on ctl_dn"
+  rx[NEAR].held > 0
+==>
+begin
+  new_step();
+  check_delivery(FAR, rx[NEAR].buffer[0]);
+  for i: 0..HOLD - 2 do
+    if i + 1 < rx[NEAR].held then
+      rx[NEAR].buffer[i] := rx[NEAR].buffer[i + 1];
+    endif;
+  end;
+  rx[NEAR].held := rx[NEAR].held - 1;
+  undefine rx[NEAR].buffer[rx[NEAR].held];
+  if ACK_DELIVERED then
+    rx[NEAR].ack_owed := true;
+  endif;
 end;
 
 invariant "acknowledge owed only while known"

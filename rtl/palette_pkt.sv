@@ -157,8 +157,10 @@ module palette_pkt
   logic [7:0] rx_link_seq;
   logic       ctl_rx_done;
   logic [7:0] ctl_rx_seq;
+  logic       ctl_rx_first;
   logic       ctl_rx_good;
   logic       ctl_rx_accept;
+  logic       ctl_delivered;
 
   // reassembly to egress
   logic [3:0]       buf_rd_en;
@@ -284,6 +286,7 @@ module palette_pkt
     .rx_check_truncated (rx_check_truncated),
     .ctl_rx_done        (ctl_rx_done),
     .ctl_rx_seq         (ctl_rx_seq),
+    .ctl_rx_first       (ctl_rx_first),
     .ctl_rx_good        (ctl_rx_good),
     .ctl_rx_accept      (ctl_rx_accept),
     .buf_rd_en          (buf_rd_en),
@@ -325,6 +328,7 @@ module palette_pkt
     .ctl_dn_tvalid (ctl_dn_tvalid),
     .ctl_dn_tlast  (ctl_dn_tlast),
     .ctl_dn_tready (ctl_dn_tready),
+    .ctl_delivered (ctl_delivered),
     .buf_rd_en     (buf_rd_en),
     .buf_rd_addr   (buf_rd_addr),
     .buf_rd_data   (buf_rd_data),
@@ -401,8 +405,10 @@ module palette_pkt
     .rx_link_seq     (rx_link_seq),
     .ctl_rx_done     (ctl_rx_done),
     .ctl_rx_seq      (ctl_rx_seq),
+    .ctl_rx_first    (ctl_rx_first),
     .ctl_rx_good     (ctl_rx_good),
     .ctl_rx_accept   (ctl_rx_accept),
+    .ctl_delivered   (ctl_delivered),
     .seq_load        (seq_load),
     .seq_init_next   (seq_init_next),
     .seq_init_expect (seq_init_expect),

@@ -30,6 +30,7 @@ module pkt_egress
   output logic             ctl_dn_tvalid,
   output logic             ctl_dn_tlast,
   input  logic             ctl_dn_tready,
+  output logic             ctl_delivered,
 
   output logic [3:0]       buf_rd_en,
   output logic [3:0][7:0]  buf_rd_addr,
@@ -55,6 +56,7 @@ module pkt_egress
   logic [3:0][7:0]  push_keep;
   logic [3:0]       push_last;
   logic [3:0]       push_user;
+  logic [3:0]       push_end;
 
   logic [2:0][63:0] out_data;
   logic [2:0][7:0]  out_keep;
@@ -90,10 +92,12 @@ module pkt_egress
     logic [7:0]  stage_a_keep_q;
     logic        stage_a_last_q;
     logic        stage_a_user_q;
+    logic        stage_a_end_q;
     logic        stage_b_valid_q;
     logic [7:0]  stage_b_keep_q;
     logic        stage_b_last_q;
     logic        stage_b_user_q;
+    logic        stage_b_end_q;
     logic [63:0] read_capture_q;
 
     assign desc = desc_rd_data[stream];
@@ -166,10 +170,12 @@ module pkt_egress
         stage_a_keep_q <= 8'd0;
         stage_a_last_q <= 1'b0;
         stage_a_user_q <= 1'b0;
+        stage_a_end_q <= 1'b0;
         stage_b_valid_q <= 1'b0;
         stage_b_keep_q <= 8'd0;
         stage_b_last_q <= 1'b0;
         stage_b_user_q <= 1'b0;
+        stage_b_end_q <= 1'b0;
       end else begin
         stage_a_valid_q <= beat;
         stage_b_valid_q <= stage_a_valid_q;
@@ -177,11 +183,13 @@ module pkt_egress
           stage_a_keep_q <= null_beat ? 8'h00 : (count_end ? last_word_keep(desc.count[2:0]) : 8'hFF);
           stage_a_last_q <= null_beat | (count_end & desc.last);
           stage_a_user_q <= (stream < 2) & (null_beat | (count_end & desc.last & frame_bad));
+          stage_a_end_q <= data_beat & count_end;
         end
         if (stage_a_valid_q) begin
           stage_b_keep_q <= stage_a_keep_q;
           stage_b_last_q <= stage_a_last_q;
           stage_b_user_q <= stage_a_user_q;
+          stage_b_end_q <= stage_a_end_q;
         end
       end
     end
@@ -196,14 +204,18 @@ module pkt_egress
     assign push_keep[stream] = stage_b_keep_q;
     assign push_last[stream] = stage_b_last_q;
     assign push_user[stream] = stage_b_user_q;
+    assign push_end[stream] = stage_b_end_q;
   end
 
   // 64-bit masters, output register and three queued words
   for (genvar master = 0; master < 3; master++) begin : g_master
-    logic [63:0] entry_data [3];
-    logic [7:0]  entry_keep [3];
-    logic [2:0]  entry_last;
-    logic [2:0]  entry_user;
+    logic [63:0] entry_data [4];
+    logic [7:0]  entry_keep [4];
+    logic [3:0]  entry_last;
+    logic [3:0]  entry_user;
+    logic [3:0]  source;
+    logic [63:0] source_data;
+    logic [7:0]  source_keep;
     logic [1:0]  head_q;
     logic [1:0]  tail_q;
     logic [1:0]  count_q;
@@ -213,14 +225,34 @@ module pkt_egress
     logic        out_last_q;
     logic        out_user_q;
     logic        out_free;
+    logic        queued;
     logic        take;
     logic        bypass;
     logic        enqueue;
 
     assign out_free = ~out_valid_q | tready[master];
-    assign take = out_free & (count_q != 2'd0);
-    assign bypass = out_free & (count_q == 2'd0) & push_valid[master];
+    assign queued = (count_q != 2'd0);
+    assign take = out_free & queued;
+    assign bypass = out_free & ~queued & push_valid[master];
     assign enqueue = push_valid[master] & ~bypass;
+
+    // tready reaches the output register only as its enable. the word that it
+    // loads is picked one-hot from the queue state alone, the head entry or the
+    // arriving word, since the register holds while out_free is low
+    assign source = {~queued, queued & (head_q == 2'd2), queued & (head_q == 2'd1), queued & (head_q == 2'd0)};
+    assign entry_data[3] = push_data[master];
+    assign entry_keep[3] = push_keep[master];
+    assign entry_last[3] = push_last[master];
+    assign entry_user[3] = push_user[master];
+
+    always_comb begin
+      source_data = '0;
+      source_keep = '0;
+      for (int i = 0; i < 4; i++) begin
+        source_data = source_data | (entry_data[i] & {64{source[i]}});
+        source_keep = source_keep | (entry_keep[i] & {8{source[i]}});
+      end
+    end
 
     // the tail entry takes every arriving word and counts it only when it did not bypass
     for (genvar entry = 0; entry < 3; entry++) begin : g_entry
@@ -273,16 +305,16 @@ module pkt_egress
         out_last_q <= 1'b0;
         out_user_q <= 1'b0;
       end else if (out_free) begin
-        out_valid_q <= take | push_valid[master];
-        out_keep_q <= take ? entry_keep[head_q] : push_keep[master];
-        out_last_q <= take ? entry_last[head_q] : push_last[master];
-        out_user_q <= take ? entry_user[head_q] : push_user[master];
+        out_valid_q <= queued | push_valid[master];
+        out_keep_q <= source_keep;
+        out_last_q <= |(entry_last & source);
+        out_user_q <= |(entry_user & source);
       end
     end
 
     always_ff @(posedge clk) begin
       if (out_free) begin
-        out_data_q <= take ? entry_data[head_q] : push_data[master];
+        out_data_q <= source_data;
       end
     end
 
@@ -315,6 +347,7 @@ module pkt_egress
   logic [63:0] ctl_entry_data [4];
   logic [7:0]  ctl_entry_keep [4];
   logic [3:0]  ctl_entry_last;
+  logic [3:0]  ctl_entry_end;
   logic [1:0]  ctl_head_q;
   logic [1:0]  ctl_tail_q;
   logic [2:0]  ctl_count_q;
@@ -323,6 +356,8 @@ module pkt_egress
   logic [31:0] ctl_out_data_q;
   logic [3:0]  ctl_out_keep_q;
   logic        ctl_out_last_q;
+  logic        ctl_out_end_q;
+  logic        ctl_delivered_q;
   logic        ctl_out_free;
   logic        ctl_send;
   logic        ctl_two_beats;
@@ -333,6 +368,7 @@ module pkt_egress
     logic [63:0] data_q;
     logic [7:0]  keep_q;
     logic        last_q;
+    logic        end_q;
 
     pkt_clock_gate u_entry_gate (
       .clk         (clk),
@@ -345,11 +381,13 @@ module pkt_egress
       data_q <= push_data[STREAM_CTL];
       keep_q <= push_keep[STREAM_CTL];
       last_q <= push_last[STREAM_CTL];
+      end_q <= push_end[STREAM_CTL];
     end
 
     assign ctl_entry_data[entry] = data_q;
     assign ctl_entry_keep[entry] = keep_q;
     assign ctl_entry_last[entry] = last_q;
+    assign ctl_entry_end[entry] = end_q;
   end
 
   assign ctl_out_free = ~ctl_out_valid_q | ctl_dn_tready;
@@ -366,6 +404,7 @@ module pkt_egress
       ctl_out_valid_q <= 1'b0;
       ctl_out_keep_q <= 4'd0;
       ctl_out_last_q <= 1'b0;
+      ctl_out_end_q <= 1'b0;
     end else begin
       ctl_count_q <= ctl_count_q + {2'd0, push_valid[STREAM_CTL]} - {2'd0, ctl_dequeue};
       if (push_valid[STREAM_CTL]) begin
@@ -383,7 +422,17 @@ module pkt_egress
       if (ctl_send) begin
         ctl_out_keep_q <= ctl_upper_q ? ctl_entry_keep[ctl_head_q][7:4] : ctl_entry_keep[ctl_head_q][3:0];
         ctl_out_last_q <= ctl_entry_last[ctl_head_q] & (ctl_upper_q | ~ctl_two_beats);
+        ctl_out_end_q <= ctl_entry_end[ctl_head_q] & (ctl_upper_q | ~ctl_two_beats);
       end
+    end
+  end
+
+  // a container counts as delivered once the beat that ends it is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_delivered_q <= 1'b0;
+    end else begin
+      ctl_delivered_q <= ctl_out_valid_q & ctl_out_end_q & ctl_dn_tready;
     end
   end
 
@@ -399,5 +448,6 @@ module pkt_egress
   assign ctl_dn_tkeep = ctl_out_keep_q;
   assign ctl_dn_tvalid = ctl_out_valid_q;
   assign ctl_dn_tlast = ctl_out_last_q;
+  assign ctl_delivered = ctl_delivered_q;
 
 endmodule

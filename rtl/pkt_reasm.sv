@@ -22,6 +22,7 @@ module pkt_reasm
 
   output logic             ctl_rx_done,
   output logic [7:0]       ctl_rx_seq,
+  output logic             ctl_rx_first,
   output logic             ctl_rx_good,
   input  logic             ctl_rx_accept,
 
@@ -58,6 +59,7 @@ module pkt_reasm
   logic             cont_mapped_q;
   logic             cont_write_q;
   logic [4:0]       cont_slot_q;
+  logic             cont_first_q;
   logic             cont_last_q;
   logic [7:0]       cont_seq_q;
   logic             cont_ctl_q;
@@ -145,6 +147,7 @@ module pkt_reasm
       cont_mapped_q <= 1'b0;
       cont_write_q <= 1'b0;
       cont_slot_q <= 5'd0;
+      cont_first_q <= 1'b0;
       cont_last_q <= 1'b0;
       cont_seq_q <= 8'd0;
       cont_ctl_q <= 1'b0;
@@ -154,6 +157,7 @@ module pkt_reasm
       cont_mapped_q <= rx_hdr_mapped;
       cont_write_q <= hdr_accept;
       cont_slot_q <= hdr_slot;
+      cont_first_q <= rx_hdr_first;
       cont_last_q <= rx_hdr_last;
       cont_seq_q <= rx_hdr_seq;
       cont_ctl_q <= rx_hdr_mapped & (rx_hdr_stream == STREAM_CTL);
@@ -612,6 +616,7 @@ module pkt_reasm
   assign ctl_rx_done = rx_check_valid & cont_ctl_q;
   assign ctl_rx_good = rx_check_ok & cont_write_q;
   assign ctl_rx_seq = cont_seq_q;
+  assign ctl_rx_first = cont_first_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,8 +14,10 @@ module pkt_replay #(
 
   input  logic        ctl_rx_done,
   input  logic [7:0]  ctl_rx_seq,
+  input  logic        ctl_rx_first,
   input  logic        ctl_rx_good,
   output logic        ctl_rx_accept,
+  input  logic        ctl_delivered,
 
   input  logic        seq_load,
   input  logic [7:0]  seq_init_next,
@@ -93,6 +95,10 @@ module pkt_replay #(
   logic [7:0]  copy_seq_q;
   logic [7:0]  number_offset_q;
   logic [7:0]  expect_q;
+  logic [5:0]  held_q;
+  logic        none_held_q;
+  logic [7:0]  delivered_q;
+  logic        await_first_q;
   logic        ack_owed_q;
   logic        nak_owed_q;
   logic        nak_done_q;
@@ -234,16 +240,22 @@ module pkt_replay #(
   assign copy_done = copy_rd_en & copy_end;
   assign copy_complete = copy_write_end_q;
 
-  // receive sequence
+  // receive sequence. after a core reset the containers in sequence are
+  // discarded up to the first that starts a message, since the tunnel lost the
+  // rest of a message that the reset cut
   logic [7:0] rx_diff;
   logic       rx_usable;
+  logic       rx_in_order;
+  logic       rx_discard;
   logic       rx_duplicate;
   logic       rx_failed;
   logic       rx_nak;
 
   assign rx_usable = ctl_rx_done & known_q;
   assign rx_diff = ctl_rx_seq - expect_q;
-  assign ctl_rx_accept = rx_usable & ctl_rx_good & (rx_diff == 8'd0);
+  assign rx_in_order = rx_usable & ctl_rx_good & (rx_diff == 8'd0);
+  assign ctl_rx_accept = rx_in_order & (ctl_rx_first | ~await_first_q);
+  assign rx_discard = rx_in_order & ~ctl_rx_first & await_first_q;
   assign rx_duplicate = rx_usable & ctl_rx_good & rx_diff[7];
   assign rx_failed = rx_usable & (~ctl_rx_good | ((rx_diff != 8'd0) & ~rx_diff[7]));
   assign rx_nak = rx_failed & ~nak_done_q;
@@ -530,6 +542,43 @@ module pkt_replay #(
   assign offer_first = match_first;
   assign offer_last = match_last;
 
+  // containers accepted into the control buffer and not yet delivered on ctl_dn.
+  // they are acknowledged only once delivered, because a core reset clears the
+  // buffer, and an owed NAK or answer waits until none is held, because either
+  // would report them as received. the ACK number, expect_q - held_q - 1, is
+  // kept in delivered_q so that no adder sits in the header path
+  logic [5:0] held_next;
+
+  assign held_next = held_q + {5'd0, ctl_rx_accept} - {5'd0, ctl_delivered};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_q <= 6'd0;
+      none_held_q <= 1'b1;
+      delivered_q <= 8'hFF;
+      await_first_q <= 1'b1;
+    end else begin
+      held_q <= held_next;
+      none_held_q <= (held_next == 6'd0);
+      if (seq_load) begin
+        delivered_q <= seq_init_expect + ~{2'd0, held_next};
+      end else if (answer_take) begin
+        delivered_q <= rx_link_seq - 8'd1;
+      end else if (rx_discard | ctl_delivered) begin
+        delivered_q <= delivered_q + 8'd1;
+      end
+      if (rx_in_order & ctl_rx_first) begin
+        await_first_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & known_q) begin
+      assert (delivered_q == expect_q + ~{2'd0, held_q});
+    end
+  end
+
   // receive sequence and the acknowledge owed. a NAK becomes owed at most once
   // for each expected number and is dropped when the number advances
   always_ff @(posedge clk or negedge rst_n) begin
@@ -545,16 +594,17 @@ module pkt_replay #(
       nak_done_q <= 1'b0;
     end else if (answer_take) begin
       expect_q <= rx_link_seq;
-    end else if (ctl_rx_accept) begin
-      expect_q <= ctl_rx_seq + 8'd1;
-      ack_owed_q <= 1'b1;
-      nak_owed_q <= 1'b0;
-      nak_done_q <= 1'b0;
     end else begin
-      ack_owed_q <= (ack_owed_q & ~ack_taken) | rx_duplicate;
-      nak_owed_q <= (nak_owed_q & ~ack_taken) | rx_nak;
-      if (rx_nak) begin
-        nak_done_q <= 1'b1;
+      ack_owed_q <= (ack_owed_q & ~ack_taken) | rx_duplicate | rx_discard | ctl_delivered;
+      if (rx_in_order) begin
+        expect_q <= ctl_rx_seq + 8'd1;
+        nak_owed_q <= 1'b0;
+        nak_done_q <= 1'b0;
+      end else begin
+        nak_owed_q <= (nak_owed_q & ~(ack_taken & none_held_q)) | rx_nak;
+        if (rx_nak) begin
+          nak_done_q <= 1'b1;
+        end
       end
     end
   end
@@ -572,10 +622,10 @@ module pkt_replay #(
     end
   end
 
-  assign hdr_nak = known_q & nak_owed_q;
-  assign hdr_ack = known_q & ~nak_owed_q;
-  assign hdr_ack_seq = ~known_q ? 8'd0 : nak_owed_q ? expect_q : expect_q - 8'd1;
-  assign ack_owed = known_q & (ack_owed_q | nak_owed_q);
+  assign hdr_nak = known_q & nak_owed_q & none_held_q;
+  assign hdr_ack = known_q & ~(nak_owed_q & none_held_q);
+  assign hdr_ack_seq = ~known_q ? 8'd0 : hdr_nak ? expect_q : delivered_q;
+  assign ack_owed = known_q & (ack_owed_q | (nak_owed_q & none_held_q));
 
   // request and answer owed; several requests before the answer is sent owe one
   always_ff @(posedge clk or negedge rst_n) begin
@@ -584,12 +634,12 @@ module pkt_replay #(
       answer_owed_q <= 1'b0;
     end else begin
       request_owed_q <= ((request_owed_q & ~link_taken) | quiet_end | (request_due & ~quiet_q)) & ~seq_load & ~answer_take & ~request_commit;
-      answer_owed_q <= (answer_owed_q & ~link_taken) | request_take;
+      answer_owed_q <= (answer_owed_q & ~(link_taken & link_answer)) | request_take;
     end
   end
 
   assign link_request = request_owed_q;
-  assign link_answer = answer_owed_q;
+  assign link_answer = answer_owed_q & none_held_q;
   assign link_base = base_q - number_offset_q;
   assign link_expect = expect_q;
 

@@ -42,11 +42,16 @@ module pkt_up_ingress #(
   logic        skid_pop;
   logic [1:0]  skid_count_next;
   logic [1:0]  skid_kept;
+  logic        skid_head_load;
 
   assign skid_push = s_tvalid & tready_q;
   assign skid_pop = wr_valid & wr_accept;
   assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
   assign skid_kept = skid_count_q - {1'b0, skid_pop};
+
+  // tvalid reaches the beat registers only as their enable. the head takes the
+  // port when nothing is kept, else the second beat, and an emptied head holds
+  assign skid_head_load = (skid_push & (skid_kept == 2'd0)) | (skid_pop & (skid_kept != 2'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,15 +66,10 @@ module pkt_up_ingress #(
     end else begin
       tready_q <= skid_count_next != 2'd2;
       skid_count_q <= skid_count_next;
-      if (skid_pop) begin
-        skid_data_q[0] <= skid_data_q[1];
-        skid_keep_q[0] <= skid_keep_q[1];
-        skid_last_q[0] <= skid_last_q[1];
-      end
-      if (skid_push & (skid_kept == 2'd0)) begin
-        skid_data_q[0] <= s_tdata;
-        skid_keep_q[0] <= s_tkeep;
-        skid_last_q[0] <= s_tlast;
+      if (skid_head_load) begin
+        skid_data_q[0] <= (skid_kept == 2'd0) ? s_tdata : skid_data_q[1];
+        skid_keep_q[0] <= (skid_kept == 2'd0) ? s_tkeep : skid_keep_q[1];
+        skid_last_q[0] <= (skid_kept == 2'd0) ? s_tlast : skid_last_q[1];
       end
       if (skid_push & (skid_kept == 2'd1)) begin
         skid_data_q[1] <= s_tdata;

@@ -438,6 +438,161 @@ module palette_pkt_tb;
     end
   endfunction
 
+  // control containers as the far end sent them, by container id
+  logic [7:0] ctl_seq_of [int];
+  bit ctl_first_of [int];
+  bit ctl_last_of [int];
+  int ctl_bytes_of [int];
+  int ctl_recent [$];
+
+  function automatic void ctl_record(input int cid, input logic [63:0] header);
+    ctl_seq_of[cid] = header[23:16];
+    ctl_first_of[cid] = header[12];
+    ctl_last_of[cid] = header[13];
+    ctl_bytes_of[cid] = int'(header[11:6]) + 1;
+    ctl_recent.push_back(cid);
+    if (ctl_recent.size() > 128) void'(ctl_recent.pop_front());
+  endfunction
+
+  // the newest control container that the block may acknowledge: taken whole on ctl_dn,
+  // discarded as the rest of a message cut by a core reset, or released by the far end
+  int claim_edge [$];
+  bit claim_known [$];
+  logic [7:0] claim_value [$];
+  logic [7:0] discard_q [$];
+  bit claim_reset_known = 0;
+  logic [7:0] claim_reset_value = 0;
+  bit ack_after_delivery = 0;
+  bit claim_reported = 0;
+
+  function automatic void claim_push(input int edge_id, input bit known, input logic [7:0] value);
+    claim_edge.push_back(edge_id);
+    claim_known.push_back(known);
+    claim_value.push_back(value);
+    if (claim_edge.size() > 300) begin
+      void'(claim_edge.pop_front());
+      void'(claim_known.pop_front());
+      void'(claim_value.pop_front());
+    end
+  endfunction
+
+  function automatic bit claim_now_known();
+    return claim_known.size() > 0 && claim_known[claim_known.size() - 1];
+  endfunction
+
+  function automatic logic [7:0] claim_now();
+    return claim_value[claim_value.size() - 1];
+  endfunction
+
+  function automatic bit claim_before(input int edge_id, output logic [7:0] value);
+    value = 0;
+    for (int i = claim_edge.size() - 1; i >= 0; i--) begin
+      if (claim_edge[i] >= edge_id) continue;
+      value = claim_value[i];
+      return claim_known[i];
+    end
+    return 0;
+  endfunction
+
+  function automatic void claim_discards(input int edge_id);
+    logic [7:0] d;
+    while (discard_q.size() > 0 && claim_now_known()) begin
+      d = discard_q[0];
+      if (seq_before(claim_now() + 8'd1, d)) break;
+      if (d == claim_now() + 8'd1) claim_push(edge_id, 1, d);
+      void'(discard_q.pop_front());
+    end
+  endfunction
+
+  function automatic void claim_taken(input logic [7:0] seq, input int edge_id);
+    if (claim_now_known() && seq_before(claim_now(), seq)) claim_push(edge_id, 1, seq);
+    claim_discards(edge_id);
+  endfunction
+
+  // ctl_dn as the tunnel sees it. Each container is recognized by its first beat, whatever
+  // the expectation, so that framing and claims follow what was really delivered
+  int mon_cid = -1;
+  int mon_beat = 0;
+  bit mon_open = 0;
+  bit mon_lost = 0;
+
+  function automatic bit first_beat_of(input int cid);
+    int nbytes;
+    logic [63:0] mask;
+    logic [63:0] word;
+    if (!ctl_bytes_of.exists(cid)) return 0;
+    nbytes = (ctl_bytes_of[cid] < 4) ? ctl_bytes_of[cid] : 4;
+    mask = byte_mask64(nbytes);
+    word = payload_word(cid, 0);
+    return ctl_dn_tkeep == 4'((1 << nbytes) - 1) && ((ctl_dn_tdata ^ word[31:0]) & mask[31:0]) == 0;
+  endfunction
+
+  function automatic int identify_control();
+    int cid;
+    if (exp_ptr[3] < exp_q[3].size() && !exp_q[3][exp_ptr[3]][31] && exp_beat[3] == 0) begin
+      cid = exp_q[3][exp_ptr[3]][15:0];
+      if (first_beat_of(cid)) return cid;
+    end
+    for (int i = ctl_recent.size() - 1; i >= 0; i--) begin
+      if (first_beat_of(ctl_recent[i])) return ctl_recent[i];
+    end
+    return -1;
+  endfunction
+
+  function automatic void monitor_control();
+    if (mon_cid < 0) begin
+      mon_cid = identify_control();
+      mon_beat = 0;
+      if (mon_cid < 0) begin
+        if (!mon_lost)
+          fail($sformatf("ctl_dn: beat %08h keep %01h is the first beat of no control container sent", ctl_dn_tdata,
+                         ctl_dn_tkeep));
+        mon_lost = 1;
+        return;
+      end
+      mon_lost = 0;
+      if (!mon_open && !ctl_first_of[mon_cid])
+        fail($sformatf("ctl_dn: control %02h continues a message whose first container was not delivered since the last message end or core reset",
+                       ctl_seq_of[mon_cid]));
+      if (mon_open && ctl_first_of[mon_cid])
+        fail($sformatf("ctl_dn: control %02h starts a message before the one ahead of it has ended", ctl_seq_of[mon_cid]));
+    end
+    mon_beat++;
+    if (mon_beat >= (ctl_bytes_of[mon_cid] + 3) / 4) begin
+      mon_open = !ctl_last_of[mon_cid];
+      claim_taken(ctl_seq_of[mon_cid], cycle);
+      mon_cid = -1;
+    end
+  endfunction
+
+  function automatic void drop_expectation(input int s, input int cid);
+    for (int i = exp_ptr[s]; i < exp_q[s].size() && !exp_q[s][i][31]; i++) begin
+      if (int'(exp_q[s][i][15:0]) == cid && !exp_q[s][i][30]) begin
+        exp_q[s].delete(i);
+        exp_ord[s].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // the far end's replay state for the control containers it sends
+  bit fe_dn_known = 0;
+  logic [7:0] fe_dn_base = 0;
+  logic [7:0] fe_dn_next = 0;
+  bit fe_deaf = 0;
+  int tally_skipped = 0;
+
+  function automatic void far_end_takes(input bit ack, input bit nak, input logic [7:0] value);
+    int span;
+    if (!fe_dn_known || fe_deaf) return;
+    span = seq_distance(fe_dn_base, fe_dn_next);
+    if (nak) begin
+      if (seq_distance(fe_dn_base, value) <= span) fe_dn_base = value;
+    end else if (ack) begin
+      if (seq_distance(fe_dn_base - 8'd1, value) <= span) fe_dn_base = value + 8'd1;
+    end
+  endfunction
+
   always @(posedge clk_core) begin
     // scan_out is tied low in the RTL and driven by the last flip-flop of each chain in the
     // stitched netlist, so only an unknown value is an error
@@ -457,7 +612,10 @@ module palette_pkt_tb;
               || dn_last[s] !== prev_last[s] || dn_user[s] !== prev_user[s])
             fail($sformatf("%s: beat changed or withdrawn before tready", stream_name[s]));
         end
-        if (dn_valid[s] && dn_ready[s]) check_beat(s);
+        if (dn_valid[s] && dn_ready[s]) begin
+          if (s == 3) monitor_control();
+          check_beat(s);
+        end
       end
       prev_valid[s] = dn_valid[s] && !core_quiet && core_armed;
       prev_ready[s] = dn_ready[s];
@@ -551,6 +709,8 @@ module palette_pkt_tb;
   int ack_event_edge = -1000;
   bit last_ack_valid = 0;
   logic [7:0] last_ack_value = 0;
+  bit last_hdr_nak = 0;
+  logic [7:0] last_nak_value = 0;
   int last_hdr_edge = -1;
   int nak_seen [256];
 
@@ -658,6 +818,8 @@ module palette_pkt_tb;
     t_ref = edge_id;
     retx_expect_valid = 0;
     dack_push(edge_id, 1, expected - 8'd1);
+    claim_push(edge_id, 1, expected - 8'd1);
+    discard_q.delete();
     // no acknowledge is owed for numbers set by the exchange
     last_ack_valid = 1;
     last_ack_value = expected - 8'd1;
@@ -802,6 +964,14 @@ module palette_pkt_tb;
   bit up_prev_ready = 0;
   logic [31:0] up_prev_data = 0;
 
+  // a NAK also acknowledges every container before it, so it may wait until ctl_dn has taken
+  // them; before the exchange nothing is known and it is due at once
+  function automatic bit nak_due(input logic [7:0] value, input int ws);
+    logic [7:0] taken;
+    if (!claim_before(ws + 1, taken)) return 1;
+    return !seq_before(taken, value - 8'd1);
+  endfunction
+
   function automatic void check_ack_field(input bit ack, input bit nak, input logic [7:0] value,
                                           input int h_edge, input int kind);
     int ws;
@@ -809,6 +979,11 @@ module palette_pkt_tb;
     bit allow_none;
     bit found;
     bit fresh;
+    bit ok_taken;
+    bit none_taken;
+    bit early;
+    logic [7:0] taken;
+    logic [7:0] claimed;
     if (kind == 2 && !ack && !nak) fail("acknowledge-only container without an acknowledge");
     if (load_ack_pending && h_edge > load_ack_edge && (ack && value == load_ack_value
         || load_resp_edge > load_ack_edge && h_edge > load_resp_edge && (ack || nak)))
@@ -821,6 +996,32 @@ module palette_pkt_tb;
       if (dack_known[i] && dack_value[i] == value) ok = 1;
       if (!dack_known[i]) allow_none = 1;
       if (dack_edge[i] <= ws) break;
+    end
+    ok_taken = 0;
+    none_taken = claim_edge.size() == 0;
+    for (int i = claim_edge.size() - 1; i >= 0; i--) begin
+      if (claim_edge[i] >= h_edge) continue;
+      if (claim_known[i] && claim_value[i] == value) ok_taken = 1;
+      if (!claim_known[i]) none_taken = 1;
+      if (claim_edge[i] <= ws) break;
+    end
+    if (ack_after_delivery) begin
+      ok = ok_taken;
+      allow_none = none_taken;
+    end else begin
+      ok = ok || ok_taken;
+    end
+
+    // no container is acknowledged before its last beat was taken on ctl_dn
+    early = 0;
+    if (ack_after_delivery && (ack || nak) && claim_before(h_edge, taken)) begin
+      claimed = nak ? value - 8'd1 : value;
+      early = seq_before(taken, claimed);
+      // reported once a section, since every later header repeats it
+      if (early && !claim_reported)
+        fail($sformatf("upstream %s of %02h acknowledges control up to %02h, but ctl_dn has taken only up to %02h",
+                       nak ? "NAK" : "ack", value, claimed, taken));
+      if (early) claim_reported = 1;
     end
     if (nak) begin
       if (ack) fail("upstream header with both ack and nak");
@@ -837,10 +1038,10 @@ module palette_pkt_tb;
       nak_seen[value]++;
     end else begin
       for (int i = 0; i < owed_edge.size(); i++) begin
-        if (owed_edge[i] < ws && (owed_clear[i] < 0 || owed_clear[i] > h_edge))
+        if (owed_edge[i] < ws && (owed_clear[i] < 0 || owed_clear[i] > h_edge) && nak_due(owed_value[i], ws))
           fail($sformatf("NAK of %02h owed since cycle %0d not carried", owed_value[i], owed_edge[i]));
       end
-      if (ack && !ok) fail($sformatf("upstream ack of %02h is not the block's acknowledge", value));
+      if (ack && !ok && !early) fail($sformatf("upstream ack of %02h is not the block's acknowledge", value));
       if (!ack && !allow_none) fail("upstream header without acknowledge while the expected number is known");
     end
     if (kind == 2) begin
@@ -852,6 +1053,8 @@ module palette_pkt_tb;
       last_ack_valid = 1;
       last_ack_value = value;
     end
+    last_hdr_nak = nak;
+    if (nak) last_nak_value = value;
     last_hdr_edge = h_edge;
     for (int i = owed_edge.size() - 1; i >= 0; i--) begin
       if (owed_clear[i] >= 0 && owed_clear[i] + ACK_LAG < h_edge) begin
@@ -1090,7 +1293,10 @@ module palette_pkt_tb;
     if (trace) $display("trace %0d: upstream kind %0d seq %02h count %0d first %0d last %0d ack %0d nak %0d ackseq %02h slot %0d (header at %0d), base %02h next %02h",
                         cycle, kind, h[19:12], h[7:2], h[8], h[9], h[10], h[11], h[27:20], h[31:28], up_hdr_edge,
                         dut_base, dut_next);
-    if (kind != 3) check_ack_field(h[10], h[11], h[27:20], up_hdr_edge, kind);
+    if (kind != 3) begin
+      check_ack_field(h[10], h[11], h[27:20], up_hdr_edge, kind);
+      far_end_takes(h[10], h[11], h[27:20]);
+    end
     // an owed request or answer goes ahead of every container not yet started
     if (kind != 3 && far_requests.size() > 0 && far_requests[0] < up_hdr_edge - LINK_PIPE)
       fail($sformatf("container of kind %0d sent ahead of the answer owed since cycle %0d", kind, far_requests[0]));
@@ -1285,6 +1491,10 @@ module palette_pkt_tb;
       retx_expect_valid = 0;
       t_ref = cycle;
       dack_push(cycle, 1, seq_init_reg[15:8] - 8'd1);
+      claim_push(cycle, 1, seq_init_reg[15:8] - 8'd1);
+      fe_dn_known = 1;
+      fe_dn_base = seq_init_reg[15:8];
+      fe_dn_next = seq_init_reg[15:8];
       if (quiet_cut > cycle) quiet_cut = cycle;
       load_ack_pending = 1;
       load_ack_value = seq_init_reg[15:8] - 8'd1;
@@ -1308,6 +1518,7 @@ module palette_pkt_tb;
       8'h20: begin
         tally_carrier = 0;
         tally_link_good = 0;
+        tally_skipped = 0;
       end
       8'h21: tally_link_bad = 0;
       8'h2B: tally_ack_ignored = 0;
@@ -1380,8 +1591,8 @@ module palette_pkt_tb;
       mask = attr[RING_ALTERNATIVE] ? 32'hFFFF_FFFF : line[31:0];
       alternative = line[31:0];
       if (addr == 8'h20) begin
-        expected = expected + tally_carrier + tally_link_good;
-        alternative = alternative + tally_carrier + tally_link_good;
+        expected = expected + tally_carrier + tally_link_good - tally_skipped;
+        alternative = alternative + tally_carrier + tally_link_good - tally_skipped;
       end
       if (addr == 8'h21) begin
         expected = expected + tally_link_bad;
@@ -1610,6 +1821,8 @@ module palette_pkt_tb;
   int next_truncate = -1;
   int next_null = 0;
   bit next_quiet = 0;
+  bit next_resend = 0;
+  bit next_discard = 0;
   logic [63:0] next_flip = '0;
   int next_skip = 0;
   int last_trailer_edge = 0;
@@ -1702,6 +1915,21 @@ module palette_pkt_tb;
     for (int i = 0; i < (nbytes + 7) / 8; i++) crc = crc_word64(crc, payload_word(cid, i));
     if (~crc != line[63:32]) fail($sformatf("container %0d: CRC of the model %08h, testbench %08h", cid,
                                             line[63:32], ~crc));
+    if (info[16]) begin
+      // a correct far end never sends again what it holds an acknowledge for
+      if (next_resend && fe_dn_known && seq_before(header[23:16], fe_dn_base)) begin
+        $display("note: cycle %0d: the far end holds the acknowledge of control %02h and does not send it again",
+                 cycle, header[23:16]);
+        drop_expectation(3, cid);
+        tally_skipped++;
+        next_resend = 0;
+        next_discard = 0;
+        return;
+      end
+      ctl_record(cid, header);
+      if (!attr[0] && fe_dn_known && seq_distance(fe_dn_next, header[23:16]) < 128)
+        fe_dn_next = header[23:16] + 8'd1;
+    end
     if (!attr[10]) begin
       take_ack_field(attr[0] || next_truncate >= 0 || next_flip != 0, ack, nak, value);
       header[24] = ack;
@@ -1710,6 +1938,10 @@ module palette_pkt_tb;
     end
     send_words(header, cid, attr[9:1], attr[0], info, int'(attr[23:11]), 0, next_truncate, next_null, next_flip,
                next_skip);
+    if (next_discard && info[16] && dut_synced && rst_core_n && dut_tx_known) begin
+      discard_q.push_back(header[23:16]);
+      claim_discards(last_trailer_edge);
+    end
     // the case file says which control containers arrive before the block's numbers are set
     if (info[16] && dut_synced && rst_core_n) begin
       if (next_quiet && dut_tx_known)
@@ -1722,6 +1954,8 @@ module palette_pkt_tb;
     next_quiet = 0;
     next_flip = '0;
     next_skip = 0;
+    next_resend = 0;
+    next_discard = 0;
   endtask
 
   task automatic send_carrier();
@@ -1844,6 +2078,15 @@ module palette_pkt_tb;
     seq_init_reg = 0;
     retx_expect_valid = 0;
     dack_push(cycle, 0, 8'h00);
+    if (claim_now_known()) begin
+      claim_reset_known = 1;
+      claim_reset_value = claim_now();
+    end
+    claim_push(cycle, 0, 8'h00);
+    discard_q.delete();
+    mon_cid = -1;
+    mon_open = 0;
+    tally_skipped = 0;
     owed_edge.delete();
     owed_value.delete();
     owed_clear.delete();
@@ -2117,6 +2360,12 @@ module palette_pkt_tb;
     return upx_after_msg[s][in_released[s] - 1];
   endfunction
 
+  // a NAK of n + 1 also acknowledges n
+  function automatic bit ack_carried(input logic [7:0] value);
+    if (last_hdr_nak) return last_nak_value == value + 8'd1;
+    return last_ack_valid && last_ack_value == value;
+  endfunction
+
   function automatic string up_quiet_reason();
     for (int s = 0; s < 2; s++) begin
       if (!ingress_idle(s)) return $sformatf("%s_up ingress still sending", s ? "ctl" : "eth");
@@ -2133,8 +2382,12 @@ module palette_pkt_tb;
       if (owed_clear[i] < 0) return $sformatf("NAK of %02h owed", owed_value[i]);
     end
     if (dup_edge >= last_hdr_edge) return "acknowledge owed for a duplicate not carried upstream";
-    if (dack_current_known() && (!last_ack_valid || last_ack_value != dack_current_value()))
+    if (ack_after_delivery) begin
+      if (claim_now_known() && !ack_carried(claim_now()))
+        return $sformatf("acknowledge %02h not carried upstream", claim_now());
+    end else if (dack_current_known() && !ack_carried(dack_current_value())) begin
       return $sformatf("acknowledge %02h not carried upstream", dack_current_value());
+    end
     if (retx_expect_valid) return "retransmission expected";
     if (load_ack_pending) return $sformatf("acknowledge %02h owed after CONTROL.SEQ_LOAD not carried", load_ack_value);
     if (far_requests.size() > 0) return "answer owed for a request of the far end";
@@ -2178,6 +2431,16 @@ module palette_pkt_tb;
       wait_cycle();
     end
     fail($sformatf("no upstream NAK of %02h", seq));
+  endtask
+
+  task automatic wait_release(input logic [63:0] data);
+    logic [7:0] seq;
+    seq = data[7:0];
+    for (int t = 0; t < data[63:32]; t++) begin
+      if (fe_dn_known && seq_before(seq, fe_dn_base)) return;
+      wait_cycle();
+    end
+    fail($sformatf("the far end has no acknowledge of control %02h, its base is %02h", seq, fe_dn_base));
   endtask
 
   // replay scenarios
@@ -2378,9 +2641,25 @@ module palette_pkt_tb;
         requests_dealt = requests_seen;
         if (data[5]) return;
         wait_cycles(20);
+
+        // bit 7: the base is the far end's own, as the block's acknowledges left it
+        if (data[7] && fe_dn_known) begin
+          if (fe_dn_base != base)
+            $display("note: cycle %0d: the far end answers with base %02h, the case expects %02h", cycle,
+                     fe_dn_base, base);
+          if (claim_reset_known && seq_before(claim_reset_value + 8'd1, fe_dn_base))
+            fail($sformatf("control %02h to %02h were acknowledged to the far end but not taken on ctl_dn before the core reset, so they are lost",
+                           claim_reset_value + 8'd1, fe_dn_base - 8'd1));
+          base = fe_dn_base;
+        end
         send_link(data[6], 1, base, fe_expected, bad, edge_id);
         if (!bad) begin
           set_known(edge_id, fe_expected, base);
+          if (!data[7]) begin
+            fe_dn_known = 1;
+            fe_dn_base = base;
+            fe_dn_next = base;
+          end
           if (data[6]) far_requests.push_back(edge_id);
         end
       end
@@ -2503,6 +2782,7 @@ module palette_pkt_tb;
     trace = $test$plusargs("trace");
     load_case();
     dack_push(0, 0, 8'h00);
+    claim_push(0, 0, 8'h00);
 
     // both resets fall after time 0, so that an asynchronous reset sees an edge
     #1.0;
@@ -2550,6 +2830,7 @@ module palette_pkt_tb;
           fe_mute = data[0];
           fe_carriers = data[1];
           fe_freeze = data[2];
+          fe_deaf = data[3];
           if (data[25]) fe_lag = int'(data[15:8]);
           if (data[24]) begin
             fe_expected = data[23:16];
@@ -2566,7 +2847,10 @@ module palette_pkt_tb;
         end
         OP_WAIT_UP_QUIET: wait_up_quiet(data[63:32]);
         OP_LATENCY: latency_strict = data[0];
-        OP_MARK: $display("section %0d at cycle %0d", data, cycle);
+        OP_MARK: begin
+          $display("section %0d at cycle %0d", data, cycle);
+          claim_reported = 0;
+        end
         OP_FIGURE_START: begin
           figure_active = 1;
           figure_words = 0;
@@ -2584,10 +2868,14 @@ module palette_pkt_tb;
           next_null = int'(data[8]);
           next_quiet = data[12];
           next_skip = int'(data[19:16]);
+          next_resend = data[13];
+          next_discard = data[14];
           next_flip = {24'h0, data[63:24]};
         end
         OP_SCAN_RESETS: scan_resets();
         OP_LINK: link_command(data);
+        OP_ACK_DELIVERED: ack_after_delivery = data[0];
+        OP_WAIT_RELEASE: wait_release(data);
         OP_END: finished = 1;
         default: fail($sformatf("unknown command %02h", op));
       endcase

@@ -28,6 +28,8 @@ package pkt_tb_pkg;
   localparam logic [7:0] OP_NEXT = 8'h17;
   localparam logic [7:0] OP_SCAN_RESETS = 8'h18;
   localparam logic [7:0] OP_LINK = 8'h19;
+  localparam logic [7:0] OP_ACK_DELIVERED = 8'h1A;
+  localparam logic [7:0] OP_WAIT_RELEASE = 8'h1B;
   localparam logic [7:0] OP_END = 8'h1F;
   localparam logic [7:0] OP_ETH_MESSAGE = 8'h40;
   localparam logic [7:0] OP_CTL_MESSAGE = 8'h41;

@@ -41,6 +41,8 @@ OP_WATCHDOG = 0x16
 OP_NEXT = 0x17
 OP_SCAN_RESETS = 0x18
 OP_LINK = 0x19
+OP_ACK_DELIVERED = 0x1A
+OP_WAIT_RELEASE = 0x1B
 OP_END = 0x1F
 # ingress messages
 OP_ETH_MESSAGE = 0x40
@@ -82,6 +84,7 @@ READY_TOGGLE = 200
 FAR_MUTE = 1 << 0
 FAR_CARRIERS = 1 << 1
 FAR_FREEZE = 1 << 2
+FAR_DEAF = 1 << 3
 FAR_LOAD_EXPECTED = 1 << 24
 FAR_LAG = 1 << 25
 
@@ -99,6 +102,10 @@ REPLAY_STATUS = 10
 REPLAY_WAIT_KNOWN = 11
 REPLAY_QUIET_END = 13
 
+# container options (data of OP_NEXT)
+NEXT_RESEND = 1 << 13
+NEXT_DISCARD = 1 << 14
+
 # far-end link actions (data of OP_LINK)
 LINK_ANSWER = 1
 LINK_REQUEST = 2
@@ -110,6 +117,7 @@ LINK_LOST = 1 << 5
 LINK_WAIT = 1 << 5
 LINK_BOTH = 1 << 6
 LINK_ADOPT = 1 << 6
+LINK_TRACKED = 1 << 7
 
 BENCH_COUNTERS = (0x2B, 0x2C, 0x2D, 0x2E)
 
@@ -142,8 +150,12 @@ class Case:
         self.messages = [0, 0]
         self.released = [0, 0]
         self.ctl_seq = DOWNSTREAM_FIRST_SEQ
+        # after a core reset ctl_dn starts at a message boundary, so the rest of a cut
+        # message is discarded
+        self.ctl_cut = False
         self.last_events = set()
         self.line(OP_WATCHDOG, data=watchdog)
+        self.acknowledge_after_delivery()
         for a, b in ((1, 2), (0x10003, 7), (0xFFFFFFFF, 0)):
             self.add_check_mix(a, b)
         for word in (0x3938373635343332, 0x0123456789ABCDEF):
@@ -174,15 +186,19 @@ class Case:
         self.line(OP_SOF, data=self.rng.getrandbits(64))
 
     def container(self, slot, nbytes, first=False, last=False, seq=0, crc_bad=False,
-                  idles=(), fixed_ack=None, truncate=None, flip=0, skip=0):
+                  idles=(), fixed_ack=None, truncate=None, flip=0, skip=0, cid=None,
+                  resend=False):
         """truncate: payload words sent before a superframe start cuts the container.
         flip: header bits inverted on the line after the CRC was computed.
-        skip: leading words not sent, for a container already under way."""
+        skip: leading words not sent, for a container already under way.
+        cid: the payload of an earlier container, for a retransmission.
+        resend: the far end leaves the container out if it already holds its acknowledge."""
         reserved = self.rng.getrandbits(64)
         ack_fields = fixed_ack or {}
         header = ref.dn_header(slot, nbytes, first, last, seq, reserved=reserved, **ack_fields)
-        cid = self.container_id
-        self.container_id += 1
+        if cid is None:
+            cid = self.container_id
+            self.container_id += 1
         _, crc = ref.dn_container_words(header, cid)
         fields = {"slot": slot, "nbytes": nbytes, "first": first, "last": last, "seq": seq,
                   "cid": cid}
@@ -209,9 +225,16 @@ class Case:
         null_ahead = (stream in (ref.VIDEO0, ref.VIDEO1) and len(out) > 1 and out[0].null
                       and not out[0].own_entry)
         quiet = stream == ref.CONTROL and self.block.quiet
-        if truncate is not None or null_ahead or quiet or flip or skip:
+        discard = False
+        if stream == ref.CONTROL and out:
+            discard = self.ctl_cut and not first
+            self.ctl_cut = discard
+            if discard:
+                out = []
+        if truncate is not None or null_ahead or quiet or flip or skip or resend or discard:
             data = int(truncate is not None) | (truncate or 0) << 4 | int(null_ahead) << 8
             data |= int(quiet) << 12 | skip << 16 | flip << 24
+            data |= int(resend) * NEXT_RESEND | int(discard) * NEXT_DISCARD
             self.line(OP_NEXT, data=data)
         for delivery in out:
             self.expect_delivery(delivery)
@@ -242,13 +265,14 @@ class Case:
         self.deliveries[delivery.stream] += 1
 
     def control(self, nbytes=None, seq=None, first=True, last=True, crc_bad=False, idles=(),
-                slot=SLOT_CTL, truncate=None):
+                slot=SLOT_CTL, truncate=None, cid=None, resend=False):
         if nbytes is None:
             nbytes = self.rng.randint(1, 64)
         if seq is None:
             seq = self.ctl_seq
             self.ctl_seq = ref.seq_add(self.ctl_seq, 1)
-        return self.container(slot, nbytes, first, last, seq, crc_bad, idles, truncate=truncate)
+        return self.container(slot, nbytes, first, last, seq, crc_bad, idles, truncate=truncate,
+                              cid=cid, resend=resend)
 
     def control_at(self, offset, **fields):
         """A control container whose seq is the next one plus offset."""
@@ -280,11 +304,22 @@ class Case:
     def wait_nak(self, seq, timeout=6000):
         self.line(OP_WAIT_NAK, data=seq | timeout << 32)
 
+    def wait_release(self, seq, timeout=3000):
+        """Waits until the far end holds the block's acknowledge of control container seq."""
+        self.line(OP_WAIT_RELEASE, data=seq | timeout << 32)
+
+    def acknowledge_after_delivery(self, on=True):
+        """The testbench holds every acknowledge to the containers taken whole on ctl_dn."""
+        self.line(OP_ACK_DELIVERED, data=int(on))
+
     def mark(self, label):
         self.line(OP_MARK, data=label)
 
-    def far_end(self, mute=False, carriers=True, freeze=False, load_expected=None, lag=None):
+    def far_end(self, mute=False, carriers=True, freeze=False, load_expected=None, lag=None,
+                deaf=False):
+        """deaf: the block's acknowledges are lost on the way to the far end."""
         data = int(mute) * FAR_MUTE | int(carriers) * FAR_CARRIERS | int(freeze) * FAR_FREEZE
+        data |= int(deaf) * FAR_DEAF
         if load_expected is not None:
             data |= FAR_LOAD_EXPECTED | (load_expected & 0xFF) << 16
         if lag is not None:
@@ -315,12 +350,14 @@ class Case:
         self.block._link({"request": request, "answer": answer, "seq": seq, "ackseq": 0})
         self.block.take_link_out()
 
-    def link_answer(self, base=None, bad=False, lost=False, request=False):
+    def link_answer(self, base=None, bad=False, lost=False, request=False, tracked=False):
         """Answers the block's next request with the far end's base and the expected number
-        that the testbench keeps. The far end then sends again from its base."""
+        that the testbench keeps. The far end then sends again from its base. tracked: the
+        testbench answers with the base that the block's acknowledges gave the far end, and
+        base is the one that a block following the interface gives."""
         base = self.ctl_seq if base is None else base
         data = LINK_ANSWER | int(bad) * LINK_BAD | int(lost) * LINK_LOST
-        data |= int(request) * LINK_BOTH | (base & 0xFF) << 8
+        data |= int(request) * LINK_BOTH | (base & 0xFF) << 8 | int(tracked) * LINK_TRACKED
         self.line(OP_LINK, data=data)
         if self.block.restart.state == ref.QUIET:
             self.block.quiet_end()
@@ -471,6 +508,7 @@ class Case:
         self.line(OP_CORE_RESET, data=hold | variant << 16 | ring_sync << 24
                   | (probe_value & ref.MASK32) << 32)
         self.block.reset()
+        self.ctl_cut = True
         if probe == 3:
             self.block.write_register(ref.REG_SEQ_INIT, probe_value)
         for stream in range(4):
@@ -487,6 +525,7 @@ class Case:
         self.line(OP_SCAN_RESETS)
         for _ in range(2):
             self.block.reset()
+            self.ctl_cut = True
             for stream in range(4):
                 self.expected.append(self.pack(OP_DELIVERY_MARKER + stream))
             self.up_marker()
@@ -1010,7 +1049,8 @@ def run_overflow():
     case.wait_drain(ref.ETHERNET)
 
     # control: ctl_dn_tready low until the buffer fills; a dropped container is not received
-    # whatever its seq or CRC, and the NAK is owed once
+    # whatever its seq or CRC, and the NAK is owed once. The NAK also acknowledges the 32
+    # containers ahead of it, so it is awaited only once they have been taken
     case.mark(4)
     case.wait_up_quiet()
     case.ready(ctl=0)
@@ -1018,13 +1058,14 @@ def run_overflow():
     for _ in range(33):
         case.control(64)
     dropped = ref.seq_add(first, 32)
-    case.wait_nak(dropped)
+    case.idle(200)
     case.control(20, seq=ref.seq_add(first, 5))
     case.control(20, seq=dropped, crc_bad=True)
     case.control(20, seq=ref.seq_add(dropped, 3))
     case.idle(200)
     case.ready()
     case.wait_drain(ref.CONTROL)
+    case.wait_up_quiet()
     case.ctl_seq = dropped
     for _ in range(4):
         case.control()
@@ -1447,13 +1488,13 @@ def run_reset_core():
         case.control()
     case.wait_drain()
 
-    # upstream across a short reset: 0x0A to 0x0E are sent and the ACK of 0x0A is still
-    # arriving; after the exchange the next container is 0x0F
+    # upstream across a reset of the shortest allowed length (200 ns): 0x0A to 0x0E are sent
+    # and the ACK of 0x0A is still arriving; after the exchange the next container is 0x0F
     case.far_end(lag=4)
     release_traffic(case, 0, 5, lengths=(64,))
     case.replay(REPLAY_WAIT_NEW, 5)
     case.idle(30)
-    case.core_reset(hold=12, stale=True)
+    case.core_reset(hold=28, stale=True)
     case.sof()
     case.map_slots(STANDARD_MAP)
     release_traffic(case, 1, 6, lengths=(64, 100))
@@ -2247,8 +2288,81 @@ def load_among_copies(case):
         case.wait_up_quiet()
 
 
+def run_reset_control():
+    case = Case("reset_control", 133, 30000)
+    case.acknowledge_after_delivery()
+    case.ctl_seq = 0x1C
+    setup(case)
+    for _ in range(4):
+        case.control()
+    case.wait_drain(ref.CONTROL)
+    case.wait_up_quiet()
+
+    # containers that wait behind a low ctl_dn_tready are not acknowledged, so after the core
+    # reset the far end still holds them and sends them again from its base
+    case.mark(1)
+    case.ready(ctl=0)
+    base = case.ctl_seq
+    waiting = []
+    for nbytes, first, last in ((64, True, True), (40, True, False), (12, False, True)):
+        waiting.append((nbytes, first, last, case.control(nbytes, first=first, last=last)))
+    case.idle(300)
+    case.far_end(mute=True)
+    case.core_reset(hold=40)
+    case.sof()
+    case.map_slots(STANDARD_MAP)
+    case.ready(ctl=0)
+    case.link_answer(base=base, tracked=True)
+    case.far_end()
+    for nbytes, first, last, cid in waiting:
+        case.control(nbytes, first=first, last=last, cid=cid, resend=True)
+
+    # a gap while they wait owes a NAK, which acknowledges them too and so waits for ctl_dn
+    ahead = case.control_at(1, nbytes=16)
+    case.idle(300)
+    case.ready()
+    case.wait_drain(ref.CONTROL)
+    case.wait_up_quiet()
+    case.control(28)
+    case.control(16, cid=ahead)
+    case.wait_drain(ref.CONTROL)
+    case.wait_release(ref.seq_add(case.ctl_seq, -1))
+    case.wait_up_quiet()
+    case.counters()
+
+    # a message cut by a core reset after its second container was delivered; the far end
+    # never saw that container's acknowledge and sends it again, and nothing of the message
+    # may reach ctl_dn after the reset
+    case.mark(2)
+    case.control(24, last=False)
+    case.wait_drain(ref.CONTROL)
+    case.wait_release(ref.seq_add(case.ctl_seq, -1))
+    case.far_end(deaf=True)
+    cut = case.ctl_seq
+    middle = case.control(36, first=False, last=False)
+    case.wait_drain(ref.CONTROL)
+    case.idle(100)
+    case.far_end(mute=True, deaf=True)
+    case.core_reset(hold=40)
+    case.sof()
+    case.map_slots(STANDARD_MAP)
+    case.link_answer(base=cut, tracked=True)
+    case.far_end()
+    case.control(36, first=False, last=False, cid=middle, resend=True)
+    case.control(20, first=False, last=True)
+    case.control(8)
+    case.control(64, last=False)
+    case.control(30, first=False)
+    case.wait_drain(ref.CONTROL)
+    case.wait_release(ref.seq_add(case.ctl_seq, -1))
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
 RUNS = (run_workload, run_stress, run_latency, run_overflow, run_replay, run_registers,
-        run_reset_core, run_reset_ring, run_frames, run_acknowledge, run_restart)
+        run_reset_core, run_reset_ring, run_frames, run_acknowledge, run_restart,
+        run_reset_control)
 
 
 def main():
