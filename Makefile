@@ -37,7 +37,7 @@ include scripts/signoff_checks.mk
 include scripts/checks.mk
 .DEFAULT_GOAL := all
 
-.PHONY: ci all synth floorplan scan pdn place cts groute droute final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
+.PHONY: ci all synth floorplan scan pdn place cts groute droute repair final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
 
 all: report
 
@@ -49,6 +49,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 droute: $(BUILD)/8_route.odb
+repair: $(BUILD)/8_repair.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 report: $(REPORTS)/timing.txt
@@ -65,7 +66,8 @@ KEY_place := $(BUILD)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tc
 KEY_cts := $(BUILD)/5_place.odb flow/cts.tcl flow/sram_clock.tcl $(SETUP) $(SDC_FUNC)
 KEY_groute := $(BUILD)/6_cts.odb flow/groute.tcl flow/sram_clock.tcl flow/groute_fast.tcl $(SETUP) $(SDC_FUNC)
 KEY_droute := $(BUILD)/7_groute.odb flow/droute.tcl $(SETUP) $(SDC_FUNC)
-KEY_final := $(BUILD)/8_route.odb flow/final.tcl $(SETUP) $(SDC_FUNC)
+KEY_repair := $(BUILD)/8_route.odb flow/extract.tcl flow/repair.tcl $(SETUP) $(SDC_FUNC)
+KEY_final := $(BUILD)/8_repair.odb flow/final.tcl $(SETUP) $(SDC_FUNC)
 KEY_gds := $(BUILD)/9_final.odb
 KEY_report := $(BUILD)/5_place.odb flow/report.tcl $(SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 
@@ -77,7 +79,8 @@ $(KEYS)/cts.key: $(BUILD)/5_place.odb
 $(KEYS)/groute.key: $(BUILD)/6_cts.odb
 $(KEYS)/report.key: $(BUILD)/5_place.odb
 $(KEYS)/droute.key: $(BUILD)/7_groute.odb
-$(KEYS)/final.key: $(BUILD)/8_route.odb
+$(KEYS)/repair.key: $(BUILD)/8_route.odb
+$(KEYS)/final.key: $(BUILD)/8_repair.odb
 $(KEYS)/gds.key: $(BUILD)/9_final.odb
 
 $(KEYS)/%.key: FORCE
@@ -118,6 +121,11 @@ $(BUILD)/7_groute.odb: $(KEYS)/groute.key
 
 $(BUILD)/8_route.odb: $(KEYS)/droute.key
 	$(call stage,droute,$(OPENROAD) -no_init -exit flow/droute.tcl)
+
+# repair on extracted wires; extraction runs in a session of its own
+$(BUILD)/8_repair.odb: $(KEYS)/repair.key
+	$(call stage,extract_route,env STAGE=8_route $(OPENROAD) -no_init -exit flow/extract.tcl)
+	$(call stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 $(BUILD)/9_final.odb: $(KEYS)/final.key
 	$(call stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)

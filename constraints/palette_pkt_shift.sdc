@@ -1,7 +1,14 @@
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.22 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+# the ECO revision sets its own hold uncertainty and transition limit before it reads this file
+if {![info exists hold_uncertainty]} {
+  set hold_uncertainty 0.04
+}
+if {![info exists max_transition]} {
+  set max_transition 1.2
+}
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -14,9 +21,13 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the hand-off timing views are written without a driver, since the integrator's own cell and
+# wire take its place at the top level
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
-set_max_transition 1.2 [current_design]
+set_max_transition $max_transition [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

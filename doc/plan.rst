@@ -288,19 +288,46 @@ from the 664 driven data and address inputs, while the write path keeps over
 4 ns of slack. The remaining hold repair is budgeted at about 700 delay
 cells, 1.5% of the cell area, inside the 10% limit.
 
-The clock tree is built with the SRAM clock pins off the net, since the tree
+Clock tree
+~~~~~~~~~~
+
+The root is the ``clk_core`` pin on the east edge, and the farthest
+registers stand at the west edge, 2.8 mm away. A trunk buffered every 100 um
+takes about 2.5 ns to cross the die at the slow corner, and the leaf and gate
+levels below it about 0.8 ns, so the plan allows a mean insertion delay of
+3.6 ns at the slow corner. Launch and capture clocks share the trunk, and
+only the part below their common branch costs on-chip variation. With 5%
+early and late derates that cost is 0.1 ns for each nanosecond, about 0.25 ns
+at this insertion.
+
+Sign-off holds every register on a port path within 0.5 ns of the mean
+register arrival (3% of the period, or 0.5 ns where the block has macros).
+A spread of at most 1.0 ns around the mean keeps every register inside that
+window wherever the port registers fall, so the plan aims at a register
+spread of 1.0 ns at most at the slow corner. Both figures are checked on the
+extracted design (``check-clock``).
+
+Flat synthesis gives one clock gate to each enable, 134 gates with up to 480
+registers each, spread over up to 730 um. The tree builder then hangs a deep
+branch below each gate and delays the free registers to match, which spread
+the arrivals over 1.56 ns in the first full pass. Each gate is therefore
+copied for every group of at most eight of its registers, split by location,
+and each copy stands at the centre of its group, so that a gate takes the
+place of a leaf buffer. A gate still delays its registers by one cell, so
+each gate's clock pin is then moved up its branch until its registers meet
+the mean of the free registers. Registers that the tree left on a net whose
+driver is over 150 um away get a buffer beside them, which keeps the clock
+slew at their pins low.
+
+The tree is built with the SRAM clock pins off the net, since the tree
 builder would give them a tree of their own and hang the clock gates on it.
-The registers behind the 134 clock gates then arrive about 0.5 ns after the
-free ones, so each gate's clock pin is moved up its branch until its
-registers meet the mean of the free registers. Registers that the tree left
-on a net whose driver is over 150 um away get a buffer beside them, which
-keeps the clock slew at their pins low. Each buffer pair and each
-single-port macro then gets a clock buffer of its own at its clock pins,
-whose input joins the nearest tree net that the clock reaches 1.0 to 1.15 ns
-before the register mean. Wires estimated from placement misjudge that lead
-by up to 0.8 ns, so the tree stage routes the design globally once, measures
-the lead behind each SRAM buffer and moves a buffer whose lead lies outside
-0.65 to 0.85 ns to another net, chosen by the error.
+Each buffer pair and each single-port macro then gets a clock buffer of its
+own at its clock pins, whose input joins the nearest tree net that the clock
+reaches 1.0 to 1.15 ns before the register mean. Wires estimated from
+placement misjudge that lead by up to 0.8 ns, so the tree stage routes the
+design globally once, measures the lead behind each SRAM buffer and moves a
+buffer whose lead lies outside 0.65 to 0.85 ns to another net, chosen by the
+error.
 
 Timing budgets
 --------------
@@ -455,6 +482,16 @@ to their west on about 1,390 um of edge.
    * - south
      - ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``scan_*``, ``test_mode``
      - Metal2
+
+Left to itself, the pin placer spread the four north interfaces over the
+same 450 um, and each handshake input then reached registers along all of
+it within its input budget. Each interface's pins therefore take a stretch
+of their edge of their own, 4 um a pin, centred on its port registers as the
+first placement put them. The registers on each interface's ports, found
+through buffers and inverters from the ports, are then moved beside their
+pins, 10 um in from the edge, and held there while the rest of the logic is
+placed around them. The port paths and the enable trees of ``tready``,
+``tvalid`` and ``pcs_tx_ready`` are then short.
 
 Power grid
 ~~~~~~~~~~

@@ -23,6 +23,77 @@ foreach master $macro_masters {
 }
 puts "sram clock pins: [llength $sram_clock_pins]"
 
+# Flat synthesis gives one clock gate to each enable, so a gate drives up to a few hundred
+# registers spread over the die. The tree builder then hangs a deep branch below the gate and
+# delays the free registers by up to 2 ns to match it. Each gate is cloned instead for every group
+# of at most eight of its registers, split by location, and each copy stands at its group's
+# centre, so that a gate takes the place of a leaf buffer and every branch has the same depth.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $sorted $half end] $size]]
+}
+
+proc clone_clock_gates {size} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$gated getITerms] {
+      if {[$term isOutputSignal]} continue
+      set box [[$term getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+    }
+    set copy 0
+    foreach group [split_sinks $sinks $size] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      if {$copy == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+        foreach pin {CLK GATE SCE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach sink $group {
+          set term [lindex $sink 2]
+          $term disconnect
+          $term connect $net
+        }
+        incr clones
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      $inst setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group] - $height / 2}]
+      $inst setPlacementStatus PLACED
+      incr copy
+    }
+  }
+  return [list [llength $gates] $clones]
+}
+
 # The tree builder would give the SRAMs a macro tree of their own and hang the clock gates on it,
 # which spreads the register arrivals. The SRAM clock pins are taken off the net while the tree
 # is built and joined to it afterwards at the depth that gives their lead.
@@ -32,6 +103,14 @@ foreach pin $sram_clock_pins {
   lappend sram_clock_iterms [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
+
+lassign [clone_clock_gates 8] gate_count clone_count
+puts "clock gates $gate_count, copies added $clone_count"
+global_connect
+estimate_parasitics -placement
+repair_electrical
+detailed_placement
+estimate_parasitics -placement
 
 # Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters stay at 8 sinks and
 # the trunk is buffered every 100 um. Non-default rules are left off, since repair after the tree

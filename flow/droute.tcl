@@ -17,7 +17,7 @@ detailed_route {*}$route_args
 # antenna repair needs another routing pass for each round
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rounds 0
-while {[check_antennas -report_file $out/reports/droute_antenna_$rounds.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $out/reports/droute_antenna_$rounds.rpt] > 0 && $rounds < 2} {
   remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_placement

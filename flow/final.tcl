@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/8_route.odb
+read_db $out/8_repair.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -12,10 +12,12 @@ write_def $out/9_final.def
 write_sdc $out/9_final.sdc
 write_checkpoint 9_final.odb
 
-# extracted wires; the kit gives one set of extraction rules, so both corners share the SPEF
+# extracted wires at both corners, as in flow/extract.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
 write_spef $out/9_final_slow.spef
-file copy -force $out/9_final_slow.spef $out/9_final_fast.spef
+adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
+write_spef $out/9_final_fast.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/9_final_$corner.spef
 }

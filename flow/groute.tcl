@@ -22,17 +22,26 @@ foreach entry [sram_leads $register_mean] {
   puts [format "sram clock lead %.3f ns at %s" $lead [$iterm getName]]
 }
 
-# electrical repair, then setup and hold at both corners on global-route wires
-repair_design
+# electrical repair, then setup and hold at both corners on global-route wires; the margins
+# leave room for detailed routing, whose wires are longer than the global route's
 global_route -start_incremental
+repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# the hold buffers load the nets that were repaired first; the diodes come after, since the
+# parasitics estimate no longer follows an edit once repair_antennas has routed (EST-0104)
+global_route -start_incremental
+repair_electrical -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_electrical.rpt
 estimate_parasitics -global_routing
 
 # diodes where a long wire collects charge on a gate

@@ -224,7 +224,114 @@ close $handle
 
 # pins follow the logic
 source $::env(FLOW_DIR)/pins.tcl
+
+# Left to itself the pin placer interleaves the four north interfaces over 450 um, and each
+# handshake input then reaches registers spread along all of it within its input budget. Each
+# interface gets a stretch of its own edge instead, 4 um a pin, centred on the registers on its
+# ports as the first placement put them.
+# registers reached from the ports through buffers and inverters, each with the mean position
+# of the pins that reach it
+proc port_registers {pattern} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+          set name [$inst getName]
+          if {![dict exists $registers $name]} {
+            dict set registers $name [list $inst 0 0 0]
+          }
+          lassign [dict get $registers $name] inst sum_x sum_y count
+          dict set registers $name [list $inst [expr {$sum_x + $pin_x}] [expr {$sum_y + $pin_y}] [incr count]]
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lmap {name entry} $registers {lindex $entry}]
+}
+
+set die_width [expr {[$die xMax] / $dbu}]
+set die_height [expr {[$die yMax] / $dbu}]
+set edges [list left {vid0 vid1} 20 [expr {$die_height - 20}] \
+  top {eth_dn ctl_dn eth_up ctl_up} 20 $north_end \
+  right {pcs_rx pcs_tx} 20 [expr {$die_height - 20}]]
+set segments {}
+foreach {edge interfaces low high} $edges {
+  set wanted {}
+  foreach interface $interfaces {
+    set length [expr {4.0 * [llength [get_ports ${interface}_*]]}]
+    set sum 0.0
+    set registers [port_registers ${interface}_*]
+    foreach entry $registers {
+      set box [[lindex $entry 0] getBBox]
+      set sum [expr {$sum + ($edge eq "top" ? [$box xMin] : [$box yMin]) / $dbu}]
+    }
+    lappend wanted [list $interface [expr {$sum / [llength $registers]}] $length]
+  }
+  set start $low
+  set placed {}
+  foreach entry [lsort -real -index 1 $wanted] {
+    lassign $entry interface centre length
+    set start [expr {max($start, $centre - $length / 2)}]
+    lappend placed [list $interface $start $length]
+    set start [expr {$start + $length + 10}]
+  }
+  set shift [expr {max(0.0, $start - 10 - $high)}]
+  foreach entry $placed {
+    lassign $entry interface start length
+    set start [expr {round($start - $shift)}]
+    lappend segments $interface $edge $start [expr {round($start + $length)}]
+  }
+}
+clear_io_pin_constraints
+foreach {interface edge start end} $segments {
+  puts "pins of $interface on the $edge edge, $start to $end um"
+  set_io_pin_constraint -pin_names [get_ports ${interface}_*] -region $edge:$start-$end
+}
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n scan_* test_mode}] -region bottom:20-$south_end
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2
+
+# The registers on each interface's ports stand beside their pins, 10 um in from the edge, and
+# stay there while the rest of the logic is placed around them, so that the port paths and the
+# handshake enable trees are short within the input and output budgets. Legalization later
+# moves them into free sites nearby.
+set pulled 0
+foreach {interface edge start end} $segments {
+  foreach entry [port_registers ${interface}_*] {
+    lassign $entry inst sum_x sum_y count
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set inset [expr {round(10.0 * $dbu)}]
+    switch $edge {
+      left {set x [expr {$x + $inset}]}
+      right {set x [expr {$x - $inset - [[$inst getMaster] getWidth]}]}
+      top {set y [expr {$y - $inset - [[$inst getMaster] getHeight]}]}
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr pulled
+  }
+}
+puts "port registers moved beside their pins: $pulled"
 global_placement -timing_driven -density 0.60
 
 # the corridors open again for the buffers that repair puts at the SRAM pins
@@ -256,11 +363,7 @@ foreach name {scan_en test_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${name}_input_buffer
 }
 
-# scan_en and test_mode are constant in func, and the resizer leaves a constant net alone;
-# they are released for the electrical repair so that the scan enable tree gets built
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 

@@ -44,3 +44,12 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
+
+# The resizer leaves a net under case analysis alone, so the scan enable and test mode trees
+# would keep whatever load the later stages hang on them. Case analysis is lifted while the
+# electrical limits are repaired.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

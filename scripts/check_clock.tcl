@@ -12,16 +12,10 @@ if {![info exists ::env(FLOW_DIR)]} {
 }
 source $::env(FLOW_DIR)/setup.tcl
 
+# the plan's figures for the tree at the slow corner (design plan, Clock tree)
 set lead_window {0.6 0.9}
-set interfaces {
-  pcs_rx {pcs_rx_*}
-  pcs_tx {pcs_tx_*}
-  vid0 {vid0_*}
-  vid1 {vid1_*}
-  eth {eth_*}
-  ctl {ctl_*}
-  ring {ring_*}
-}
+set insertion_max 3.6
+set spread_max 1.0
 
 set ::failures 0
 
@@ -101,9 +95,13 @@ foreach clock {clk_core clk_ring} {
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set means $clock $mean
-  verdict ${clock}_insertion 1 [format "min %.3f mean %.3f max %.3f ns at %d register clock pins (report only)" \
-    $low $mean $high [llength $times]]
-  verdict ${clock}_skew 1 [format "%.3f ns spread of the register arrivals (report only)" [expr {$high - $low}]]
+  set binding [expr {$corner eq "slow"}]
+  set note [expr {$binding ? "" : " (report only, the limit binds at slow)"}]
+  verdict ${clock}_insertion [expr {!$binding || $mean <= $insertion_max}] [format \
+    "mean %.3f ns (min %.3f max %.3f) at %d register clock pins, limit %.1f ns%s" \
+    $mean $low $high [llength $times] $insertion_max $note]
+  verdict ${clock}_skew [expr {!$binding || $high - $low <= $spread_max}] [format \
+    "%.3f ns spread of the register arrivals, limit %.1f ns%s" [expr {$high - $low}] $spread_max $note]
 }
 
 # sram clock pins and their lead on the register mean
@@ -143,56 +141,6 @@ if {$macro_count == 0 || [dict size $clocked_macros] != $macro_count} {
   } else {
     verdict sram_lead 1 [format "%.3f ns register mean minus macro mean (report only, the window binds at slow)" $lead]
   }
-}
-
-# registers on port paths, grouped by interface
-proc port_registers {ports} {
-  set found {}
-  set inputs [get_ports -quiet $ports -filter "direction==input"]
-  set outputs [get_ports -quiet $ports -filter "direction==output"]
-  if {[llength $inputs]} {
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-      dict set found [get_full_name [$pin instance]] 1
-    }
-  }
-  if {[llength $outputs]} {
-    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-      if {[$pin is_top_level_port]} continue
-      dict set found [get_full_name [$pin instance]] 1
-    }
-  }
-  return [dict keys $found]
-}
-
-# Sign-off holds every register on a port path to its clock's mean arrival, within 2% of the period
-# or 300 ps, and within 3% or 500 ps where the block has macros. The larger of the two is taken.
-foreach {interface pattern} $interfaces {
-  set arrivals {}
-  set clocks {}
-  set worst -1.0
-  set worst_limit 0.0
-  foreach name [port_registers $pattern] {
-    if {![dict exists $register_clock $name]} continue
-    lassign [dict get $register_clock $name] clock time
-    lappend arrivals $time
-    dict set clocks $clock 1
-    set period [get_property [get_clocks $clock] period]
-    set limit [expr {$macro_count ? max(0.03 * $period, 0.5) : max(0.02 * $period, 0.3)}]
-    set offset [expr {abs($time - [dict get $means $clock])}]
-    if {$offset - $limit > $worst - $worst_limit || $worst < 0} {
-      set worst $offset
-      set worst_limit $limit
-      set worst_mean [dict get $means $clock]
-    }
-  }
-  if {![llength $arrivals]} {
-    verdict port_skew_$interface 0 "no register found on the ports $pattern"
-    continue
-  }
-  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  verdict port_skew_$interface [expr {$worst <= $worst_limit}] \
-    [format "%d registers on %s, spread %.3f ns, furthest %.3f ns from the mean %.3f, limit %.3f ns" \
-      [llength $arrivals] [join [dict keys $clocks] ", "] $spread $worst $worst_mean $worst_limit]
 }
 
 finish

@@ -12,8 +12,10 @@ if {![info exists ::env(FLOW_DIR)]} {
 }
 source $::env(FLOW_DIR)/setup.tcl
 
+# the ECO revision's hold uncertainty and transition limit against the base's
 set margin 0.020
 set eco_share 0.03
+set eco_transition [expr {[info exists ::env(ECO_TRANSITION)] ? $::env(ECO_TRANSITION) : 0.8}]
 
 proc verdict {good name figure} {
   puts [format "%s %s: %s" [expr {$good ? "PASS" : "FAIL"}] $name $figure]
@@ -71,6 +73,40 @@ foreach path [lrange $near 0 9] {
   puts [format "  %7.3f %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
 }
 set budget [expr {round($eco_share * $instances)}]
-verdict 1 $item [format "%d endpoints under %.0f ps of hold slack (%d negative, worst %.3f ns), %.2f%% of %d instances against the ECO budget of %d (%.0f%%), parasitics %s (report only)" \
-  [llength $near] [expr {$margin * 1000}] $negative $worst [expr {100.0 * [llength $near] / $instances}] \
-  $instances $budget [expr {$eco_share * 100}] $parasitics]
+
+# Pins that the ECO's transition limit would break, at the slow corner only, and one cell for
+# each net that drives them: a resized driver or a buffer.
+set slow_pins 0
+set slow_nets 0
+if {$corner eq "slow"} {
+  set_max_transition $eco_transition [current_design]
+  set report [file tempfile report_name]
+  close $report
+  report_check_types -max_slew -violators > $report_name
+  set drivers {}
+  set handle [open $report_name]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set port [sta::find_port $name]
+      set net [expr {$port eq "" ? "" : [get_full_name [get_nets -quiet $name]]}]
+    } else {
+      set net [get_full_name [$pin net]]
+    }
+    incr slow_pins
+    dict set drivers $net 1
+  }
+  close $handle
+  file delete $report_name
+  set slow_nets [dict size $drivers]
+  set counted [sta::max_slew_violation_count]
+  if {$counted != $slow_pins} {
+    verdict 0 $item "read $slow_pins slew violators from the report, the timer counts $counted"
+  }
+}
+
+set estimate [expr {[llength $near] + $slow_nets}]
+verdict [expr {$estimate <= $budget}] $item [format "%d endpoints under %.0f ps of hold slack (%d negative, worst %.3f ns) and %d pins over %.1f ns on %d nets, %d cells against the ECO budget of %d (%.0f%% of %d instances), parasitics %s" \
+  [llength $near] [expr {$margin * 1000}] $negative $worst $slow_pins $eco_transition $slow_nets $estimate $budget \
+  [expr {$eco_share * 100}] $instances $parasitics]

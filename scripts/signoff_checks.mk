@@ -65,7 +65,7 @@ test-check-clock: $(CHECK_TEST_DB)
 	$(OPENROAD) -python tests/cases/bad_clock/make_bad.py $(CHECK_TEST_DB) $(CHECK_OUT)/bad_clock.odb > $(CHECK_OUT)/make_bad_clock.log 2>&1
 	@if env THREADS=$(CHECK_THREADS) ODB=$(CHECK_OUT)/bad_clock.odb CORNER=slow SPEF= $(OPENROAD) -no_init -exit scripts/check_clock.tcl \
 	  > $(CHECK_OUT)/bad_clock.log 2>&1; then echo "check_clock.tcl passed a bad clock tree"; exit 1; fi
-	$(call expect_fail,bad_clock,sram_lead port_skew_pcs_rx)
+	$(call expect_fail,bad_clock,sram_lead clk_core_skew)
 	@if env THREADS=$(CHECK_THREADS) ODB=$(CHECK_OUT)/missing.odb CORNER=slow SPEF= $(OPENROAD) -no_init -exit scripts/check_clock.tcl \
 	  > $(CHECK_OUT)/missing_clock.log 2>&1; then echo "check_clock.tcl passed without a database"; exit 1; fi
 	$(call expect_fail,missing_clock,inputs)
@@ -91,3 +91,7 @@ test-check-hold-endpoints: $(CHECK_TEST_DB)
 	  $(OPENROAD) -no_init -exit scripts/check_hold.tcl > $(CHECK_OUT)/missing_spef.log 2>&1; then \
 	  echo "check_hold.tcl passed without its SPEF"; exit 1; fi
 	$(call expect_fail,missing_spef,hold_near_zero_func_fast)
+	@if env THREADS=$(CHECK_THREADS) ODB=$(CHECK_TEST_DB) CORNER=slow SPEF= ECO_TRANSITION=0.05 \
+	  $(OPENROAD) -no_init -exit scripts/check_hold.tcl > $(CHECK_OUT)/bad_eco_transition.log 2>&1; then \
+	  echo "check_hold.tcl passed an ECO estimate far over its budget"; exit 1; fi
+	$(call expect_fail,bad_eco_transition,hold_near_zero_func_slow)

@@ -107,3 +107,14 @@ min = 8.76
 [[goal]]
 figure = "bench_video_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 2,790 x 1,395 um, from 52% utilization of the first routed base
+[[goal]]
+figure = "die_area_um2"
+max = 3892050
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

@@ -1,4 +1,4 @@
-"""Write a copy of a database with a clock tree in which the SRAM lead and one port register's skew are wrong.
+"""Write a copy of a database with a clock tree in which the SRAM lead and the register spread are wrong.
 
 Run as: openroad -python make_bad.py CTS.odb BAD.odb
 """
@@ -47,7 +47,7 @@ def main():
         iterm.disconnect()
         iterm.connect(root)
 
-    # port skew: the first register behind pcs_rx_valid hangs there as well
+    # register spread: the first register behind pcs_rx_valid hangs there as well
     register = first_register(block, "pcs_rx_valid")
     for iterm in clock_pins(register):
         print(f"moved {register.getName()}/{iterm.getMTerm().getName()} from {iterm.getNet().getName()} to {root.getName()}")

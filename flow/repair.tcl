@@ -1,0 +1,180 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/8_route.odb
+source $platform/setRC.tcl
+routing_layers
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/8_route_$corner.spef
+}
+
+proc summary {name} {
+  global out
+  set handle [open $out/reports/repair_$name.txt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  puts $handle "slew_violations [sta::max_slew_violation_count]"
+  puts $handle "capacitance_violations [sta::max_capacitance_violation_count]"
+  close $handle
+  report_check_types -max_slew -max_capacitance -violators > $out/reports/repair_${name}_electrical.rpt
+  report_checks -path_delay max -group_path_count 10 -format end > $out/reports/repair_${name}_setup_end.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > $out/reports/repair_${name}_hold_end.rpt
+}
+
+# where every cell stands and which pins every net joins, to find what a change touched
+proc snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [lsort [lmap term [$net getITerms] {$term getName}]]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# new and resized cells are legalized with every other cell held in place, so that untouched
+# wires keep their pins
+proc legalize_changed {before} {
+  set cells [lindex $before 0]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the wires of every net whose pins changed, or whose cells changed or moved, go
+proc remove_changed_wires {before} {
+  lassign $before cells nets
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort [lmap term [$net getITerms] {$term getName}]]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $changed]
+}
+
+# Diodes did not mend a gate at the end of a long single-layer run in the trial routes: the
+# rounds added them beside the gate and the ratio stayed. A buffer beside such a gate leaves it
+# only the short wire from the buffer.
+proc break_antennas {report} {
+  set block [ord::get_db_block]
+  set pins {}
+  set pin ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  close $handle
+  set count 0
+  foreach name [dict keys $pins] {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna report names an unknown instance: $name"
+    }
+    set term [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set pin [sta::find_pin [$term getName]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [get_full_name [$pin net]]] -load_pins $pin \
+      -location $location -buffer_name antenna_buffer_$count -net_name antenna_net_$count
+    incr count
+  }
+  return $count
+}
+
+summary before
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+
+# gates that the antenna rounds of detailed routing left
+set breaks [break_antennas $out/reports/droute_antenna.rpt]
+
+# electrical limits first, with margin for the wires that the changed nets will get
+repair_electrical -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+legalize_changed $before
+set rerouted [remove_changed_wires $before]
+puts "antenna buffers $breaks, nets routed again $rerouted"
+global_route -end_incremental -congestion_report_file $out/reports/repair_congestion.rpt
+
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill
+global_connect
+set route_args [list -output_drc $out/reports/repair_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# diodes in the first round, buffers for what outlives it
+set rounds 0
+while {[check_antennas -report_file $out/reports/repair_antenna_$rounds.rpt] > 0 && $rounds < 3} {
+  remove_fillers
+  if {$rounds == 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+  } else {
+    set before [snapshot]
+    global_route -start_incremental
+    incr breaks [break_antennas $out/reports/repair_antenna_$rounds.rpt]
+    legalize_changed $before
+    remove_changed_wires $before
+    global_route -end_incremental
+  }
+  filler_placement $fill
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+set handle [open $out/reports/repair_summary.txt w]
+puts $handle "nets_rerouted $rerouted"
+puts $handle "antenna_buffers $breaks"
+puts $handle "antenna_rounds $rounds"
+puts $handle "antenna_violations [check_antennas -report_file $out/reports/repair_antenna.rpt]"
+close $handle
+
+write_checkpoint 8_repair.odb
