@@ -414,13 +414,35 @@ the core area, on the routed base design. The first placement on the plan's
 2,640 x 1,320 um read 53.7% before the clock tree and repair
 (runs/place_trial.rst), so the trial floorplan used 2,750 x 1,375 um.
 
-The RTL is frozen at commit ``4f76850``. The outline was then sized from the
+The RTL was frozen at commit ``4f76850``, and the outline was sized from the
 first full pass on the trial floorplan: after global routing and repair it
 held 851,723 um2 of standard cells and 1,116,552 um2 of macros, 53.1% of
 the trial core. At 52% that needs a core of 3.785 mm2, which with the core
 margins of 9.6 and 7.56 um gives a die of 2,776 x 1,388 um. The outline is set
 to 2,790 x 1,395 um (3.892 mm2), a little larger, because the final flow
 repairs setup with larger margins than the pass that was measured.
+
+The RTL was changed once more before closure and is frozen at commit
+``ca3ec40``. The changes do not touch the floorplan or the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - control containers are acknowledged once their last beat is taken
+       on ``ctl_dn``; an owed NAK and the answer to a restart request wait
+       while accepted containers are undelivered
+     - review finding RV-01: containers acknowledged in the control buffer
+       were lost at a core reset
+   * - after a core reset, control containers without ``first`` are
+       discarded until one with ``first`` arrives
+     - review finding RV-02: a message cut by a core reset lost its first
+       container
+   * - the 64-bit masters select their next word from the queue state
+       alone, and the ingress skid buffer takes ``tvalid`` only as an enable
+     - setup at ``eth_dn_tready`` and ``ctl_up_tvalid``: each port drove two
+       enable trees of about 75 loads in series within its input budget
 
 .. code-block:: text
 

@@ -88,10 +88,8 @@ if {$corner eq "slow"} {
   while {[gets $handle line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      set port [sta::find_port $name]
-      set net [expr {$port eq "" ? "" : [get_full_name [get_nets -quiet $name]]}]
-    } else {
+    set net $name
+    if {$pin ne "NULL" && $pin ne "" && [$pin net] ne "NULL"} {
       set net [get_full_name [$pin net]]
     }
     incr slow_pins
@@ -107,6 +105,6 @@ if {$corner eq "slow"} {
 }
 
 set estimate [expr {[llength $near] + $slow_nets}]
-verdict [expr {$estimate <= $budget}] $item [format "%d endpoints under %.0f ps of hold slack (%d negative, worst %.3f ns) and %d pins over %.1f ns on %d nets, %d cells against the ECO budget of %d (%.0f%% of %d instances), parasitics %s" \
+verdict [expr {$estimate <= $budget}] $item [format "%d endpoints under %.0f ps of hold slack (%d negative, worst %.3f ns) and %d pins over %.2f ns on %d nets, %d cells against the ECO budget of %d (%.0f%% of %d instances), parasitics %s" \
   [llength $near] [expr {$margin * 1000}] $negative $worst $slow_pins $eco_transition $slow_nets $estimate $budget \
   [expr {$eco_share * 100}] $instances $parasitics]
