@@ -398,3 +398,88 @@ messages model.
        one-domain reset (interface document, Reset).
      - *open*
 
+
+Review of the acknowledge and message-boundary change
+-----------------------------------------------------
+
+The change that fixed RV-01 and RV-02 (commit ``ca3ec40``) was read against
+the interface document by a reviewer who took no part in it, with the
+bench, scratch bench cases, a random co-simulation of the old and new
+handshake logic (5 seeds of 1,000,000 cycles, no difference) and a copy of
+the messages model. No case was found that loses, repeats or reorders a
+container in normal operation. The RTL was kept and the interface document
+states each point below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or outcome
+     - cover
+   * - RV-05
+     - The far end restarts after the first container of a message was
+       taken on ``ctl_dn`` without ``tlast``. The first container of its
+       next message follows on ``ctl_dn`` as if it continued the cut
+       message. The same happens on the far end's side after a core reset
+       of this block.
+     - minor
+     - Stated as the behaviour (interface document, Control and Restart).
+       Closing the cut message with a null beat would need message state
+       at acceptance and was not done.
+     - *open*: a scratch case of the review shows it; no bench run
+   * - RV-06
+     - The answer to a restart request waits while accepted containers
+       wait for ``ctl_dn``, and other containers go ahead of it, against
+       the document's order. A tunnel that takes ``ctl_dn`` only after
+       sending on ``ctl_up`` can then wait on the answer forever.
+     - minor
+     - Stated as the behaviour, with a rule for the integrator: the
+       control tunnel takes ``ctl_dn`` beats without waiting for its own
+       traffic on ``ctl_up``. The hold is needed: without it the messages
+       model finds an acknowledge outside the outstanding range.
+     - *open*: the bench's order check would reject a container ahead of
+       a held answer, and no run sends a request while containers wait
+   * - RV-07
+     - The far end's replay timer runs while containers wait for
+       ``ctl_dn``, so a long stall makes it resend its outstanding range.
+     - minor
+     - Stated (interface document, Restart and Replay). The resent
+       containers arrive as duplicates, or as overflow with a NAK owed.
+     - *open*
+   * - RV-08
+     - After ``CONTROL.SEQ_LOAD`` while containers wait, containers
+       accepted before the load are acknowledged under the new numbers.
+     - note
+     - Stated: the acknowledge number is the loaded expected number less
+       one and less the waiting containers.
+     - *open*
+   * - RV-09
+     - The answer's hold is sampled when its header is issued, and its
+       numbers are read when the header is offered, so a container
+       accepted in between is counted in the answer.
+     - note
+     - Stated. Reachable only after a stale request to a far end that
+       ignores answers.
+     - *open*
+   * - RV-10
+     - A message taken whole on ``ctl_dn`` just before a core reset, before
+       any header carried its acknowledge, is delivered again.
+     - note
+     - Stated as the behaviour (interface document, Restart).
+     - *open*
+   * - RV-11
+     - An acknowledge-only container goes out only while no control offer
+       and no Ethernet container is ready at all, in any slot. With a
+       ready container whose stream has no slot in ``UP_SCHEDULE``, an
+       owed acknowledge never goes out and the far end keeps timing out.
+       Found while the interface document was corrected for RV-05 to
+       RV-10, by reading ``pkt_up``; not run.
+     - minor
+     - *Open*. The interface document says an acknowledge-only container
+       goes out when no container is ready for the current slot. The
+       schedule is a register setting, and a schedule without a slot for
+       a stream that has traffic stalls that stream already.
+     - *open*

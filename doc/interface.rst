@@ -467,6 +467,13 @@ therefore discarded up to the first one with ``first``. A discarded container
 advances the expected number and is acknowledged at once, as if it had been
 delivered, and it counts in no control counter.
 
+This discard follows only a reset of the block itself. The block keeps no
+message state for the containers that it accepts, so a message that the far
+end cut by its own restart is not closed on ``ctl_dn``. The first container
+of the far end's next message follows on ``ctl_dn`` as if it continued the
+cut message, with no tlast in between, and the tunnel receives the two as one
+message.
+
 Upstream framing
 ----------------
 
@@ -553,10 +560,15 @@ container, whatever the
 schedule, with the current slot number in its header. An acknowledge is owed
 when a control container has been taken whole on ``ctl_dn`` or discarded
 after a core reset, when a duplicate is received, and when an owed NAK can be
-carried (see Control), until a header has carried it. An owed request or
-answer (see Restart) is sent as a link container before any container that
-has not yet been started, whatever the schedule, with the current slot number
-in its header.
+carried (see Control), until a header has carried it. An owed request, or
+an owed answer that is not held back (see Restart), is sent as a link
+container before any container that has not yet been started, whatever the
+schedule, with the current slot number in its header. While an owed answer
+is held back, acknowledge-only, Ethernet and control containers are sent
+ahead of it as usual.
+
+A header is issued when the scheduler picks its container, and it is first
+offered on ``pcs_tx`` eight cycles or more later.
 
 Every Ethernet, control and acknowledge-only header carries the block's
 current acknowledge: ``nak`` with ``expected`` while a NAK is owed and can be
@@ -608,6 +620,21 @@ the copy of one container overlaps the transmission of the one before. A
 retransmitted container is bit-equal to its first transmission except for
 the acknowledge field, the slot number and so its CRC.
 
+The far end keeps its downstream control containers by the same rules. Its
+timer restarts only when its ``base`` moves or a retransmission starts, and
+its ``base`` moves only on an acknowledge from the block, which covers only
+containers taken whole on ``ctl_dn`` (see Control). A gap between two
+containers taken whole on ``ctl_dn`` that is longer than the far end's
+``REPLAY_TIMEOUT``, while the far end has containers outstanding, therefore
+makes it send its outstanding range again, and again after each further
+``REPLAY_TIMEOUT`` while the gap lasts. The default of 0x0800 cycles is
+about 15 us at 7.30 ns a cycle, and the largest value, 0xFFFF, is about
+478 us. The resent containers that still wait for ``ctl_dn`` arrive as
+duplicates and count in ``CTL_DUPLICATE``. If the control buffer is full,
+each resent container is dropped as an overflow instead, counts in
+``CTL_OVERFLOW`` and owes a NAK (see Control). No container is lost or
+delivered twice by this.
+
 Restart
 -------
 
@@ -658,12 +685,28 @@ state is answered, and the end becomes known with its reset numbers: ``base``
 and ``next`` 0 and expected number 0. An answer that arrives later is
 ignored. In the waiting and known states every good request is answered with
 the end's current numbers. Several requests received before the answer is
-sent owe one answer. The block sends an owed answer only while no accepted
-control container waits for ``ctl_dn``, so that the expected number in it is
-also the next container not yet taken on ``ctl_dn``. An owed request or
-answer is sent before any container that has not yet been started. The
-numbers of an answer are taken when its header is first offered on
-``pcs_tx``, as the acknowledge of other headers is.
+sent owe one answer. An owed request is sent before any container that has
+not yet been started.
+
+The block holds back an owed answer while an accepted control container
+waits for ``ctl_dn``, because the expected number in the answer would report
+that container as received. The hold is sampled when the link header is
+issued (see Schedule). The answer goes at the first header issue at which
+no accepted container waits, before any container that has not yet been
+started, and until then acknowledge-only, Ethernet and control containers
+can be sent ahead of it. The numbers of an answer are taken when its header
+is first offered on ``pcs_tx``, as the acknowledge of other headers is. A
+control container accepted between the issue and that offer is therefore
+counted in the answer's expected number, although it still waits for
+``ctl_dn``.
+
+Because the answer waits for ``ctl_dn``, the control tunnel must take beats
+on ``ctl_dn`` without waiting for its own traffic on ``ctl_up``. Otherwise
+the tunnel, the upstream window and the far end can wait on each other. A
+far end that waits for the answer sends no acknowledge, so a full window
+stays full and the control ingress buffer fills and holds ``ctl_up_tready``
+low. A tunnel that waits on ``ctl_up`` then keeps ``ctl_dn_tready`` low,
+which holds the answer back.
 
 An answer changes nothing at the end that sends it, so repeated requests are
 harmless. While one end is quiet or waiting it sends no acknowledge and no
@@ -683,12 +726,26 @@ The exchange gives the following behaviour across a reset of the block:
   sent again in order from the far end's ``base``. Containers that continue
   a message whose first container was acknowledged before the reset are
   discarded (see Control), so ``ctl_dn`` carries no message without its
-  first container.
+  first container. A message whose first container had not been
+  acknowledged is sent again from that container and delivered whole. A
+  message already taken whole on ``ctl_dn`` is therefore delivered again
+  when the reset comes before a header carrying the acknowledge of its first
+  container has been sent. That acknowledge is on ``pcs_tx`` three cycles
+  after the beat that ends the container at the earliest (see Where requests
+  meet).
 * Upstream, control messages still in the block at the reset (ingress buffer
   and replay store) are lost, and those that the far end delivered stay
-  delivered. Messages taken on ``ctl_up`` after the reset are delivered in
-  order, each exactly once. Control messages wait in the ingress buffer until
-  the block is known.
+  delivered. A message of which the far end had delivered only part stays
+  open on the far end's side. The far end follows the same rules, so it
+  delivers the block's next message as if it continued the cut one. Messages
+  taken on ``ctl_up`` after the reset are delivered in order, each exactly
+  once. Control messages wait in the ingress buffer until the block is
+  known.
+
+A restart of the far end alone leaves the block known, and the block answers
+the far end's request with its current numbers. A control message of which
+the block had accepted only part when the far end restarted stays open on
+``ctl_dn`` and is continued by the far end's next message (see Control).
 
 A new ``REPLAY_TIMEOUT`` value applies at once to the quiet time and to the
 interval between requests, so a value at or below the time already passed
@@ -697,7 +754,9 @@ ends the quiet time, or makes a request owed, in the next cycle.
 ``REPLAY_TIMEOUT`` must be longer than the time a container and its reply
 spend on the link in both directions together, which the replay timeout
 needs anyway. A shorter value can let a container from before the reset be
-taken as current.
+taken as current. At the far end, a value shorter than the longest gap
+between containers taken whole on ``ctl_dn`` makes it resend containers
+that the block already holds (see Replay).
 
 Writing ``CONTROL.SEQ_LOAD`` loads both numbers from ``SEQ_INIT``, marks them
 known, ends the quiet and waiting states (no further request is owed, and a
@@ -706,9 +765,14 @@ An answer that is owed stays owed and carries the loaded numbers. A message
 being copied stays in the ingress buffer. Containers already copied into the
 replay store but not yet sent are sent after the load, in order, numbered on
 from ``SEQ_INIT``. A container on ``pcs_tx`` completes
-with its old number. The load is not needed for bring-up. Used while the far
-end is known it gives numbers that the far end does not share, and the block
-must then be reset.
+with its old number. Accepted control containers that wait for ``ctl_dn``
+stay in the control buffer, including one accepted in the cycle of the
+load, and are delivered. The ACK after the load names the loaded expected
+number minus 1 minus ``w`` (see Control) and steps up by one as each of them
+is taken on ``ctl_dn``, so containers accepted before the load are
+acknowledged under the loaded numbers. The load is not needed for bring-up.
+Used while the far end is known it gives numbers that the far end does not
+share, and the block must then be reset.
 
 Register ring
 -------------

@@ -161,22 +161,60 @@ Receive side
 ------------
 
 ``ctl_rx_accept`` is formed in the cycle of ``ctl_rx_done`` from the
-registered expected number. A good container with the expected number is
-accepted, the expected number advances and an acknowledge is owed. A good
-container whose ``seq - expected`` is 128 to 255 is a duplicate: it is
-counted in ``CTL_DUPLICATE`` and an acknowledge is owed. A good container
-whose ``seq - expected`` is 1 to 127, a container with a bad CRC and one
-dropped for a full buffer make a NAK owed, unless a NAK already became owed at
-the same expected number. ``CTL_NAK`` counts each NAK that becomes owed. An
-owed NAK, and the record that one was owed, are dropped when the expected
-number advances.
+registered expected number. A good container with the expected number is in
+sequence, and the expected number advances. It is accepted into the control
+buffer, unless the block still waits for the start of a message after a core
+reset (see Core reset). A good container whose ``seq - expected`` is 128 to
+255 is a duplicate: it is counted in ``CTL_DUPLICATE`` and an acknowledge is
+owed. A good container whose ``seq - expected`` is 1 to 127, a container with
+a bad CRC and one dropped for a full buffer make a NAK owed, unless a NAK
+already became owed at the same expected number. ``CTL_NAK`` counts each NAK
+that becomes owed. An owed NAK, and the record that one was owed, are dropped
+when the expected number advances. The expected number follows acceptance,
+not delivery, and ``STATUS`` bits 31:24 show it.
 
-The header fields are combinational from the registers: ``nak`` with the
-expected number while a NAK is owed, else ``ack`` with the expected number
-minus one, and neither while the expected number is unknown. ``pkt_up`` pulses
-``ack_taken`` in the cycle in which a header enters its output register, that
-is when the header is first offered on ``pcs_tx``. The pulse clears what was
-owed unless a new event of the same cycle owes it again.
+A control container is acknowledged only once it has left on ``ctl_dn``,
+because a core reset clears the control buffer. ``held_q`` counts the
+accepted containers whose last beat has not yet been taken on ``ctl_dn``,
+written ``w`` below. It rises with ``ctl_rx_accept`` and falls with
+``ctl_delivered``, which ``pkt_egress`` pulses in the cycle after the beat
+that ends a control container was taken. Each ``ctl_delivered`` pulse makes an
+acknowledge owed, and nothing is owed at acceptance. The ACK number,
+``expected - 1 - w``, is kept in ``delivered_q`` so that the header path
+holds no subtractor. An answer and ``CONTROL.SEQ_LOAD`` load it, and it
+steps by one with each ``ctl_delivered`` pulse and each discarded container.
+An assertion compares it with the expected number and ``held_q`` in every
+cycle while the numbers are known.
+
+An owed NAK is carried only while ``w`` is zero, since a NAK of the expected
+number would report the waiting containers as received. Until then headers
+carry the ACK, ``ack_owed`` does not rise for the NAK, so no
+acknowledge-only container is sent for it, and ``ack_taken`` leaves it owed.
+If the expected number advances first, the NAK is dropped as above.
+
+.. list-table:: Acknowledge fields of a header
+   :header-rows: 1
+
+   * - state
+     - field
+     - number
+   * - expected number unknown
+     - neither
+     -
+   * - NAK owed and ``w`` zero
+     - ``nak``
+     - expected number
+   * - otherwise
+     - ``ack``
+     - ``expected - 1 - w`` (``delivered_q``)
+
+The fields are combinational from registers. ``pkt_up`` takes them in the
+cycle at whose end a header is loaded into its output register and pulses
+``ack_taken`` in that cycle. The header is offered on ``pcs_tx`` from the
+next cycle. The pulse clears what was owed unless a new event of the same
+cycle owes it again. Because ``ctl_delivered`` follows the beat on ``ctl_dn``
+by one cycle and ``delivered_q`` takes it at the end of that cycle, the new
+ACK is carried by headers first offered from the third cycle after the beat.
 
 Core reset
 ----------
@@ -198,16 +236,35 @@ known flags and leaves the numbers at their reset values, which nothing can
 change while they are unknown. Either ends the owed request. A good request
 makes an answer owed in every state except quiet. An acknowledge or control
 container judged in the cycle of the answer is ignored, since the flags are
-still low in that cycle.
+still low in that cycle. The control buffer is cleared by the same reset, so
+``w`` is zero when the numbers become known.
+
+The receive side also waits for the start of a message after ``rst_core_n``
+(``await_first_q``). The sink on ``ctl_dn`` shares the reset and has dropped
+the part it held of any message that the reset cut, so the containers that
+continue such a message must not reach it. Until a container with ``first``
+(``ctl_rx_first`` from ``pkt_reasm``) arrives in sequence, a good in-sequence
+container without ``first`` is discarded. ``ctl_rx_accept`` stays low and
+nothing reaches ``ctl_dn``, while the expected number and ``delivered_q``
+advance and an acknowledge is owed, as for a container delivered at once. Only
+``RX_GOOD`` counts it. The first in-sequence container with ``first`` is
+accepted and ends the wait. Only the reset starts the wait, and
+``CONTROL.SEQ_LOAD`` does not end it, also when it is written while the block
+is still quiet or waiting.
 
 ``pkt_up`` sends an owed request or answer as a link container at its next
 header issue, ahead of control, Ethernet and acknowledge-only containers, and
-pulses ``link_taken``, which clears what was owed. The answer's numbers,
-``base`` minus the number offset and the expected number, are filled in when
-the header enters the output register, where the acknowledge of other
-headers is filled in, so they do not travel through the pipeline. A link
-header does not take the acknowledge fields and does not clear an owed
-acknowledge.
+pulses ``link_taken``, which clears what was owed. An owed answer is offered
+to ``pkt_up`` (``link_answer``) only while ``w`` is zero when its header is
+issued. Until then the answer stays owed and other containers go out as
+usual, so a sink that holds ``ctl_dn_tready`` low delays the answer. The
+answer's numbers, ``base`` minus the number offset and the expected number,
+are filled in when the header enters the output register, where the
+acknowledge of other headers is filled in, so they do not travel through the
+pipeline. A control container accepted between the issue and that cycle is
+therefore counted in the answer's expected number before it is delivered
+(RV-09). A link header does not take the acknowledge fields and does not
+clear an owed acknowledge.
 
 The quiet time answers counterexample M4 (and M1, M2 of the earlier learning
 rule). Containers, acknowledge fields and answers that were on the link when
@@ -226,23 +283,29 @@ model checks it:
   delivered. Messages taken after the reset are delivered in order, each
   exactly once, and after every message from before the reset that the other
   end delivers.
-* Messages that the end which was reset had delivered, and whose
-  acknowledge had not reached the sender, are delivered again, in order,
-  from the sender's ``base``. Nothing is skipped.
-* No container is released by either end before it was delivered.
+* Every message that the end which was reset had not acknowledged, whether
+  it was delivered or still waited in the control buffer, is sent again in
+  order from the sender's ``base``. Those that had been delivered are
+  delivered again. Nothing is skipped, apart from the discard of a cut
+  message described above, which the model leaves out.
+* No container is released by either end before it was delivered, which at
+  the block means that its last beat was taken on ``ctl_dn``.
 
-``CONTROL.SEQ_LOAD`` ends the quiet and waiting states, drops an owed
-request, keeps an owed answer and marks both numbers known. It sets the
-offset so that ``next`` takes the number of ``SEQ_INIT`` and moves
-``base`` and ``send`` to ``next``. The outstanding containers are released
-through the acknowledge compare, which empties the window. Containers copied
-and not yet sent, and a copy under way, keep their slots and entries and go
-out with the numbers that follow the loaded one, so no message in the block is
-lost. A container whose header was issued before the load completes with its
-old number. The expected number is loaded, an owed NAK is dropped and an
-acknowledge-only container is owed so that the far end sees the new expected
-number. A control container checked in the cycle of the load is judged
-against the numbers from before it, and its duplicate or NAK is counted.
+``CONTROL.SEQ_LOAD`` ends the quiet and waiting states, drops an owed request,
+keeps an owed answer and marks both numbers known. It sets the offset so that
+``next`` takes the number of ``SEQ_INIT`` and moves ``base`` and ``send`` to
+``next``. The outstanding containers are released through the acknowledge
+compare, which empties the window. Containers copied and not yet sent, and a
+copy under way, keep their slots and entries and go out with the numbers that
+follow the loaded one, so no message in the block is lost. A container whose
+header was issued before the load completes with its old number. The expected
+number is loaded, an owed NAK is dropped and an acknowledge is owed so that
+the far end sees the new expected number. Containers waiting for ``ctl_dn``
+stay in the buffer and still count in ``w``, so the ACK becomes the loaded
+expected number minus one minus ``w`` and steps up as they leave. A control
+container checked in the cycle of the load is judged against the numbers from
+before it, and its duplicate or NAK is counted. If it is accepted, it enters
+the buffer and counts in ``w``.
 
 Connections between ``pkt_up`` and ``pkt_replay``
 --------------------------------------------------
@@ -299,7 +362,8 @@ from registers of the sending unit, without an input of the same cycle.
        register in this cycle
    * - ``ack_owed``
      - ``pkt_replay``
-     - an acknowledge or NAK is owed
+     - from registers: an acknowledge is owed, or a NAK is owed and ``w`` is
+       zero
    * - ``ack_taken``
      - ``pkt_up``
      - pulse, combinational: a header that is not a link header enters the
@@ -307,9 +371,10 @@ from registers of the sending unit, without an input of the same cycle.
    * - ``link_request``, ``link_answer``, ``link_base[7:0]``,
        ``link_expect[7:0]``
      - ``pkt_replay``
-     - from registers: a request or answer is owed, and the numbers for an
-       answer (``base`` on the link and the expected number), used when the
-       answer's header enters the output register
+     - from registers: a request is owed, or an answer is owed and ``w`` is
+       zero, and the numbers for an answer (``base`` on the link and the
+       expected number), used when the answer's header enters the output
+       register
    * - ``link_taken``
      - ``pkt_up``
      - pulse, combinational: a link header is issued into the pipeline and
@@ -414,6 +479,16 @@ end that owes an answer sends it with its numbers of that moment. Each
 message carries a tag from a counter, and the checker follows the tags that
 each end should deliver next.
 
+The near end puts each accepted container into a control buffer of two
+places, and a rule of its own delivers the oldest one on ``ctl_dn`` and makes
+an acknowledge owed. Its ACK is the expected number minus one minus the
+containers held, and an owed NAK or answer waits while any is held. An
+in-sequence container that finds both places taken is dropped as for a full
+buffer, and a reset of the near end clears the buffer. The far end delivers
+at acceptance. ``ACK_DELIVERED`` false gives the rule from before design
+review finding RV-01, under which the near end acknowledges at acceptance
+and holds neither a NAK nor an answer.
+
 The model starts in two states: both ends known with numbers 0 (link up), and
 both ends waiting with nothing on the link (cold start). After a reset an end
 is quiet until no container sent before the reset, and no container sent in
@@ -434,6 +509,8 @@ request timer of ``REPLAY_TIMEOUT`` cycles outlasts a round trip.
      - 2 containers each way
    * - message tags
      - modulo 16
+   * - control buffer of the near end
+     - 2 containers
    * - core resets
      - 2, of either end, at any time
 
@@ -453,8 +530,8 @@ Properties:
   the outstanding range reaches a sender only through a fault, since channels
   keep their order and acknowledges only move forward.
 * Ownership: a container is released only after the other end delivered its
-  message, so no control container that its sender released is left
-  undelivered.
+  message (the near end on ``ctl_dn``), so no control container that its
+  sender released is left undelivered.
 * Data and order: each end delivers the tag it expects next, with the
   exceptions across a reset given under Core reset. A delivery that skips a
   message which was not lost to a reset of its sender is an error.
@@ -471,9 +548,15 @@ Left out: both directions of control data in one run (each run carries data
 one way and acknowledges both ways, and the two runs are made; both together
 exceeded 100 million states in 31 minutes with the earlier learning rule),
 the times of the quiet period and of the request timer (replaced by the
-conditions above), ``CONTROL.SEQ_LOAD``, buffer occupancy (a full-buffer drop
-is a free choice) and the schedule, in place of which an acknowledge-only or
-link container may go out even when a container is ready.
+conditions above), ``CONTROL.SEQ_LOAD``, buffer occupancy beyond the two
+places of the control buffer (a full-buffer drop is also a free choice), the
+cycles between a beat on ``ctl_dn`` and the header that carries its ACK, and
+the schedule, in place of which an acknowledge-only or link container may go
+out even when a container is ready. Messages are whole, one to a container,
+so the discard of a cut message after a core reset (design review finding
+RV-02) is not in the model. The testbench covers it in its ``reset_control``
+run, and every run checks that no message on ``ctl_dn`` continues without
+its first container.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -547,23 +630,28 @@ Results
    * - messages, data upstream
      - 1,917,935
      - 19,047,601
-     - 84 s
+     - 67 s
      - no error
    * - messages, data downstream
-     - 2,857,186
-     - 29,981,949
-     - 126 s
+     - 5,465,036
+     - 59,430,469
+     - 197 s
      - no error
    * - pipeline, window 8
      - 67,820
      - 1,816,793
-     - 52 s
+     - 40 s
      - no error
    * - pipeline, window 7
      - 48,353
      - 1,234,680
-     - 29 s
+     - 25 s
      - no error
+
+Delivery on ``ctl_dn`` as a step of its own takes the downstream run from
+2,857,186 to 5,465,036 states, and it now uses about two thirds of its 300 s.
+The upstream run keeps its state count, because the near end receives no
+control container in it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -616,6 +704,17 @@ the numbers. They still show why the quiet time is kept.
        ``next`` = 0 from it, so its next container 0 is a duplicate at the
        far end and its message is lost (the model's agreement check).
      - quiet time after reset, which lets the old answer pass
+   * - M5
+     - messages, data downstream, acknowledge at acceptance
+       (``ACK_DELIVERED`` false)
+     - The far end sends container 0. The near end accepts it into its
+       control buffer and acknowledges it before it has left on ``ctl_dn``,
+       and the far end releases it (the model's ownership check). With that
+       check removed, the near end is reset while 0 is still in its buffer.
+       The far end's answer after the reset sets the expected number to 1,
+       so the message of 0 is never delivered (the model's data check).
+     - acknowledge once delivered on ``ctl_dn``, an owed NAK and answer
+       held while containers wait (design review finding RV-01)
    * - P1
      - pipeline (both runs), copy not held off the slot being read
      - A timeout moves ``send`` back to a container that the far end already
@@ -661,6 +760,13 @@ it leaves open or follow from the models.
   round trip at a cold start.
 * ``CONTROL.SEQ_LOAD`` is kept. It ends the quiet and waiting states and is
   not needed for bring-up.
+* A control container is acknowledged once its last beat has been taken on
+  ``ctl_dn``, not at acceptance, and an owed NAK and answer wait while
+  accepted containers wait (M5). The ACK number is kept in a register that
+  steps with each delivery, so the header path holds no subtractor.
+* After a core reset, in-sequence control containers are discarded up to one
+  with ``first``. Only the reset starts this, since ``CONTROL.SEQ_LOAD``
+  leaves the sink on ``ctl_dn`` as it was.
 * A copy waits while its slot is being read (P1).
 * Replay read requests are delayed two cycles so that the copy request sees
   the read in the cycle of its macro operation.
@@ -689,10 +795,12 @@ What was run
 ------------
 
 ``make model`` as in the table above, and each changed model of the
-counterexample table (M4 with the present messages model, P1 in both runs
-and P2 with the pipeline model), which failed as described. M1 and M2 were
-found with the earlier model of the learning rule and cannot be run with the
-present one.
+counterexample table (M4 and M5 with the present messages model, P1 in both
+runs and P2 with the pipeline model), which failed as described. M5 was run
+twice, once as it stands, where the ownership check fails, and once with
+that check removed, where the data check fails. M1 and M2 were found with
+the earlier model of the learning rule and cannot be run with the present
+one.
 
 The messages model was also run with changed rules, and none found an
 error. The first two changes were run with one reset of either end and tags
@@ -719,6 +827,9 @@ modulo 8:
      - 769,134
      - not run
      - no error
+
+These runs were made before delivery on ``ctl_dn`` became a step of the
+model and were not repeated.
 
 The last run shows that M4 needs the cold start: without a request on the
 link before the reset, an answer that survives the reset still carries
