@@ -240,7 +240,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set register_count [llength [dict keys [lindex [::clock_arrival::measure clk_core] 1]]]
 set free_mean [expr {([mean_clock_arrival clk_core slow] * $register_count - $gated_sum) / ($register_count - $gated_count)}]
 puts [format "clock gates %d, %d registers behind them, free register mean %.3f ns" [llength $gates] $gated_count $free_mean]
+# tree nets by the arrival at their driver, for gates whose own branch is full
+set tree_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![regexp {^(clknet|delaynet).*_clk_core(_regs)?$} [$net getName]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+  set box [[$driver getInst] getBBox]
+  lappend tree_nets [list $net [iterm_arrival $driver] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set moved 0
+set moved_across 0
 foreach gate $gates {
   lassign $gate inst mean
   set excess [expr {$mean - $free_mean}]
@@ -250,13 +262,38 @@ foreach gate $gates {
   set target [expr {[iterm_arrival $clock_pin] - $excess}]
   set tap $leaf
   set net $leaf
+  set reached [iterm_arrival $clock_pin]
   while {[set driver [driver_of $net]] ne ""} {
     set input [input_of [$driver getInst]]
     if {$input eq "" || [$input getNet] eq "NULL"} break
     if {[[$input getNet] getITermCount] >= 9} break
     set net [$input getNet]
     set tap $net
-    if {[iterm_arrival $input] <= $target + 0.03} break
+    set reached [iterm_arrival $input]
+    if {$reached <= $target + 0.03} break
+  }
+
+  # Where the branch above is full before the target is reached, the gate joins the nearest
+  # tree net within 200 um whose driver the clock reaches at the target, on a net with room
+  # under the fanout limit of 8.
+  if {$reached > $target + 0.1} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate net arrival net_x net_y
+      if {$arrival < $target - 0.1 || $arrival > $target + 0.03 || [$net getITermCount] >= 9} continue
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$distance > 200 * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    if {$best ne ""} {
+      set tap [lindex $best 0]
+      incr moved_across
+    }
   }
   if {$tap ne $leaf} {
     $clock_pin disconnect
@@ -265,7 +302,7 @@ foreach gate $gates {
     incr moved
   }
 }
-puts "clock gates moved up the tree: $moved"
+puts "clock gates moved up the tree: $moved, of them to another branch: $moved_across"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival clk_core slow]

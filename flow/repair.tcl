@@ -6,6 +6,15 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+
+# The resizer estimates a net that it changes from the source of the last estimate, and with
+# parasitics read from SPEF alone it took a changed net as bare and saw setup met where the
+# routed result missed by 0.65 ns. The global route is estimated first and the extracted
+# parasitics then read over it, so unchanged nets keep their extracted wires and changed nets
+# are estimated from the global route.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $out/8_route_$corner.spef
 }
@@ -95,6 +104,7 @@ proc remove_changed_wires {before} {
 # Diodes did not mend a gate at the end of a long single-layer run in the trial routes: the
 # rounds added them beside the gate and the ratio stayed. A buffer beside such a gate leaves it
 # only the short wire from the buffer.
+set antenna_buffers 0
 proc break_antennas {report} {
   set block [ord::get_db_block]
   set pins {}
@@ -109,6 +119,7 @@ proc break_antennas {report} {
   }
   close $handle
   set count 0
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
   foreach name [dict keys $pins] {
     set cut [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
@@ -116,12 +127,16 @@ proc break_antennas {report} {
       error "antenna report names an unknown instance: $name"
     }
     set term [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-    set box [$inst getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set pin [sta::find_pin [$term getName]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [get_full_name [$pin net]]] -load_pins $pin \
-      -location $location -buffer_name antenna_buffer_$count -net_name antenna_net_$count
+    set net [$term getNet]
+    set index [incr ::antenna_buffers]
+    set buffer [odb::dbInst_create $block $master antenna_buffer_$index]
+    set cut_net [odb::dbNet_create $block antenna_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $cut_net
+    $term disconnect
+    $term connect $cut_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
     incr count
   }
   return $count
@@ -129,16 +144,16 @@ proc break_antennas {report} {
 
 summary before
 set before [snapshot]
-remove_fillers
-global_route -start_incremental
-
-# gates that the antenna rounds of detailed routing left
-set breaks [break_antennas $out/reports/droute_antenna.rpt]
 
 # electrical limits first, with margin for the wires that the changed nets will get
 repair_electrical -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+summary repaired
+
+# Gates that the antenna rounds of detailed routing left. The buffers are database edits, which
+# the parasitics estimate does not follow (EST-0104), so they come after the resizer's work.
+set breaks [break_antennas $out/reports/droute_antenna.rpt]
 legalize_changed $before
 set rerouted [remove_changed_wires $before]
 puts "antenna buffers $breaks, nets routed again $rerouted"
