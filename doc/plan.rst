@@ -341,6 +341,57 @@ multiplexer of the active bank, stream decode and the drop decision), the
 64-bit CRC update and the acknowledge compare (``REPLAY_WINDOW`` 8-bit
 serial-number compares, release and window update).
 
+Timing closure
+~~~~~~~~~~~~~~
+
+Each stage repairs on the best wires it has, with a margin for what the next
+stage adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - repair
+   * - placement
+     - placement estimate
+     - electrical limits; setup with 0.25 ns of margin
+   * - clock tree
+     - placement estimate
+     - electrical limits after the gate copies; setup 0.15 ns, hold 0.05 ns
+   * - global route
+     - global route
+     - electrical limits with 20% margin on slew and capacitance, setup
+       0.05 ns, hold 0.06 ns at both corners, electrical limits again after
+       the hold buffers, diodes; then hold again with the fast corner alone
+   * - after detailed routing
+     - extracted, slow +11% and fast -11% RC
+     - electrical limits with 30% margin, setup 0.08 ns, hold 0.05 ns at
+       both corners; only the changed nets are routed again
+
+The resizer leaves a net under case analysis alone, and ``scan_en`` and
+``test_mode`` are held at 0 in ``func``, so every electrical repair lifts that
+case analysis while it runs. Otherwise the scan enable tree keeps the loads
+that later stages hang on it.
+
+After detailed routing the placement is estimated first and the extracted
+parasitics are read over it. Unchanged nets then keep their extracted wires,
+and a net that the resizer changes is estimated from its pins. With the
+extracted parasitics alone, the resizer took a changed net as bare. An
+estimate from the global route stopped the resizer on nets that had gained
+diodes after their route.
+
+Antenna diodes go in at global route and in two rounds after detailed
+routing. A gate that a long single-layer run still breaks after that gets a
+buffer beside it in the repair stage, since the diodes beside it did not
+change its ratio in the trials (runs/closure_trials.rst).
+
+The ECO revision may touch at most 3% of the instances with 0.06 ns of hold
+uncertainty and 0.8 ns of maximum transition. ``check-hold-endpoints``
+counts, on the routed base, the hold endpoints that 0.06 ns would make
+negative at each corner and the nets with a pin over 0.8 ns at the slow
+corner, one cell for each, and fails when the sum exceeds the budget.
+
 Replay window
 -------------
 

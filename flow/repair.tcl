@@ -9,12 +9,13 @@ set_propagated_clock [all_clocks]
 
 # The resizer estimates a net that it changes from the source of the last estimate, and with
 # parasitics read from SPEF alone it took a changed net as bare and saw setup met where the
-# routed result missed by 0.65 ns. The global route is estimated first and the extracted
+# routed result missed by 0.65 ns. The placement is estimated first and the extracted
 # parasitics then read over it, so unchanged nets keep their extracted wires and changed nets
-# are estimated from the global route.
+# are estimated from their pins. An estimate from the global route stopped the resizer on nets
+# that had gained diodes after their route (RSZ-0074).
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/8_route_$corner.spef
 }
@@ -145,9 +146,10 @@ proc break_antennas {report} {
 summary before
 set before [snapshot]
 
-# electrical limits first, with margin for the wires that the changed nets will get
-repair_electrical -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# electrical limits first, with margin for the wires that the changed nets will get: with 15%
+# the trial left 50 pins over their limit once routed
+repair_electrical -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.08 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 summary repaired
 
