@@ -12,9 +12,11 @@ set_propagated_clock [all_clocks]
 # routed result missed by 0.65 ns. The placement is estimated first and the extracted
 # parasitics then read over it, so unchanged nets keep their extracted wires and changed nets
 # are estimated from their pins. An estimate from the global route stopped the resizer on nets
-# that had gained diodes after their route (RSZ-0074).
+# that had gained diodes after their route (RSZ-0074), and an incremental global route open
+# during the repair stopped it where a net's route from its guides missed a pin (GRT-0703). The
+# changed nets are therefore routed globally afterwards, in one new global route of the design;
+# the detailed router keeps the wires of every other net.
 remove_fillers
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/8_route_$corner.spef
@@ -159,7 +161,7 @@ set breaks [break_antennas $out/reports/droute_antenna.rpt]
 legalize_changed $before
 set rerouted [remove_changed_wires $before]
 puts "antenna buffers $breaks, nets routed again $rerouted"
-global_route -end_incremental -congestion_report_file $out/reports/repair_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/repair_congestion.rpt
 
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill
@@ -176,11 +178,10 @@ while {[check_antennas -report_file $out/reports/repair_antenna_$rounds.rpt] > 0
     detailed_placement
   } else {
     set before [snapshot]
-    global_route -start_incremental
     incr breaks [break_antennas $out/reports/repair_antenna_$rounds.rpt]
     legalize_changed $before
     remove_changed_wires $before
-    global_route -end_incremental
+    global_route -congestion_iterations 50
   }
   filler_placement $fill
   global_connect
