@@ -14,9 +14,9 @@ write_checkpoint 9_final.odb
 
 # extracted wires at both corners, as in flow/extract.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/9_final_slow.spef
-adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out/9_final_fast.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/9_final_$corner.spef

@@ -151,8 +151,21 @@ set before [snapshot]
 # electrical limits first, with margin for the wires that the changed nets will get: with 15%
 # the trial left 50 pins over their limit once routed
 repair_electrical -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.08 -repair_tns 100
+# Buffering on changed nets strung 18 buffers in series on a counter's carry path in the
+# closure run (-0.37 ns before the stage, -0.91 ns after it once routed), so this repair sizes,
+# swaps, clones and removes buffers only.
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# The shift mode times scan_en as an input, which func holds at 0, so its hold is repaired with
+# the shift constraints: the gate copies' SCE pins missed by 8 ps at the fast corner. The func
+# constraints read before hold scan_en at 0 until that case analysis is lifted.
+read_sdc $::env(SDC_SHIFT)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 summary repaired
 
 # Gates that the antenna rounds of detailed routing left. The buffers are database edits, which
@@ -169,11 +182,12 @@ global_connect
 set route_args [list -output_drc $out/reports/repair_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# diodes in the first round, buffers for what outlives it
+# Diodes and buffers in turn. A buffer leaves the long wire on its own input, which a diode
+# beside it then mends: in the closure run one net outlived a diode round and two buffer rounds.
 set rounds 0
-while {[check_antennas -report_file $out/reports/repair_antenna_$rounds.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $out/reports/repair_antenna_$rounds.rpt] > 0 && $rounds < 4} {
   remove_fillers
-  if {$rounds == 0} {
+  if {$rounds % 2 == 0} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_placement
   } else {
