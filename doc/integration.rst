@@ -14,7 +14,7 @@ Ports
 Every signal pin lies on the block's edge. The port list, directions and
 clocks are given in the interface document, and the input and output delay
 budgets in the plan's table of interfaces. The figures below come from the
-routed database of the first full pass on the final outline (runs/signoff.rst).
+routed database of the first full pass on the final outline (runs/signoff_first_pass.rst).
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ the chip must balance its neighbours' registers to that mean and not to the
 clock pin. The table gives the insertion delay from the clock port to the
 register clock pins at the slow corner, measured by ``scripts/check_clock.tcl``
 on the routed database of the first full pass with its extracted parasitics
-(runs/signoff.rst). The fast corner was not measured on that database.
+(runs/signoff_first_pass.rst). The fast corner was not measured on that database.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ sources.
 The estimate uses the typical Liberty views and OpenSTA's default switching
 activity, not the workload, so it shows the strength of the grid and does not
 replace the sign-off figure. Both are given below for the routed database of
-the first full pass (runs/signoff.rst).
+the first full pass (runs/signoff_first_pass.rst).
 
 .. list-table::
    :header-rows: 1

@@ -8,8 +8,9 @@ cts_first,2026-12-20,d3e3aaa (rtl),cts,0.000,0.000,0.063,not run,not run,788841,
 groute_first,2026-12-20,d3e3aaa (rtl),groute,-3.150,-1854,-0.437,4169,not run,788841,,stopped with GRT-0116 after 50 passes; figures from a 10-pass test (overflow 3245); Metal4 hot spots
 groute_corridors,2026-12-20,3505eaa (rtl) d6379cd (flow) less scan stitching,droute,-0.135,-3.73,-0.210,0,0 router,,,trial of the corridor fix on 2750 x 1375 um; global route without overflow in 101 s; hold -0.038 slow and -0.210 fast after global route; detailed route clean after 17 min with 22 antenna nets left; runs/groute_corridors.rst
 first_full_pass,2026-12-20,d6379cd (rtl) f315d94+ (flow),gds,-0.850,-38.17,-0.450,0,6 (partial deck),847630,40195,2750 x 1375 um; extracted slack from the final stage; routed utilization 53.0%; 2483 hold buffers (4.79%); partial sign-off run: lvs pass; 9774 minimum-area errors from extraction before the database write; runs/first_full_pass.rst
-first_signoff,2026-12-20,4f76850 (rtl) 5cf2747 (flow),signoff,-0.207,-3.98,-0.074,0,0,849277,40413,make signoff on a clean checkout; 2790 x 1395 um; routed utilization 51.43%; SIGNOFF FAIL on structure (fixed after the run by an allow entry) antenna slack clocks electrical; fast hold -0.051 ns; port skew 0.588 ns; 2423 hold buffers (4.66%); IR 0.20%; runs/signoff.rst
+first_signoff,2026-12-20,4f76850 (rtl) 5cf2747 (flow),signoff,-0.207,-3.98,-0.074,0,0,849277,40413,make signoff on a clean checkout; 2790 x 1395 um; routed utilization 51.43%; SIGNOFF FAIL on structure (fixed after the run by an allow entry) antenna slack clocks electrical; fast hold -0.051 ns; port skew 0.588 ns; 2423 hold buffers (4.66%); IR 0.20%; runs/signoff_first_pass.rst
 trial_gate_copies,2026-12-20,4f76850 (rtl) uncommitted flow,cts,,,,,,,,gate copies of at most 8 registers at their centre; 482 copies; 471 gates moved up; register spread 0.818 ns and mean 3.348 ns slow at the tree stage (placement estimate); port registers -0.43 to +0.07 ns from the mean; runs/closure_trials.rst
 trial_gate_copies_groute,2026-12-20,4f76850 (rtl) uncommitted flow,groute,-0.052,-0.109,-0.102,0,,,,656 pins over their slew limit after global route; 562 SCE pins of gate copies on the unrepaired scan enable tree; runs/closure_trials.rst
 trial_port_stages,2026-12-20,4f76850 (rtl) uncommitted flow,groute,-0.035,-0.035,-0.148,0,,,35095,interface pin stretches and port registers held beside their pins; electrical repair with scan_en and test_mode released; 4 slew violations at the second repair; register spread 0.867 ns; hold fast +0.060 after the fast-only session; runs/closure_trials.rst
 trial_repair,2026-12-20,4f76850 (rtl) uncommitted flow,repair,0.05,0.0,0.02,0,0 router,,,repair stage on the gate-copy trial's detailed route: setup -0.489 to +0.05 ns and hold -0.161 to +0.02 ns on the flow's extraction; slew 1011 to 50 pins; 920 nets routed again; antenna 0 after a diode and a buffer round; runs/closure_trials.rst
+closure_signoff,2026-12-20,ca3ec40 (rtl) 5ba04bb (flow),signoff,-0.913,-2.41,-0.008,0,0,920817,43418,make signoff with the repair stage; SIGNOFF FAIL on slack (counter carry chains; shift hold 8 ps) electrical (8 SRAM pins 0.641 ns) clocks (port skew 0.519 ns on 1 register) antenna (1 net); DRC LVS IR pass; routed utilization 53.30% over 52%; register spread 1.520 ns; 2861 hold buffers (5.06%); runs/signoff.rst
