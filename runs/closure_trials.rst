@@ -183,3 +183,39 @@ full new global route. With the placement estimate in its place and 30%
 margin on slew and capacitance, the resizer cleared every violation in its
 own view with 96 buffers, the replay store's write data included. The stage
 now uses that estimate and margin.
+
+Repair stage without buffering
+------------------------------
+
+After the closure run (runs/signoff.rst), the repair stage ran again on that
+run's detailed route, with its setup repair held to sizing, pin swaps,
+cloning and buffer removal, and with the flow's extraction scaling only the
+capacitance (1.12 and 0.88), as sign-off does. Its antenna rounds were still
+diode, buffer, buffer. The shift-mode hold repair was not in this trial.
+Figures of the flow's final stage, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure run
+     - trial
+   * - worst setup slack
+     - -0.90 ns (counter 13, bit 11)
+     - -0.11 ns (counter 14, bit 7, the endpoint that read -0.37 ns before
+       the stage); every other endpoint +0.01 ns or more
+   * - worst hold slack in ``func``
+     - +0.04 ns
+     - +0.04 ns
+   * - antenna nets after the rounds
+     - 1
+     - 0 (4 buffers)
+   * - SRAM pins over their slew limit
+     - 8
+     - 8, the same nets
+
+The Ethernet pair's read address and enables are driven by a buffer in the
+north strip over about 450 um to pins on the corridor side of the macros,
+which the repairs did not buffer; they are not registered at the macro pins
+as the corridor registers are. The sign-off command was not run on the
+trial.
