@@ -1,0 +1,314 @@
+source $::env(FLOW_DIR)/setup.tcl
+set base $::env(BASE)
+set start $::env(START)
+set result $::env(RESULT)
+set started [clock seconds]
+file mkdir $out/reports
+
+proc place_of {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+# every cell of the base revision, fill aside, against which the ECO is counted in every round
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base/9_final.odb
+set cells_base {}
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set cells_base [$inst getName] [place_of $inst]
+}
+odb::dbDatabase_destroy $base_db
+
+read_db $start.odb
+source $platform/setRC.tcl
+routing_layers
+set_dont_use $dont_use
+
+# The resizer estimates a net that it changes from the source of the last estimate. Placement is
+# estimated first and the extracted wires are read over it, so that unchanged nets keep their
+# extracted parasitics and changed nets are estimated from their pins. An estimate from the
+# global route stopped the resizer where a net's route, taken from its wires, missed a pin
+# (RSZ-0074). The placement estimate misses the detours of long nets, which the next round's
+# extracted wires show.
+remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner ${start}_$corner.spef
+}
+
+# The port budgets refer to the register nearest the mean clock arrival, so the constraints are
+# read once the extracted wires give the tree its latencies.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_ECO_FUNC)
+set_propagated_clock [all_clocks]
+
+# figures for the summary, one line each
+set summary {}
+proc figure {name value} {
+  global summary
+  lappend summary "$name $value"
+  puts "$name $value"
+}
+
+proc write_summary {} {
+  global out result summary
+  set handle [open $out/reports/${result}_summary.txt w]
+  puts $handle [join $summary \n]
+  close $handle
+}
+
+proc timing_figures {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    figure ${stage}_setup_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    figure ${stage}_setup_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    figure ${stage}_hold_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    figure ${stage}_hold_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    figure ${stage}_hold_endpoints_${corner} [llength $paths]
+  }
+  figure ${stage}_slew_violations [sta::max_slew_violation_count]
+  figure ${stage}_capacitance_violations [sta::max_capacitance_violation_count]
+}
+
+# The port budgets refer to one register for both corners here, and sign-off picks the register
+# nearest the mean at each corner alone. The shift between the two is recorded, since it moves
+# the port paths' slack at sign-off against this session's (input hold and output setup gain it).
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  set clock [lindex [split $name ,] 0]
+  lassign [::clock_arrival::measure $clock] clock pins means
+  set chosen [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+  foreach corner {slow fast} {
+    set mean [dict get $means $corner]
+    set nearest ""
+    dict for {register corners} $pins {
+      set arrival [::clock_arrival::at_vertex [lindex [$register vertices] 0] rise 1]
+      if {![dict exists $arrival $clock $corner]} continue
+      set time [dict get $arrival $clock $corner]
+      if {$nearest eq "" || abs($time - $mean) < abs($nearest - $mean)} {
+        set nearest $time
+      }
+    }
+    figure reference_shift_${clock}_${corner}_ns [format %.3f [sta::time_sta_ui [expr {$nearest - [dict get $chosen $corner]}]]]
+  }
+}
+timing_figures start
+report_check_types -max_slew -max_capacitance -violators > $out/reports/${result}_start_electrical.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out/reports/${result}_start_hold_end.rpt
+
+# where every cell stands and which pins every net joins at the start of this round
+set block [ord::get_db_block]
+set cells_start {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set cells_start [$inst getName] [place_of $inst]
+}
+set nets_start {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_start [$net getName] [lsort [lmap term [$net getITerms] {$term getName}]]
+}
+set share [expr {[info exists ::env(ECO_SHARE)] ? $::env(ECO_SHARE) : 0.03}]
+set limit [expr {int($share * [dict size $cells_base])}]
+figure base_instances [dict size $cells_base]
+figure touch_limit $limit
+
+# cells of the round's start by row, as {name left right}, to find the room beside a resized cell
+proc row_index {} {
+  global block cells_start
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_start [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$inst getName] [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+proc fits {inst rows} {
+  set box [$inst getBBox]
+  foreach row [[ord::get_db_block] getRows] {
+    set area [$row getBBox]
+    if {[$area yMin] == [$box yMin] && [$area xMin] <= [$box xMin] && [$box xMax] <= [$area xMax]} {
+      if {![dict exists $rows [$box yMin]]} {
+        return 1
+      }
+      foreach other [dict get $rows [$box yMin]] {
+        lassign $other name left right
+        if {$name ne [$inst getName] && $left < [$box xMax] && [$box xMin] < $right} {
+          return 0
+        }
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells of the round's start are LOCKED in place while the new ones are legalized, so that every
+# untouched wire keeps its pins. A resized cell stays locked where its new width still fits
+# between its neighbours, and is moved to the nearest free site otherwise.
+proc legalize {} {
+  global block cells_start
+  set rows [row_index]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set before [dict get $cells_start $name]
+    if {[lrange $before 1 end] ne [lrange [place_of $inst] 1 end]} continue
+    if {[lindex $before 0] ne [[$inst getMaster] getName] && ![fits $inst $rows]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Added, resized and moved cells against the base, each instance counted once; the ECO stops
+# above its share (3%) of the base's instances.
+proc count_touched {stage} {
+  global block cells_base limit
+  set counts {added 0 diodes_added 0 resized 0 moved 0 removed 0 touched 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![dict exists $cells_base $name]} {
+      dict incr counts [expr {[$master getType] eq "CORE_ANTENNACELL" ? "diodes_added" : "added"}]
+      dict incr counts touched
+      continue
+    }
+    set before [dict get $cells_base $name]
+    set resized [expr {[lindex $before 0] ne [$master getName]}]
+    set moved [expr {[lrange $before 1 end] ne [lrange [place_of $inst] 1 end]}]
+    dict incr counts resized $resized
+    dict incr counts moved $moved
+    dict incr counts touched [expr {$resized || $moved}]
+  }
+  foreach name [dict keys $cells_base] {
+    if {[$block findInst $name] eq "NULL"} {
+      dict incr counts removed
+      dict incr counts touched
+    }
+  }
+  dict for {kind count} $counts {
+    figure ${stage}_cells_$kind $count
+  }
+  if {[dict get $counts touched] > $limit} {
+    write_summary
+    error "the ECO touches [dict get $counts touched] instances ($counts), over its limit of $limit"
+  }
+}
+
+# Transition first, with margin for the wires of the nets that are routed again. The new buffers
+# are legalized after each pass, so that the next one sees their nets at their final length.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set violations [sta::max_slew_violation_count]
+  repair_electrical -slew_margin 20 -cap_margin 20
+  legalize
+  if {[sta::max_slew_violation_count] >= $violations} {
+    break
+  }
+}
+
+# Hold at both corners. The shift mode times the scan enable as an input, so its paths to the
+# scan flops are repaired too, with the enable's case analysis lifted. With a margin of 0.03 ns,
+# scan enable paths whose buffers the electrical repair had changed came out 22 ps short at the
+# fast corner once routed.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+legalize
+count_touched repaired
+
+# the wires of every net whose pins changed, or whose cells changed or moved, are routed again
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_start $name] && [dict get $cells_start $name] eq [place_of $inst]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_start $name] || [dict get $nets_start $name] ne [lsort [lmap term [$net getITerms] {$term getName}]]} {
+    dict set rerouted $name $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+figure nets_rerouted [dict size $rerouted]
+
+# An incremental global route open during the repair stopped it where a net's route missed a pin
+# (GRT-0703), so the changed nets get one new global route of the design. The detailed router
+# keeps the wires of every other net.
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/${result}_congestion.rpt
+
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill
+global_connect
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch. The wires of that pin's net are removed and the route is run again.
+proc route {} {
+  global out result
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {tee -variable log [list detailed_route -output_drc $out/reports/${result}_drc.rpt -verbose 1]} message]} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] (?:Inst pin |Pin )(\S+?)(?: \(\S+\))? does not have} $log]
+    if {$attempt == 2 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set term [[ord::get_db_block] findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+        puts "removing the wires of [[$term getNet] getName] for $pin"
+        odb::dbWire_destroy [[$term getNet] getWire]
+      }
+    }
+  }
+}
+
+# a round that changed nothing keeps its wires as they are
+if {[dict size $rerouted]} {
+  route
+}
+
+# new diodes break no placed cell's place either
+set rounds 0
+while {[check_antennas -report_file $out/reports/${result}_antenna_$rounds.rpt] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  legalize
+  filler_placement $fill
+  global_connect
+  route
+  incr rounds
+}
+figure antenna_rounds $rounds
+figure antenna_violations [check_antennas -report_file $out/reports/${result}_antenna.rpt]
+count_touched routed
+
+# Timing in this session after the route was far from the extracted result (setup slack 0.77 ns
+# against 0.05 ns in a trial), so the round's figures come from the sessions that read its SPEF.
+figure elapsed_s [expr {[clock seconds] - $started}]
+write_summary
+
+# netlist without the physical-only cells, and the routed views
+write_verilog -remove_cells $fill $out/$result.v
+write_def $out/$result.def
+write_sdc $out/$result.sdc
+write_checkpoint $result.odb
