@@ -10,8 +10,9 @@ builds no ECO revision.
 
 The ECO ran two rounds of repair and incremental reroute with the ECO
 constraints (hold uncertainty 0.06 ns, transition limit 0.8 ns), unchanged
-cells locked. It touched 693 cells (219 added, 402 resized, 191 moved), under
-3% of the base's instances. The sign-off command, run with
+cells locked. After both rounds it had touched 802 cells (247 added, 461
+resized, 210 moved; 693 after the first round), under 3% of the base's
+instances. The sign-off command, run with
 ``--only frozen,slack,electrical`` on the result, passed ``frozen`` (logic,
 ports, pins, pin order, outline and clock tree kept) and failed:
 
