@@ -27,7 +27,7 @@ puts "sram clock pins: [llength $sram_clock_pins]"
 # registers spread over the die. The tree builder then hangs a deep branch below the gate and
 # delays the free registers by up to 2 ns to match it. Each gate is cloned instead for every group
 # of at most eight of its registers, split by location, and each copy stands at its group's
-# centre, so that a gate takes the place of a leaf buffer and every branch has the same depth.
+# centre, so that a gate and its buffer take the place of a leaf buffer.
 proc split_sinks {sinks size} {
   if {[llength $sinks] <= $size} {
     return [list $sinks]
@@ -51,6 +51,8 @@ proc clone_clock_gates {size} {
     }
   }
   set clones 0
+  set buffers 0
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -84,10 +86,29 @@ proc clone_clock_gates {size} {
         }
         incr clones
       }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
       set width [[$inst getMaster] getWidth]
       set height [[$inst getMaster] getHeight]
-      $inst setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group] - $height / 2}]
+      $inst setLocation [expr {$center_x - $width / 2}] [expr {$center_y - $height / 2}]
       $inst setPlacementStatus PLACED
+
+      # The gate's output stage is weak: eight registers and their wire gave 0.53 ns of slew at
+      # the slow corner, against sign-off's 150 ps at typical. One buf_4 drives them instead.
+      set gated_net [[$inst findITerm GCLK] getNet]
+      set buffer [odb::dbInst_create $block $buffer_master clock_gate_buffer_$buffers]
+      set leaf [odb::dbNet_create $block clock_gate_net_$buffers]
+      $leaf setSigType CLOCK
+      foreach term [$gated_net getITerms] {
+        if {[$term isOutputSignal]} continue
+        $term disconnect
+        $term connect $leaf
+      }
+      [$buffer findITerm A] connect $gated_net
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [expr {$center_x - [$buffer_master getWidth] / 2}] [expr {$center_y + $height / 2}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
       incr copy
     }
   }
@@ -106,19 +127,72 @@ foreach pin $sram_clock_pins {
 
 lassign [clone_clock_gates 8] gate_count clone_count
 puts "clock gates $gate_count, copies added $clone_count"
+
+# A net that the placer drives from beyond a macro reaches the pins on the corridor side by a
+# detour that the estimates do not see, and the closure run read 0.64 ns there against the
+# SRAMs' own 0.595 ns limit. Such pins get a buffer at their centre, so the detour drives one
+# buffer input and the pins hang on a short net. The read address and enables have ns to spare.
+proc buffer_far_macro_inputs {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set pins {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[[[$term getInst] getMaster] isBlock]} {
+        lappend pins $term
+      }
+    }
+    if {$driver eq "" || ![llength $pins] || [[[$driver getInst] getMaster] isBlock]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu} continue
+    set buffer [odb::dbInst_create $block $master sram_input_buffer_$added]
+    set short [odb::dbNet_create $block sram_input_net_$added]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $short
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $short
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+puts "buffers at far-driven macro inputs: [buffer_far_macro_inputs 150]"
 global_connect
 estimate_parasitics -placement
 repair_electrical
 detailed_placement
 estimate_parasitics -placement
 
-# Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters stay at 8 sinks and
-# the trunk is buffered every 100 um. Non-default rules are left off, since repair after the tree
-# can stop on them (ODB-0445). The 134 clock gates put levels into some branches only, which
-# spread the register arrivals over 1.07 ns until the levels were balanced.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+# Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters stay at 8 sinks.
+# Non-default rules are left off, since repair after the tree can stop on them (ODB-0445). Only
+# the two root nets get a tree: each gate copy then drives its registers itself, where the
+# builder had hung two levels of buf_16 below every copy (about 1,850 buffers and 84,000 um2),
+# and 535 of the 616 gates then had to move up the tree to meet the free registers, against 32
+# without them. Leaves are buf_4, and the trunk is buffered every 200 um, which in a trial gave
+# the spread of 100 um with 0.2 ns less insertion.
+set root_nets [lmap port {clk_core clk_ring} {[[[ord::get_db_block] findBTerm $port] getNet] getName}]
+clock_tree_synthesis -clk_nets $root_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -balance_levels
+  -distance_between_buffers 200 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -150,7 +224,8 @@ proc sram_lead {pins corner} {
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival clk_core slow]
 
-puts "clock buffers added beside far registers: [buffer_far_sinks 150]"
+set ::leaf_buffers_moved 0
+puts "clock buffers added beside far registers: [buffer_far_sinks 150], leaf buffers moved back to their registers: $::leaf_buffers_moved"
 detailed_placement
 estimate_parasitics -placement
 
@@ -425,5 +500,21 @@ foreach entry [buffer_leads $register_mean] {
   puts $handle [format "%s joins a net %.3f ns ahead" $buffer $wanted]
 }
 close $handle
+
+# Later legalization moved cells by up to 170 um in the trials, and a clock buffer that moves
+# changes the skew that hold repair has just met. Every cell of the tree is held in place.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+      break
+    }
+  }
+}
+puts "clock tree cells held in place: $held"
 
 write_checkpoint 6_cts.odb

@@ -132,6 +132,7 @@ proc buffer_far_sinks {reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set strong [[ord::get_db] findMaster sg13g2_buf_16]
   set added 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|delaynet)} [$net getName]]} continue
@@ -154,6 +155,26 @@ proc buffer_far_sinks {reach} {
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
         lappend far [list $x $y $term]
       }
+    }
+    # A leaf buffer whose registers all stand far away was pushed off its cluster, mostly out
+    # of a corridor, and moves back to their centre: a buffer beside them would add a level and
+    # left those registers 0.5 ns late on the global route.
+    set leaf_buffer [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+    if {$leaf_buffer && [llength $far] && [llength $far] == [$net getITermCount] - 1} {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $far {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      [$driver getInst] setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      incr ::leaf_buffers_moved
+      continue
+    }
+
+    # a buf_4 leaf took 0.72 ns at the fast corner to drive such a wire on the global route
+    if {$leaf_buffer && [llength $far]} {
+      [$driver getInst] swapMaster $strong
     }
     while {[llength $far]} {
       lassign [lindex $far 0] seed_x seed_y

@@ -219,3 +219,113 @@ north strip over about 450 um to pins on the corridor side of the macros,
 which the repairs did not buffer; they are not registered at the macro pins
 as the corridor registers are. The sign-off command was not run on the
 trial.
+
+Clock tree without subtrees below the gate copies
+-------------------------------------------------
+
+The closure run's area had grown by 71,540 um2 over the first pass, to a
+routed utilization of 53.30%. Of its 920,817 um2 of cells, 126,000 um2 were
+2,782 clock buffers, all ``sg13g2_buf_16`` (``CTS-0051 Sink buffer is
+sg13g2_buf_16``). The tree builder had treated each of the 616 gate copies'
+nets as a clock of its own (``CTS-0010 Clock net
+"u_rx.bank1_clock_copy31" has 8 sinks``) and hung a parent and two leaf
+buffers below nearly every copy, about 1,850 buffers. That depth also made the
+gated registers late: 535 of the 616 gates then had to move up the tree. The
+closure run's worst setup path (counter 13) runs through two hold cells,
+``hold17656`` and ``hold17657``, on the counter's own carry logic. In that
+run's final database the hold paths through them (``count[0]`` to
+``count[2]`` and on) have 0.62 ns of slack at the fast corner, so they were
+inserted at an earlier stage against a skew between the counter's gate copies
+that the routed tree no longer has.
+
+Each trial ran the tree stage on the closure run's placement (4 threads):
+``-clk_nets`` limited to the two root nets, so no copy gets a subtree;
+``-sink_clustering_buffer sg13g2_buf_4``; the trunk buffered every 100, 200 or
+300 um. Without a subtree a copy of ``sg13g2_slgcp_1`` drives its eight
+registers itself, at 0.53 ns of slew at the slow corner, which would break
+sign-off's 150 ps at typical, so the last trial puts one ``sg13g2_buf_4``
+below each copy. It also buffers the 222 SRAM input nets whose driver stands
+more than 150 um from the pins (below). Figures at the end of the tree stage
+(placement estimate, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cell area
+     - mean arrival
+     - spread
+     - setup / hold
+     - hold buffers
+   * - closure run
+     - 887,211 um2
+     - 3.511 ns
+     - 1.129 ns
+     - +0.023 / -0.038 ns
+     - 1,382
+   * - sink buffer buf_4 only
+     - 867,445 um2
+     - 3.438 ns
+     - 0.945 ns
+     - 0.000 / -0.034 ns
+     - 1,142
+   * - root nets only, 100 um
+     - 792,354 um2
+     - 3.143 ns
+     - 0.815 ns
+     - +0.066 / -0.029 ns
+     - 583
+   * - root nets, buf_4 leaves, 100 um
+     - 771,766 um2
+     - 3.158 ns
+     - 0.824 ns
+     - +0.155 / +0.049 ns
+     - 533
+   * - same, 200 um
+     - 766,256 um2
+     - 2.961 ns
+     - 0.830 ns
+     - -0.011 / +0.050 ns
+     - 446
+   * - same, 300 um
+     - 769,629 um2
+     - 2.774 ns
+     - 1.001 ns
+     - +0.169 / +0.050 ns
+     - 750
+   * - 200 um, buffer below each copy, SRAM input buffers
+     - 777,432 um2
+     - 2.974 ns
+     - 0.754 ns
+     - +0.038 / +0.048 ns
+     - 458
+
+The flow takes the last: 110,000 um2 less area than the closure run at this
+stage, and a third of its hold buffers. Global routing of the 200 um trial
+read setup -0.264 ns (clock-gate enables of ``u_reasm.g_video[1]``, whose
+copies' CLK pins are early) and fast hold -0.028 ns after the fast-only
+session; the scan data pins of neighbouring registers on different branches
+bind hold.
+
+Of the 3,519 SRAM input pins of the closure run's placement, 281 had their
+driver more than 150 um away. The Ethernet pair's read address and enables,
+which broke the SRAMs' own 0.595 ns, are among them: their driver stands in
+the north strip, and the route to the corridor side of the macros ran to
+about 240 fF. The placement and global-route estimates follow the pins, not
+that detour, so no repair saw the miss until extraction, and the resizer
+estimates a net again from its pins before it repairs it. A buffer at the
+pins' centre now drives each such group on a short net.
+
+Global routing of the last trial read fast hold -0.53 ns at ``u_reasm.pair_data_q[207]_reg/D``
+and its neighbours: a ``buf_4`` leaf took 0.72 ns at the fast corner to
+drive the long wire to a buffer that ``buffer_far_sinks`` had put beside
+corridor registers 170 um away, and the hold repair stopped at -0.07 ns
+(RSZ-0064). The tree builder had placed such leaves outside the corridors.
+A leaf whose registers all stand far away now moves back to their centre
+(38 leaves), and a leaf that still drives a far group becomes ``buf_16``
+(62 groups remain). With that, global routing read setup -0.238 ns (the
+``u_reasm.u_vid1`` pair's ``B_MEN``) and hold +0.141 ns at slow, but
+-0.25 ns at fast after the fast-only session. Legalization after each repair
+had moved cells by up to 173 um, clock buffers among them, so the tree's cells
+(2,503) are now held in place (FIRM) from the end of the tree stage. That last
+change went into the full run without a trial of its own.
