@@ -293,12 +293,14 @@ Clock tree
 
 The root is the ``clk_core`` pin on the east edge, and the farthest
 registers stand at the west edge, 2.8 mm away. A trunk buffered every 100 um
-takes about 2.5 ns to cross the die at the slow corner, and the leaf and gate
-levels below it about 0.8 ns, so the plan allows a mean insertion delay of
-3.6 ns at the slow corner. Launch and capture clocks share the trunk, and
-only the part below their common branch costs on-chip variation. With 5%
-early and late derates that cost is 0.1 ns for each nanosecond, about 0.25 ns
-at this insertion.
+took about 2.5 ns to cross the die at the slow corner in the first full pass,
+and the leaf and gate levels below it about 0.8 ns, so the plan allows a mean
+insertion delay of 3.6 ns at the slow corner. The trunk is now buffered every
+200 um with ``sg13g2_buf_16``, and the tree trials on placement wires read a
+mean of 2.97 ns (runs/closure_trials.rst). Launch and capture clocks share
+the trunk, and only the part below their common branch costs on-chip
+variation. With 5% early and late derates that cost is 0.1 ns for each
+nanosecond, about 0.25 ns at this insertion.
 
 Sign-off holds every register on a port path within 0.5 ns of the mean
 register arrival (3% of the period, or 0.5 ns where the block has macros).
@@ -312,12 +314,27 @@ registers each, spread over up to 730 um. The tree builder then hangs a deep
 branch below each gate and delays the free registers to match, which spread
 the arrivals over 1.56 ns in the first full pass. Each gate is therefore
 copied for every group of at most eight of its registers, split by location,
-and each copy stands at the centre of its group, so that a gate takes the
-place of a leaf buffer. A gate still delays its registers by one cell, so
-each gate's clock pin is then moved up its branch until its registers meet
-the mean of the free registers. Registers that the tree left on a net whose
-driver is over 150 um away get a buffer beside them, which keeps the clock
-slew at their pins low.
+and each copy stands at the centre of its group with one ``sg13g2_buf_4``
+that drives the group, so that the gate and its buffer take the place of a
+leaf buffer. The tree is built on the two root nets only. Left to itself the
+builder also treats each copy's net as a clock of its own and hangs two more
+levels of ``sg13g2_buf_16`` below it, which in the closure run made 1,850 of
+its 2,782 clock buffers (84,000 um2, over 2% of the core) and left the gated
+registers late. The gates' clock pins are clustered by the registers' rule
+(8 pins, 100 um), not the builder's default for macro pins (4 pins, 1,400 um).
+
+A gate still delays its registers by one cell, so each gate's clock pin is
+then moved up its branch, never to a net driven from more than 300 um away,
+until its registers meet the mean of the free registers. A leaf buffer that
+the builder placed away from all of its registers, mostly outside a corridor,
+moves back to their centre. Branch buffers whose place fell in a macro column
+are legalized beyond it, up to 850 um from their leaves, so every clock wire
+longer than 500 um is cut by a buffer before the branches are balanced. Where
+only part of a leaf's registers stand more
+than 150 um from it, they get a buffer beside them and the leaf becomes
+``sg13g2_buf_16``. Every cell of the tree is then held in place, so that the
+later legalizations (up to 170 um of movement in the trials) keep the skew
+that hold repair has met.
 
 The tree is built with the SRAM clock pins off the net, since the tree
 builder would give them a tree of their own and hang the clock gates on it.

@@ -187,14 +187,23 @@ estimate_parasitics -placement
 # builder had hung two levels of buf_16 below every copy (about 1,850 buffers and 84,000 um2),
 # and 535 of the 616 gates then had to move up the tree to meet the free registers, against 32
 # without them. Leaves are buf_4, and the trunk is buffered every 200 um, which in a trial gave
-# the spread of 100 um with 0.2 ns less insertion.
+# the spread of 100 um with 0.2 ns less insertion. The builder takes the gates' clock pins for
+# macro pins and by default clusters them four at a time over up to 1,400 um, which left 0.68 ns
+# of slew at some of them: their clusters follow the registers' rule.
 set root_nets [lmap port {clk_core clk_ring} {[[[ord::get_db_block] findBTerm $port] getNet] getName}]
 clock_tree_synthesis -clk_nets $root_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -distance_between_buffers 200 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
+
+# Branch buffers whose place lies in a macro column are legalized beyond it, up to 850 um from
+# their leaves, and the resizer's own limit (1,471 um) leaves those wires alone. Clock wires are
+# cut at 500 um before the branches are balanced.
+repair_clock_nets -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 
@@ -289,6 +298,14 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
+proc distance {first second} {
+  set one [$first getBBox]
+  set two [$second getBBox]
+  set manhattan [expr {abs([$one xMin] + [$one xMax] - [$two xMin] - [$two xMax]) / 2
+    + abs([$one yMin] + [$one yMax] - [$two yMin] - [$two yMax]) / 2}]
+  return [expr {$manhattan / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc remove_dead_branch {leaf} {
   while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
     set buffer [[lindex [$leaf getITerms] 0] getInst]
@@ -342,6 +359,11 @@ foreach gate $gates {
     set input [input_of [$driver getInst]]
     if {$input eq "" || [$input getNet] eq "NULL"} break
     if {[[$input getNet] getITermCount] >= 9} break
+
+    # a net driven from afar would give the gate's clock pin a long wire: 0.68 ns of slew in a
+    # trial, against the ECO revision's 0.8 ns once extracted
+    set above [driver_of [$input getNet]]
+    if {$above eq "" || [distance [$above getInst] $inst] > 300} break
     set net [$input getNet]
     set tap $net
     set reached [iterm_arrival $input]
@@ -393,7 +415,7 @@ set lead_high 1.15
 set sram_buffers [buffer_sram_clocks [lmap entry $sram_clock_iterms {lindex $entry 0}]]
 join_sram_clocks $sram_buffers $register_mean $lead_low $lead_high
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 
