@@ -523,6 +523,31 @@ foreach entry [buffer_leads $register_mean] {
 }
 close $handle
 
+# Gate moves and SRAM joins leave some of the buffers that cut long wires with nothing to drive,
+# and the detailed router stops on their pins (DRT-0222). They go, and the buffers above them
+# in turn.
+set swept 0
+while 1 {
+  set dead {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set output [driver_of_inst $inst]
+    if {$output eq ""} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set net [[driver_of_inst $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr swept
+  }
+}
+puts "clock buffers without a load removed: $swept"
+
 # Later legalization moved cells by up to 170 um in the trials, and a clock buffer that moves
 # changes the skew that hold repair has just met. Every cell of the tree is held in place.
 set held 0

@@ -329,3 +329,55 @@ A leaf whose registers all stand far away now moves back to their centre
 had moved cells by up to 173 um, clock buffers among them, so the tree's cells
 (2,503) are now held in place (FIRM) from the end of the tree stage. That last
 change went into the full run without a trial of its own.
+
+Run on e6b80da, stopped in detailed routing
+--------------------------------------------
+
+``make signoff`` on a clean checkout of ``e6b80da`` (8 threads) reached
+detailed routing and was stopped there, since its global route showed two
+faults that the next run had to carry fixed. Figures of its stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup slow
+     - hold slow / fast
+     - notes
+   * - tree (placement estimate)
+     - +0.011 ns
+     - +0.050 / +0.049 ns
+     - spread 0.754 ns, mean 2.971 ns, 486 hold buffers, 2,503 tree cells held
+   * - global route, both corners
+     - -0.342 ns
+     - +0.075 / -0.208 ns
+     - worst setup at the ``u_vid1`` pair's ``B_MEN``; no overflow
+   * - global route, fast corner alone
+     - not timed
+     - fast +0.043 ns
+     - a fresh route read fast hold -0.66 ns, repaired with 220 cells
+
+A session that routed the saved database again at the slow corner read setup
+-4.431 ns at ``u_reasm.u_vid1_lo.u_macro/B_MEN``: the fast-only pass had put
+seven delay cells (``hold17931`` to ``hold17937``) in series on that
+read-enable path, which the SRAM's input hold also binds, since at the fast
+corner alone nothing protects setup. The second hold pass now loads both
+corners.
+
+The same session read the register arrivals on global-route wires from
+2.124 to 3.549 ns (mean 2.463 ns), against 0.754 ns of spread on placement
+wires. The late registers hang on leaves whose parent, ``clkbuf_7_13__f``,
+stands at y = 1,047 um, north of the west macro column, while its four
+leaves stand 500 to 730 um further south: the builder's branch points fell
+in the macro column and were legalized beyond it. The leaf
+``clkbuf_leaf_476`` took 0.864 ns there. The builder also clustered the
+gates' clock pins four at a time over up to 1,406 um (``CTS-0029``), which
+left a gate's clock pin at 0.68 ns of slew. The tree stage now clusters the
+gates by the registers' rule (8 pins, 100 um), cuts every clock wire over
+500 um (``repair_clock_nets -max_wire_length 500``, before the branches are
+balanced and again after the SRAM joins), and moves a gate up its branch
+only to a net driven from within 300 um. On placement wires those changes
+read a spread of 1.017 ns and a mean of 2.850 ns in a trial, 0.26 ns more
+spread than without them, but no wire that the global route can stretch to
+0.86 ns. The resizer's own limit for clock wires had been 1,471 um
+(``RSZ-0058``), which left those wires alone.
