@@ -35,6 +35,7 @@ SETUP := flow/setup.tcl
 # the project's own checks on the tree, the hold repair and the routed database
 include scripts/signoff_checks.mk
 include scripts/checks.mk
+include scripts/eco.mk
 .DEFAULT_GOAL := all
 
 .PHONY: ci all synth floorplan scan pdn place cts groute droute repair final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
@@ -247,9 +248,16 @@ model:
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 
+# Both revisions are signed off and checked even when the base's verdict is FAIL, since the ECO
+# starts from whatever routed base there is. A failed ECO build skips only the ECO's sign-off.
 signoff: $(BUILD)/9_final.gds
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record; \
-	  status=$$?; $(MAKE) own-checks; exit $$status
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
+	if $(MAKE) eco handoff; then $(MAKE) signoff-eco || status=1; \
+	else echo "the ECO revision or the hand-off views were not built"; status=1; fi; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k check-eco || status=1; \
+	exit $$status
 
 # sign-off's feed points follow the TopMetal1 straps, so they are written again after an outline change
 signoff-power: $(BUILD)/4_pdn.odb

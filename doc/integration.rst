@@ -1,20 +1,94 @@
 Palette-PKT integration notes
 =============================
 
-``palette_pkt`` is delivered as one flat hardened block on IHP SG13G2. Its
-outline is 2,790 x 1,395 um, with the core inset by 9.6 um east and west and
-7.56 um north and south.
-Signals route on Metal1 to Metal5, and the supply grid uses Metal5 and
+``palette_pkt`` is delivered as one flat hardened block on IHP SG13G2 in two
+revisions with the same function, outline, pins and clock tree. Early samples
+use the base revision ``palette_pkt``. Production uses the ECO revision
+``palette_pkt_eco``, which is the routed base with cells added and resized to
+meet the tighter hold and transition figures below. The outline is 2,790 x
+1,395 um, with the core inset by 9.6 um east and west and 7.56 um north and
+south. Signals route on Metal1 to Metal5, and the supply grid uses Metal5 and
 TopMetal1. TopMetal2 is left entirely to the chip, which runs its own supply
 straps and signal routing over the block on that layer.
+
+Every figure below names the run that produced it. The figures of the ECO
+revision come from a trial of the ECO scripts on the database of the closure
+run (flow at commit ``5ba04bb``, RTL frozen at ``ca3ec40``, runs/signoff.rst
+and runs/eco_closure_base.rst), not from a ``make signoff`` run of both
+revisions.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - hold uncertainty
+     - maximum transition
+     - constraints
+     - sign-off configuration
+   * - ``palette_pkt``
+     - 0.04 ns
+     - 1.2 ns
+     - ``constraints/palette_pkt_{func,shift}.sdc``
+     - ``signoff/palette_pkt.toml``
+   * - ``palette_pkt_eco``
+     - 0.06 ns
+     - 0.8 ns
+     - ``constraints/palette_pkt_eco_{func,shift}.sdc``
+     - ``signoff/palette_pkt_eco.toml``
+
+Both revisions are timed at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.22 ns of setup uncertainty, and for hold at the fast corner too. The ECO's
+constraints read the base's files with the two figures set first, so every
+other constraint is shared.
+
+Views
+-----
+
+``make handoff`` writes the views of each revision to its own folder,
+``build/handoff/palette_pkt/`` and ``build/handoff/palette_pkt_eco/`` (the
+``HANDOFF`` variable moves both). ``make signoff`` builds them after the
+base's sign-off run. Each file name starts with the revision's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``REV.gds``
+     - the full layout, including the SRAM macros' own layout
+   * - ``REV.lef``
+     - abstract with the outline, the signal pins, the TopMetal1 supply
+       pins and obstructions on Metal1 to TopMetal1 (TopMetal2 stays free)
+   * - ``REV_slow.lib``, ``REV_typ.lib``, ``REV_fast.lib``
+     - timing model of the ``func`` mode at each corner
+   * - ``REV.v``
+     - netlist with the scan chains stitched, without fill cells
+   * - ``REV_slow.spef``, ``REV_fast.spef``
+     - the flow's extracted parasitics of the sign-off corners
+   * - ``REV_typ.spef``
+     - parasitics extracted at nominal RC for the typical model
+   * - ``REV_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner, as
+       the timing session read them
+   * - ``views.sha256``
+     - checksums of the files above
+
+Each Liberty view is written in a session with only its own corner loaded,
+because with several corners loaded every view took the slow corner's
+clock-to-output. The views are written from constraints without
+``set_driving_cell``, so that the chip's own driver and wire take its place.
+Nothing in these folders is committed.
 
 Ports
 -----
 
-Every signal pin lies on the block's edge. The port list, directions and
-clocks are given in the interface document, and the input and output delay
-budgets in the plan's table of interfaces. The figures below come from the
-routed database of the first full pass on the final outline (runs/signoff_first_pass.rst).
+The port list, directions and clocks are given in the interface document
+(Ports). The ECO changes no pin, which sign-off's ``frozen`` check confirms
+for the pins, their order and the outline. The table comes from the closure
+run's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -30,19 +104,19 @@ routed database of the first full pass on the final outline (runs/signoff_first_
      - 69
      - 33
      - Metal3
-     - y = 128 to 1,062 um
+     - y = 128 to 879 um
    * - west
      - ``vid0_*``, ``vid1_*``
      - 2
      - 150
      - Metal3
-     - y = 268 to 1,115 um
+     - y = 176 to 1,161 um
    * - north
      - ``eth_*``, ``ctl_*``
      - 78
      - 114
      - Metal2
-     - x = 1,031 to 1,489 um
+     - x = 220 to 1,489 um
    * - south
      - ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``scan_*``, ``test_mode``
      - 21
@@ -50,145 +124,237 @@ routed database of the first full pass on the final outline (runs/signoff_first_
      - Metal2
      - x = 21 to 1,062 um
 
-Every port has a buffer of its own beside the pin, so an input presents one
-buffer's load to the chip. The budgets assume a driver no
-weaker than ``sg13g2_buf_4`` and a load of 10 fF on the PCS outputs and 20 fF
-on every other output.
+Port timing is the same in both revisions. In the ``func`` mode the budgets
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+     - output load
+   * - PCS (``pcs_*``)
+     - ``clk_core``
+     - 2.6 ns
+     - 2.9 ns
+     - 10 fF
+   * - video (``vid0_*``, ``vid1_*``)
+     - ``clk_core``
+     - 3.3 ns
+     - 3.3 ns
+     - 20 fF
+   * - Ethernet and control (``eth_*``, ``ctl_*``)
+     - ``clk_core``
+     - 3.6 ns
+     - 3.6 ns
+     - 20 fF
+   * - register ring (``ring_*``)
+     - ``clk_ring``
+     - 20 ns
+     - 20 ns
+     - 20 fF
+   * - test (``scan_*``, ``test_mode``)
+     - ``clk_core`` (``clk_ring`` for chain 7)
+     - 3.6 ns
+     - 3.6 ns
+     - 20 fF
+
+These are maximum delays. The minimum input and output delay is 0 ns on every
+port. In the ``shift`` mode every port has 10 ns in and out against the
+40 ns scan clock. The delays count from the mean clock arrival at the
+block's registers, not from the clock pin, so the chip balances its
+neighbours' registers to that mean. Sign-off drives every input with
+``sg13g2_buf_4``, and every port has a buffer of its own beside the pin.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (7.30 ns) and ``clk_ring`` (50 ns) are asynchronous to each other
-and enter on the east and south edges. The block contains its own clock trees.
-Port budgets count from the mean clock arrival at the block's registers, so
-the chip must balance its neighbours' registers to that mean and not to the
-clock pin. The table gives the insertion delay from the clock port to the
-register clock pins at the slow corner, measured by ``scripts/check_clock.tcl``
-on the routed database of the first full pass with its extracted parasitics
-(runs/signoff_first_pass.rst). The fast corner was not measured on that database.
+and enter on the east and south edges. The block contains its own clock trees,
+which the ECO keeps. The insertion delay from the clock port to the register
+clock pins at the slow corner was measured by ``make check-clock`` on the
+closure run's database with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - register clock pins
      - minimum
      - mean
      - maximum
    * - ``clk_core``
-     - 2.625 ns
-     - 3.256 ns
-     - 4.181 ns
+     - 7,104
+     - 2.666 ns
+     - 3.348 ns
+     - 4.187 ns
    * - ``clk_ring``
-     - 0.764 ns
-     - 0.777 ns
-     - 0.879 ns
+     - 125
+     - 0.993 ns
+     - 1.016 ns
+     - 1.184 ns
 
-The SRAM clock pins are clocked ahead of the register mean on purpose (the
-plan, SRAM timing and the clock lead). They have no port path, so the chip
-does not see the lead.
+The SRAM clock pins are clocked 0.735 ns ahead of the register mean on
+purpose (the plan, SRAM timing and the clock lead). They have no port path,
+so the chip does not see the lead.
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
 through synchronizers inside the block. They need no timing at the chip
-beyond the minimum pulse width in the interface document.
+beyond the minimum pulse width in the interface document (Reset).
 
 Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, both at 1.2 V nominal.
-Its supply pins are its TopMetal1 straps, which run north to south over the
-whole core height (y = 7.56 to 1,387.4 um).
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - width
-     - pitch
-     - first centre
-     - count
-   * - ``VSS``
-     - 5 um
-     - 75.6 um
-     - x = 62.635 um
-     - 36
-   * - ``VDD``
-     - 5 um
-     - 75.6 um
-     - x = 72.635 um
-     - 36
-
-Each ``VDD`` strap lies 10 um east of its ``VSS`` strap. The pitch is 20 cell
-rows, and the offset places one pair in the gap between the two
-columns of buffer macros, where no other strap reaches the short rows. Both
-are set in the power grid script from the macro positions, so a change to the
-floorplan can move every strap. The strap positions must therefore be read
-from the abstract of the delivered revision.
+Its supply pins are its TopMetal1 straps, 5 um wide at a pitch of 75.6 um,
+36 of each net over the whole core height. On the closure run's database the
+first ``VSS`` strap is centred at x = 77.515 um and each ``VDD`` strap lies
+10 um east of its ``VSS`` strap. The power grid script sets them from the
+macro positions, so the positions must be read from the abstract of the
+delivered revision. The ECO adds no strap.
 
 The chip is expected to run TopMetal2 straps east to west across the block
 and to drop TopVia2 arrays wherever they cross a block strap of the same net.
 The feed points assume a pair of 10 um TopMetal2 straps every 150 um, with
-``VDD`` centred at y = 65 + 150k um and ``VSS`` 20 um further north, which
-gives 9 crossings on each block strap and 324 feed points per net. A pitch of
-150 um keeps every point of a TopMetal1 strap within 75 um of a feed, and the
-drop along TopMetal1 is then small beside the drop in the lower layers. A
-different chip pitch or offset is entered as arguments of the generator.
-
-``scripts/power_sources.py`` writes the feed points from the database, as the
-``[power]`` sources of the sign-off configuration (layer, x and y in um, on
-the block's TopMetal1 straps) and as one voltage source file per net for
-OpenROAD's ``analyze_power_grid``. ``make power-sources`` runs it on the final
-database, and ``make ir-estimate`` runs a static drop estimate with those
-sources.
-
-The estimate uses the typical Liberty views and OpenSTA's default switching
-activity, not the workload, so it shows the strength of the grid and does not
-replace the sign-off figure. Both are given below for the routed database of
-the first full pass (runs/signoff_first_pass.rst).
+``VDD`` centred at y = 65 + 150k um and ``VSS`` 20 um further north. That
+gives 9 crossings on each block strap and 324 feed points per net, listed in
+``signoff/palette_pkt.power.toml``, which both sign-off configurations
+include. ``make power-sources`` writes them again from a database, and
+``make ir-estimate`` runs a static drop estimate with them.
 
 .. list-table::
    :header-rows: 1
 
-   * - net
-     - own estimate (220 mW, default activity)
-     - sign-off (workload power, typical corner)
+   * - revision, run
+     - check
+     - ``VDD``
+     - ``VSS``
      - limit
-   * - ``VDD``
-     - 20.4 mV (1.70%)
-     - 2.35 mV (0.20%)
+   * - ``palette_pkt``, closure run
+     - own estimate (240 mW, default activity)
+     - 34.1 mV (2.84%)
+     - 17.1 mV (1.42%)
      - 3%
-   * - ``VSS``
-     - 22.8 mV (1.90%)
-     - 1.66 mV (0.14%)
+   * - ``palette_pkt``, closure run
+     - sign-off ``ir`` (workload power, typical)
+     - 2.54 mV (0.21%)
+     - not recorded
+     - 3%
+   * - ``palette_pkt_eco``, ECO trial
+     - sign-off ``ir`` (workload power, typical)
+     - 2.53 mV (0.21%)
+     - 1.63 mV (0.14%)
      - 3%
 
-An earlier estimate on the trial outline read 654 mV on ``VSS``, from one
-Metal1 rail above the replay macros that had no via stack to TopMetal1,
-because the SRAM grid's halo of 2 um reached into it. The halo is now 1 um.
+The own estimate uses OpenSTA's default switching activity instead of the
+workload, so it shows the strength of the grid and does not replace the
+sign-off figure.
 
-Views
------
+Differences between the revisions
+---------------------------------
 
-The following views will be delivered with each revision. None of them has
-been generated yet.
+The ECO starts from the base's routed database and its extracted parasitics.
+It keeps the macros, the clock tree, the ports and pins and every cell that
+it does not touch. It adds buffers and hold delay cells, resizes drivers, and
+copies tie cells beside distant loads, and only the changed nets are routed
+again. The frozen RTL is not changed, and sign-off proves the ECO's netlist
+against the base's synthesized netlist and the RTL. At most 3% of the base's
+instances, fill aside, may be touched, and the script stops once it would
+pass that.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - LEF abstract
-     - outline, signal pins, the TopMetal1 supply pins and obstructions on
-       Metal1 to TopMetal1; TopMetal2 stays free
-   * - Liberty
-     - one view each for the slow and fast corners, each written in a
-       session of its own, so that no view takes another corner's
-       clock-to-output
-   * - netlist
-     - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - one file each for the slow and fast corners
-   * - SDC
-     - the ``func`` and ``shift`` constraints that the block was signed off
-       with
-   * - GDS
-     - the full layout, including the SRAM macros' own layout
+   * - ECO-touched instances (ECO trial)
+     - count
+   * - added
+     - 420 (314 buffers and delay cells, 106 antenna diodes)
+   * - resized
+     - 211
+   * - moved
+     - 81 (all of them resized)
+   * - removed
+     - 0
+   * - in all, of 43,433 base instances (limit 1,302)
+     - 631 (1.45%)
+
+Each revision is held to its own targets. The ECO trial's figures are those of
+its sign-off run, except the hold slack of each mode, which comes from the
+flow's own timing of the ECO on its extracted parasitics (sign-off passed
+hold in every mode and corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``palette_pkt``, closure run
+     - ``palette_pkt_eco``, ECO trial
+   * - worst hold slack, ``func``, fast corner
+     - +0.035 ns (0.04 ns uncertainty)
+     - +0.049 ns (0.06 ns uncertainty)
+   * - worst hold slack, ``shift``, fast corner
+     - -0.008 ns
+     - +0.045 ns
+   * - worst setup slack, ``func``, slow corner
+     - -0.913 ns, 14 endpoints
+     - -0.918 ns, 12 endpoints
+   * - transition
+     - within 1.2 ns on every cell pin, 8 SRAM pins at 0.641 ns against
+       their own 0.595 ns
+     - 0.759 ns worst against 0.8 ns, every SRAM pin within its own limit
+   * - port-register skew, ``clk_core``
+     - 0.519 ns
+     - 0.527 ns
+   * - hold-buffer area
+     - 5.06%
+     - 5.10%
+   * - routed utilization
+     - 53.30%
+     - 53.46%
+   * - power at the workload, typical
+     - 66.9 mW
+     - 67.0 mW
+
+The setup misses of both revisions are the same two event counters of
+``pkt_regs``, and the skew miss is the same port register, whose clock the
+ECO does not touch. A chip that moves from the base to the ECO revision
+takes the ECO's Liberty, netlist and SPEF, since the buffers on long nets and
+the hold delay cells change the delays inside the block. The ports' budgets
+and the pins are the same.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision
+     - result
+   * - closure run, ``make signoff`` (runs/signoff.rst)
+     - ``palette_pkt``
+     - SIGNOFF FAIL on slack, electrical, clocks and antenna
+   * - ECO trial, ``make eco handoff``, ``make signoff-eco``,
+       ``make check-eco`` (runs/eco_closure_base.rst)
+     - ``palette_pkt_eco``
+     - SIGNOFF FAIL on placement (two resized cells in a placement
+       blockage, since fixed in the script), slack (setup of the base's
+       counters), clocks (the base's port-register skew) and record (no
+       recorded row), with DRC, LVS, IR drop, equivalence, electrical and
+       hold passed
+   * - ECO trial, ``make handoff``
+     - both
+     - every view written
+   * - ECO trial again with the placement fix, ``make eco`` and sign-off's
+       ``placement`` and ``frozen`` only
+     - ``palette_pkt_eco``
+     - both checks pass, and the flow's own timing shows two pins at 0.90 ns
+       and two ``shift`` hold endpoints at 0 ps
+
+The ECO revision has not been built by ``make signoff`` from a clean
+checkout, and the script with the placement fix has not been signed off. The
+typical Liberty views and SPEF were written but not compared with any other
+timing. No view was read back by a chip-level tool, and the abstract was not
+checked against the GDS.

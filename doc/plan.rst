@@ -380,11 +380,13 @@ stage adds:
      - global route
      - electrical limits with 20% margin on slew and capacitance, setup
        0.05 ns, hold 0.06 ns at both corners, electrical limits again after
-       the hold buffers, diodes; then hold again with the fast corner alone
+       the hold buffers, diodes; then hold again at both corners on a fresh
+       global route
    * - after detailed routing
-     - extracted, slow +11% and fast -11% RC
-     - electrical limits with 30% margin, setup 0.08 ns, hold 0.05 ns at
-       both corners; only the changed nets are routed again
+     - extracted, slow +12% and fast -12% capacitance
+     - electrical limits with 30% margin, setup 0.08 ns by sizing, pin swaps,
+       cloning and buffer removal only, hold 0.05 ns at both corners and in
+       the shift mode; only the changed nets are routed again
 
 The resizer leaves a net under case analysis alone, and ``scan_en`` and
 ``test_mode`` are held at 0 in ``func``, so every electrical repair lifts that

@@ -41,6 +41,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_ECO_FUNC)
 set_propagated_clock [all_clocks]
+set slew_limit $::max_transition
 
 # figures for the summary, one line each
 set summary {}
@@ -55,20 +56,6 @@ proc write_summary {} {
   set handle [open $out/reports/${result}_summary.txt w]
   puts $handle [join $summary \n]
   close $handle
-}
-
-proc timing_figures {stage} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    figure ${stage}_setup_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    figure ${stage}_setup_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
-    figure ${stage}_hold_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-    figure ${stage}_hold_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    figure ${stage}_hold_endpoints_${corner} [llength $paths]
-  }
-  figure ${stage}_slew_violations [sta::max_slew_violation_count]
-  figure ${stage}_capacitance_violations [sta::max_capacitance_violation_count]
 }
 
 # The port budgets refer to one register for both corners here, and sign-off picks the register
@@ -92,7 +79,18 @@ foreach {name pin} [array get ::clock_arrival::chosen] {
     figure reference_shift_${clock}_${corner}_ns [format %.3f [sta::time_sta_ui [expr {$nearest - [dict get $chosen $corner]}]]]
   }
 }
-timing_figures start
+# timing and electrical limits at the start of the round
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  figure start_setup_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  figure start_setup_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  figure start_hold_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  figure start_hold_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  figure start_hold_endpoints_${corner} [llength $paths]
+}
+figure start_slew_violations [sta::max_slew_violation_count]
+figure start_capacitance_violations [sta::max_capacitance_violation_count]
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${result}_start_electrical.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/reports/${result}_start_hold_end.rpt
 
@@ -125,8 +123,36 @@ proc row_index {} {
   return $rows
 }
 
+# The rows run through the gaps between the macro columns, which hard placement blockages and the
+# macros' halos close. A resized cell locked across one failed sign-off's placement check.
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set area [$blockage getBBox]
+    lappend keep_outs [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set area [$inst getBBox]
+  lassign {0 0 0 0} left bottom right top
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lassign [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] left bottom right top
+  }
+  lappend keep_outs [list [expr {[$area xMin] - $left}] [expr {[$area yMin] - $bottom}] \
+    [expr {[$area xMax] + $right}] [expr {[$area yMax] + $top}]]
+}
+
 proc fits {inst rows} {
+  global keep_outs
   set box [$inst getBBox]
+  foreach area $keep_outs {
+    lassign $area left bottom right top
+    if {$left < [$box xMax] && [$box xMin] < $right && $bottom < [$box yMax] && [$box yMin] < $top} {
+      return 0
+    }
+  }
   foreach row [[ord::get_db_block] getRows] {
     set area [$row getBBox]
     if {[$area yMin] == [$box yMin] && [$area xMin] <= [$box xMin] && [$box xMax] <= [$area xMax]} {
@@ -165,6 +191,7 @@ proc legalize {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 }
 
 # Added, resized and moved cells against the base, each instance counted once; the ECO stops
@@ -203,6 +230,144 @@ proc count_touched {stage} {
   }
 }
 
+# names of the cells added on extracted values, unique over both rounds
+set extracted_fixes 0
+proc next_name {prefix} {
+  global extracted_fixes
+  set block [ord::get_db_block]
+  while {[$block findInst ${prefix}_[incr extracted_fixes]] ne "NULL" || [$block findNet ${prefix}_${extracted_fixes}_net] ne "NULL"} {}
+  return ${prefix}_$extracted_fixes
+}
+
+# A tie cell shared by distant loads keeps the group of loads nearest to it, and every other group
+# more than 50 um away gets a copy of the tie beside it. A tie left without a load stopped the
+# detailed router (DRT-0222).
+proc split_tie {tie net} {
+  set block [ord::get_db_block]
+  set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  lassign [$tie getLocation] tie_x tie_y
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set pin [[$term getMTerm] getName]
+      continue
+    }
+    lassign [[$term getInst] getLocation] x y
+    lappend loads [list [expr {abs($x - $tie_x) + abs($y - $tie_y)}] $term $x $y]
+  }
+  set groups {}
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load distance term x y
+    set near ""
+    foreach group $groups {
+      lassign $group inst group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) <= $reach} {
+        set near $inst
+        break
+      }
+    }
+    if {$near eq "" && ![llength $groups]} {
+      set near $tie
+      lappend groups [list $tie $x $y]
+    } elseif {$near eq ""} {
+      set name [next_name eco_tie]
+      set near [odb::dbInst_create $block [$tie getMaster] $name]
+      $near setLocation $x $y
+      $near setPlacementStatus PLACED
+      [$near findITerm $pin] connect [odb::dbNet_create $block ${name}_net]
+      lappend groups [list $near $x $y]
+    }
+    if {$near ne $tie} {
+      $term disconnect
+      $term connect [[$near findITerm $pin] getNet]
+    }
+  }
+}
+
+# The resizer buffers a net for a wire estimated from its pins, which misses the detours of nets
+# routed around the macros. Every pin within the margin of the transition limit on the parasitics
+# read here, or over a capacitance limit, gets a stronger driver sized for its net's load: a buffer
+# or inverter is resized, a shared tie is copied, and any other driver gets a buffer beside its
+# output pin. Clock nets belong to the frozen tree and are only listed.
+proc repair_extracted {stage margin} {
+  global out result slew_limit
+  set_max_transition [expr {$slew_limit * (1 - $margin)}] [current_design]
+  report_check_types -max_slew -max_capacitance -violators > $out/reports/${result}_${stage}_extracted.rpt
+  set_max_transition $slew_limit [current_design]
+
+  set nets {}
+  set clock_pins {}
+  set handle [open $out/reports/${result}_${stage}_extracted.rpt]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> name value]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    if {[llength [get_property $driver clocks]] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      dict set clock_pins $name $value
+      continue
+    }
+    dict set nets [get_full_name $net] $driver
+  }
+  close $handle
+
+  set scene [sta::find_scene slow]
+  set fixed 0
+  dict for {name driver} $nets {
+    set net [get_nets $name]
+    set load [expr {[$net capacitance $scene max] * 1e12}]
+    set size [expr {$load <= 0.25 ? 4 : ($load <= 0.5 ? 8 : 16)}]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
+      split_tie [sta::sta_to_db_inst $inst] [sta::sta_to_db_net $net]
+    } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind now]} {
+      if {$now >= $size} {
+        set size [expr {$now * 2}]
+      }
+      if {$size > 16} {
+        puts "no stronger cell for [get_full_name $driver] ($master, [format %.0f [expr {$load * 1000}]] fF)"
+        continue
+      }
+      if {[catch {replace_cell $inst [lindex [get_lib_cells */sg13g2_${kind}_$size] 0]} message]} {
+        puts "not resized: [get_full_name $driver], $message"
+        continue
+      }
+    } else {
+      set iterm [sta::sta_to_db_pin $driver]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set buffer [next_name eco_drive]
+      set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      if {[catch {insert_buffer -net $name -buffer_cell sg13g2_buf_$size -location $location \
+                    -buffer_name $buffer -net_name ${buffer}_net} message]} {
+        puts "not buffered: $name, $message"
+        continue
+      }
+    }
+    incr fixed
+  }
+  figure ${stage}_extracted_nets_fixed $fixed
+  figure ${stage}_clock_pins_over [dict size $clock_pins]
+  set handle [open $out/reports/${result}_${stage}_clock_pins.txt w]
+  dict for {name value} $clock_pins {
+    puts $handle "$name $value"
+  }
+  close $handle
+}
+
+# drivers of long extracted nets first, 10% under the limit
+repair_extracted first 0.1
+legalize
+
 # Transition first, with margin for the wires of the nets that are routed again. The new buffers
 # are legalized after each pass, so that the next one sees their nets at their final length.
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -213,6 +378,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
 }
+
+# whatever the resizer left on the extracted values
+repair_extracted second 0.1
+legalize
 
 # Hold at both corners. The shift mode times the scan enable as an input, so its paths to the
 # scan flops are repaired too, with the enable's case analysis lifted. With a margin of 0.03 ns,

@@ -381,3 +381,25 @@ read a spread of 1.017 ns and a mean of 2.850 ns in a trial, 0.26 ns more
 spread than without them, but no wire that the global route can stretch to
 0.86 ns. The resizer's own limit for clock wires had been 1,471 um
 (``RSZ-0058``), which left those wires alone.
+
+Run on 9e9fb34, stopped in detailed routing
+--------------------------------------------
+
+``make signoff`` on a clean checkout of ``9e9fb34`` read, on global-route
+wires, setup +0.005 ns and hold +0.084 ns at the slow corner after the first
+session, and after the second hold pass (both corners, fresh route) setup
+-0.340 ns and fast hold -0.142 ns, at ``u_reasm.pair_data_q[138]_reg/D``,
+which the resizer could not mend (RSZ-0064). The global route had no
+overflow. The detailed router then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin max_length17059/X is not visited by any guide
+   [ERROR DRT-0222] Pin wire17062/X is not visited by any guide
+
+Five buffers that ``repair_clock_nets`` had put on long clock wires were left
+without a load once gates moved up and SRAM buffers joined other nets. The
+tree stage now removes clock buffers without a load, and the buffers above
+them in turn (six on that run's tree database). The run went on in the same
+build folder from the tree stage, after the checkout had moved to
+``4362054``, which changes only the tree stage and this record.

@@ -45,7 +45,7 @@ $(ECO_BUILD)/eco_1_slow.spef: $(ECO_BUILD)/eco_1.odb flow/extract.tcl
 $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/eco_1_slow.spef
 	$(call stage,eco_2,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(ECO_BUILD)/eco_1 RESULT=9_final SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
 	  $(OPENROAD) -no_init -exit flow/eco.tcl)
-	@cat $(ECO_BUILD)/reports/eco_1_summary.txt $(ECO_BUILD)/reports/9_final_summary.txt | grep -E '_cells_|_slew_|_hold_wns|elapsed'
+	@cat $(ECO_BUILD)/reports/eco_1_summary.txt $(ECO_BUILD)/reports/9_final_summary.txt | grep -E '_cells_|_slew_|_hold_wns|_extracted_|_clock_pins_|elapsed'
 
 $(ECO_BUILD)/9_final.v $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.sdc: $(ECO_BUILD)/9_final.odb ;
 
@@ -118,10 +118,11 @@ $(HANDOFF)/$(TOP)/views.sha256: $(ECO_KEYS)/handoff_base.key
 $(HANDOFF)/$(ECO)/views.sha256: $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/9_final_slow.spef flow/handoff.tcl $(SDC_ECO_FUNC) $(SDC_ECO_SHIFT)
 	$(call handoff_views,$(ECO),$(ECO_BUILD),$(SDC_ECO_FUNC),$(SDC_ECO_SHIFT))
 
-# sign-off of the ECO revision, then its own checks
-signoff-eco: eco
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) --record; \
-	  status=$$?; $(MAKE) -k check-eco; exit $$status
+# sign-off of the ECO revision on the folders of both revisions; make signoff builds them first
+SIGNOFF_RECORD ?= --record
+
+signoff-eco:
+	signoff run signoff/$(ECO).toml -D base=$(BASE) -D eco=$(ECO_BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 # ECO-touched instances from sign-off's frozen figures and every unchanged base cell in its place,
 # and the hold-buffer area and utilization of the ECO database by the base's own check
