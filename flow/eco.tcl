@@ -232,6 +232,7 @@ proc count_touched {stage} {
 
 # names of the cells added on extracted values, unique over both rounds
 set extracted_fixes 0
+set tie_nets [dict create]
 proc next_name {prefix} {
   global extracted_fixes
   set block [ord::get_db_block]
@@ -323,7 +324,7 @@ proc repair_extracted {stage margin} {
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
     if {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
-      split_tie [sta::sta_to_db_inst $inst] [sta::sta_to_db_net $net]
+      dict set ::tie_nets $name [list [sta::sta_to_db_inst $inst] [sta::sta_to_db_net $net]]
     } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind now]} {
       if {$now >= $size} {
         set size [expr {$now * 2}]
@@ -390,6 +391,12 @@ legalize
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
+
+# Tie cells are split last: a raw database edit ahead of the resizer's commands left every later
+# insert_buffer and repair_design of the round on EST-0104 (inconsistent parasitics state).
+dict for {name entry} $::tie_nets {
+  split_tie {*}$entry
+}
 legalize
 count_touched repaired
 
