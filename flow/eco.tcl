@@ -315,8 +315,13 @@ proc repair_extracted {stage margin} {
   }
   close $handle
 
+  # A cell swap ahead of the first inserted buffer left every later insert_buffer and resizer
+  # command of the session on EST-0104 (inconsistent parasitics state), so the buffers go in
+  # first. Where no buffer goes in, the parasitics are set up again as at the session's start.
   set scene [sta::find_scene slow]
   set fixed 0
+  set buffered 0
+  set resize {}
   dict for {name driver} $nets {
     set net [get_nets $name]
     set load [expr {[$net capacitance $scene max] * 1e12}]
@@ -325,18 +330,9 @@ proc repair_extracted {stage margin} {
     set master [get_property $inst ref_name]
     if {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
       dict set ::tie_nets $name [list [sta::sta_to_db_inst $inst] [sta::sta_to_db_net $net]]
+      incr fixed
     } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind now]} {
-      if {$now >= $size} {
-        set size [expr {$now * 2}]
-      }
-      if {$size > 16} {
-        puts "no stronger cell for [get_full_name $driver] ($master, [format %.0f [expr {$load * 1000}]] fF)"
-        continue
-      }
-      if {[catch {replace_cell $inst [lindex [get_lib_cells */sg13g2_${kind}_$size] 0]} message]} {
-        puts "not resized: [get_full_name $driver], $message"
-        continue
-      }
+      lappend resize [list $driver $inst $master $kind $now $size $load]
     } else {
       set iterm [sta::sta_to_db_pin $driver]
       lassign [$iterm getAvgXY] found x y
@@ -353,8 +349,31 @@ proc repair_extracted {stage margin} {
         puts "not buffered: $name, $message"
         continue
       }
+      incr buffered
+      incr fixed
+    }
+  }
+  foreach entry $resize {
+    lassign $entry driver inst master kind now size load
+    if {$now >= $size} {
+      set size [expr {$now * 2}]
+    }
+    if {$size > 16} {
+      puts "no stronger cell for [get_full_name $driver] ($master, [format %.0f [expr {$load * 1000}]] fF)"
+      continue
+    }
+    if {[catch {replace_cell $inst [lindex [get_lib_cells */sg13g2_${kind}_$size] 0]} message]} {
+      puts "not resized: [get_full_name $driver], $message"
+      continue
     }
     incr fixed
+  }
+  if {!$buffered && [llength $resize]} {
+    global start
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner ${start}_$corner.spef
+    }
   }
   figure ${stage}_extracted_nets_fixed $fixed
   figure ${stage}_clock_pins_over [dict size $clock_pins]
