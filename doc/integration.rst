@@ -13,7 +13,7 @@ straps and signal routing over the block on that layer.
 
 Every figure below names the run that produced it. The figures of the ECO
 revision come from a trial of the ECO scripts on the database of the closure
-run (flow at commit ``5ba04bb``, RTL frozen at ``ca3ec40``, runs/signoff.rst
+run (flow at commit ``5ba04bb``, RTL frozen at ``ca3ec40``, runs/signoff_closure.rst
 and runs/eco_closure_base.rst), not from a ``make signoff`` run of both
 revisions.
 
@@ -333,7 +333,7 @@ What was run
    * - run
      - revision
      - result
-   * - closure run, ``make signoff`` (runs/signoff.rst)
+   * - closure run, ``make signoff`` (runs/signoff_closure.rst)
      - ``palette_pkt``
      - SIGNOFF FAIL on slack, electrical, clocks and antenna
    * - ECO trial, ``make eco handoff``, ``make signoff-eco``,

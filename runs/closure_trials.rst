@@ -187,7 +187,7 @@ now uses that estimate and margin.
 Repair stage without buffering
 ------------------------------
 
-After the closure run (runs/signoff.rst), the repair stage ran again on that
+After the closure run (runs/signoff_closure.rst), the repair stage ran again on that
 run's detailed route, with its setup repair held to sizing, pin swaps,
 cloning and buffer removal, and with the flow's extraction scaling only the
 capacitance (1.12 and 0.88), as sign-off does. Its antenna rounds were still

@@ -2,7 +2,7 @@ ECO trial on the closure run's base
 ===================================
 
 The ECO scripts were run on a copy of the closure run's routed database (flow
-at ``5ba04bb``, RTL frozen at ``ca3ec40``, runs/signoff.rst) through the make
+at ``5ba04bb``, RTL frozen at ``ca3ec40``, runs/signoff_closure.rst) through the make
 targets that ``make signoff`` calls: ``make eco handoff``, then
 ``make signoff-eco`` and ``make check-eco``, with 4 flow threads and 4
 sign-off cores. ``BASE`` pointed at the copy, so no base stage ran, and the

@@ -13,7 +13,7 @@ trial_gate_copies,2026-12-20,4f76850 (rtl) uncommitted flow,cts,,,,,,,,gate copi
 trial_gate_copies_groute,2026-12-20,4f76850 (rtl) uncommitted flow,groute,-0.052,-0.109,-0.102,0,,,,656 pins over their slew limit after global route; 562 SCE pins of gate copies on the unrepaired scan enable tree; runs/closure_trials.rst
 trial_port_stages,2026-12-20,4f76850 (rtl) uncommitted flow,groute,-0.035,-0.035,-0.148,0,,,35095,interface pin stretches and port registers held beside their pins; electrical repair with scan_en and test_mode released; 4 slew violations at the second repair; register spread 0.867 ns; hold fast +0.060 after the fast-only session; runs/closure_trials.rst
 trial_repair,2026-12-20,4f76850 (rtl) uncommitted flow,repair,0.05,0.0,0.02,0,0 router,,,repair stage on the gate-copy trial's detailed route: setup -0.489 to +0.05 ns and hold -0.161 to +0.02 ns on the flow's extraction; slew 1011 to 50 pins; 920 nets routed again; antenna 0 after a diode and a buffer round; runs/closure_trials.rst
-closure_signoff,2026-12-20,ca3ec40 (rtl) 5ba04bb (flow),signoff,-0.913,-2.41,-0.008,0,0,920817,43418,make signoff with the repair stage; SIGNOFF FAIL on slack (counter carry chains; shift hold 8 ps) electrical (8 SRAM pins 0.641 ns) clocks (port skew 0.519 ns on 1 register) antenna (1 net); DRC LVS IR pass; routed utilization 53.30% over 52%; register spread 1.520 ns; 2861 hold buffers (5.06%); runs/signoff.rst
+closure_signoff,2026-12-20,ca3ec40 (rtl) 5ba04bb (flow),signoff,-0.913,-2.41,-0.008,0,0,920817,43418,make signoff with the repair stage; SIGNOFF FAIL on slack (counter carry chains; shift hold 8 ps) electrical (8 SRAM pins 0.641 ns) clocks (port skew 0.519 ns on 1 register) antenna (1 net); DRC LVS IR pass; routed utilization 53.30% over 52%; register spread 1.520 ns; 2861 hold buffers (5.06%); runs/signoff_closure.rst
 trial_repair_no_buffering,2026-12-20,ca3ec40 (rtl) repair stage of f453795 less its shift hold and alternating antenna rounds,repair,-0.11,-0.11,0.04,0,0 router,,,repair stage again on the closure run detailed route with setup repair by sizing swaps cloning and removal only; flow extraction scaled on capacitance only; antenna 0 after 3 rounds; 8 SRAM slew pins unchanged; sign-off not run; runs/closure_trials.rst
 trial_tree_root_nets,2026-12-20,ca3ec40 (rtl) uncommitted flow,cts,0.038,0.0,0.048,,,777432,,tree on the two root nets only with buf_4 leaves and one buf_4 below each gate copy; trunk every 200 um; 222 far-driven SRAM inputs buffered; spread 0.754 ns mean 2.974 ns on placement wires; 458 hold buffers; runs/closure_trials.rst
 run_e6b80da,2026-12-20,ca3ec40 (rtl) e6b80da (flow),droute (stopped),-0.342,-1.149,-0.208,0,,,,make signoff stopped in detailed routing: the fast-only hold pass at global route put seven delay cells on an SRAM read-enable path (-4.431 ns on a fresh route); register arrivals 2.124 to 3.549 ns on global-route wires; runs/closure_trials.rst
