@@ -264,10 +264,13 @@ signoff-power: $(BUILD)/4_pdn.odb
 	$(MAKE) power-sources CHECK_DB=$(BUILD)/4_pdn.odb
 	cp $(CHECK_OUT)/power_sources.toml signoff/$(TOP).power.toml
 
+# every check runs even when an earlier one fails
 own-checks: $(BUILD)/9_final.odb
+	status=0; \
 	$(MAKE) -k check-reset-domains signoff-checks scan-shift xcheck \
-	  XCHECK_NETLIST=$(BUILD)/9_final.v SCAN_NETLIST=$(BUILD)/9_final.v
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/9_final.odb $(UTILIZATION_MAX)
+	  XCHECK_NETLIST=$(BUILD)/9_final.v SCAN_NETLIST=$(BUILD)/9_final.v || status=1; \
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/9_final.odb $(UTILIZATION_MAX) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
