@@ -11,11 +11,11 @@ south. Signals route on Metal1 to Metal5, and the supply grid uses Metal5 and
 TopMetal1. TopMetal2 is left entirely to the chip, which runs its own supply
 straps and signal routing over the block on that layer.
 
-Every figure below names the run that produced it. The figures of the ECO
-revision come from a trial of the ECO scripts on the database of the closure
-run (flow at commit ``5ba04bb``, RTL frozen at ``ca3ec40``, runs/signoff_closure.rst
-and runs/eco_closure_base.rst), not from a ``make signoff`` run of both
-revisions.
+Every figure below names the run that produced it. Unless it says otherwise,
+it comes from the last sign-off run (runs/signoff.rst): the base revision
+built by ``make signoff`` on commit ``4362054`` and the ECO revision built
+on that base on commit ``4fb4227``, RTL frozen at ``ca3ec40``. Neither
+revision is signed off; what is open is listed at the end.
 
 Revisions
 ---------
@@ -175,7 +175,7 @@ Clocks and resets
 and enter on the east and south edges. The block contains its own clock trees,
 which the ECO keeps. The insertion delay from the clock port to the register
 clock pins at the slow corner was measured by ``make check-clock`` on the
-closure run's database with its extracted parasitics.
+base revision's database with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +187,19 @@ closure run's database with its extracted parasitics.
      - maximum
    * - ``clk_core``
      - 7,104
-     - 2.666 ns
-     - 3.348 ns
-     - 4.187 ns
+     - 2.468 ns
+     - 2.923 ns
+     - 4.153 ns
    * - ``clk_ring``
      - 125
-     - 0.993 ns
-     - 1.016 ns
-     - 1.184 ns
+     - 0.795 ns
+     - 0.823 ns
+     - 1.024 ns
 
-The SRAM clock pins are clocked 0.735 ns ahead of the register mean on
+The latest ``clk_core`` registers are the entries of the second video
+egress at the west edge, and 7 of them are port registers more than 0.5 ns
+from the mean, which sign-off fails (see Open items). The SRAM clock pins are
+clocked 0.615 ns ahead of the register mean on
 purpose (the plan, SRAM timing and the clock lead). They have no port path,
 so the chip does not see the lead.
 
@@ -232,25 +235,26 @@ include. ``make power-sources`` writes them again from a database, and
      - ``VDD``
      - ``VSS``
      - limit
-   * - ``palette_pkt``, closure run
-     - own estimate (240 mW, default activity)
-     - 34.1 mV (2.84%)
-     - 17.1 mV (1.42%)
+   * - ``palette_pkt``
+     - own estimate (195 mW, default activity)
+     - 36.5 mV (3.04%, over the limit)
+     - 16.4 mV (1.37%)
      - 3%
-   * - ``palette_pkt``, closure run
+   * - ``palette_pkt``
      - sign-off ``ir`` (workload power, typical)
-     - 2.54 mV (0.21%)
-     - not recorded
+     - 2.40 mV (0.20%)
+     - 1.54 mV (0.13%)
      - 3%
-   * - ``palette_pkt_eco``, ECO trial
+   * - ``palette_pkt_eco``
      - sign-off ``ir`` (workload power, typical)
-     - 2.53 mV (0.21%)
-     - 1.63 mV (0.14%)
+     - 2.38 mV (0.20%)
+     - 1.55 mV (0.13%)
      - 3%
 
 The own estimate uses OpenSTA's default switching activity instead of the
 workload, so it shows the strength of the grid and does not replace the
-sign-off figure.
+sign-off figure. Its worst point lies in the row north of the west macro
+column, where the clock tree's branch buffers were legalized side by side.
 
 Differences between the revisions
 ---------------------------------
@@ -267,62 +271,62 @@ pass that.
 .. list-table::
    :header-rows: 1
 
-   * - ECO-touched instances (ECO trial)
+   * - ECO-touched instances, by the ECO script's count
      - count
    * - added
-     - 420 (314 buffers and delay cells, 106 antenna diodes)
+     - 350 (293 buffers and delay cells, 57 antenna diodes)
    * - resized
-     - 211
+     - 219
    * - moved
-     - 81 (all of them resized)
+     - 90 (all of them resized)
    * - removed
      - 0
-   * - in all, of 43,433 base instances (limit 1,302)
-     - 631 (1.45%)
+   * - in all, of 40,158 base instances (limit 1,204)
+     - 569 (1.42%)
 
-Each revision is held to its own targets. The ECO trial's figures are those of
-its sign-off run, except the hold slack of each mode, which comes from the
-flow's own timing of the ECO on its extracted parasitics (sign-off passed
-hold in every mode and corner).
+Sign-off's count from its ``frozen`` figures, which ``make check-eco`` holds
+to 3%, is 602 (1.50%): 293 added, 219 resized and 90 moved. It counts the
+moved cells, which are resized ones, a second time, and leaves out the 57
+diodes.
+
+Each revision is held to its own targets.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``palette_pkt``, closure run
-     - ``palette_pkt_eco``, ECO trial
-   * - worst hold slack, ``func``, fast corner
-     - +0.035 ns (0.04 ns uncertainty)
-     - +0.049 ns (0.06 ns uncertainty)
-   * - worst hold slack, ``shift``, fast corner
-     - -0.008 ns
-     - +0.045 ns
+     - ``palette_pkt``
+     - ``palette_pkt_eco``
    * - worst setup slack, ``func``, slow corner
-     - -0.913 ns, 14 endpoints
-     - -0.918 ns, 12 endpoints
-   * - transition
-     - within 1.2 ns on every cell pin, 8 SRAM pins at 0.641 ns against
-       their own 0.595 ns
-     - 0.759 ns worst against 0.8 ns, every SRAM pin within its own limit
-   * - port-register skew, ``clk_core``
-     - 0.519 ns
-     - 0.527 ns
+     - +0.036 ns
+     - +0.191 ns
+   * - worst hold slack, ``func``, fast corner
+     - +0.019 ns (0.04 ns uncertainty)
+     - +0.039 ns (0.06 ns uncertainty)
+   * - worst hold slack, ``shift``, fast corner
+     - +0.019 ns
+     - +0.039 ns
+   * - transition at the slow corner
+     - 1.532 ns worst against 1.2 ns, 26 pins over (open)
+     - within 0.8 ns on every pin at every corner
+   * - port-register skew, ``clk_core``, slow corner
+     - 1.119 ns against 0.5 ns, 7 of 600 registers (open)
+     - 1.182 ns, the same 7 registers (open)
    * - hold-buffer area
-     - 5.06%
-     - 5.10%
+     - 1.85%
+     - 1.96%
    * - routed utilization
-     - 53.30%
-     - 53.46%
+     - 49.99%
+     - 50.14%
    * - power at the workload, typical
-     - 66.9 mW
-     - 67.0 mW
+     - 55.0 mW
+     - 55.1 mW
 
-The setup misses of both revisions are the same two event counters of
-``pkt_regs``, and the skew miss is the same port register, whose clock the
-ECO does not touch. A chip that moves from the base to the ECO revision
-takes the ECO's Liberty, netlist and SPEF, since the buffers on long nets and
-the hold delay cells change the delays inside the block. The ports' budgets
-and the pins are the same.
+The skew miss is the same in both revisions, on the clock tree that the ECO
+keeps. A chip that moves from the base to the ECO revision takes the ECO's
+Liberty, netlist and SPEF, since the buffers on long nets and the hold delay
+cells change the delays inside the block. The ports' budgets and the pins
+are the same.
 
 What was run
 ------------
@@ -333,28 +337,35 @@ What was run
    * - run
      - revision
      - result
-   * - closure run, ``make signoff`` (runs/signoff_closure.rst)
+   * - ``make signoff`` on ``4362054`` (runs/signoff.rst)
      - ``palette_pkt``
-     - SIGNOFF FAIL on slack, electrical, clocks and antenna
-   * - ECO trial, ``make eco handoff``, ``make signoff-eco``,
-       ``make check-eco`` (runs/eco_closure_base.rst)
+     - SIGNOFF FAIL on clocks (port-register skew) and on three pending
+       rows of the closure run that no longer failed; electrical open;
+       with the rows brought up to date, a run of the four affected checks
+       read antenna and slack PASS, clocks and electrical OPEN
+   * - ``make eco handoff``, ``make signoff-eco``, ``make check-eco`` on
+       ``4fb4227``, on that base (runs/signoff.rst)
      - ``palette_pkt_eco``
-     - SIGNOFF FAIL on placement (two resized cells in a placement
-       blockage, since fixed in the script), slack (setup of the base's
-       counters), clocks (the base's port-register skew) and record (no
-       recorded row), with DRC, LVS, IR drop, equivalence, electrical and
-       hold passed
-   * - ECO trial, ``make handoff``
+     - SIGNOFF FAIL on clocks alone (port-register skew); 29 checks passed, among them frozen (6 of 6), electrical at 0.8 ns, slack with 0.06 ns hold uncertainty, DRC, LVS and IR drop; ``make check-eco`` passed
+   * - ``make handoff`` in the same run
      - both
-     - every view written
-   * - ECO trial again with the placement fix, ``make eco`` and sign-off's
-       ``placement`` and ``frozen`` only
+     - every view written, with checksums in ``views.sha256``
+   * - ECO trial on the closure run's database (runs/eco_closure_base.rst)
      - ``palette_pkt_eco``
-     - both checks pass, and the flow's own timing shows two pins at 0.90 ns
-       and two ``shift`` hold endpoints at 0 ps
+     - the trial that set the ECO script's repair on extracted values
 
-The ECO revision has not been built by ``make signoff`` from a clean
-checkout, and the script with the placement fix has not been signed off. The
-typical Liberty views and SPEF were written but not compared with any other
-timing. No view was read back by a chip-level tool, and the abstract was not
-checked against the GDS.
+The ECO revision was not built by one ``make signoff`` of one commit from a
+clean checkout: the base was, and the ECO targets ran afterwards on its build
+at a later commit that changes no base input. The typical Liberty views and
+SPEF were written but not compared with any other timing. No view was read
+back by a chip-level tool, and the abstract was not checked against the GDS.
+
+Open items
+----------
+
+Both revisions miss the port-register skew: the entries of the second video
+egress at the west edge hang on a branch that runs from a clock buffer
+legalized north of the west macro column, 1.1 ns later than the mean at the
+slow corner. The base revision also misses the 1.2 ns transition limit on 26
+pins of 10 nets that its repair stage routed again. ``signoff/pending`` lists
+both with their figures.

@@ -403,3 +403,36 @@ tree stage now removes clock buffers without a load, and the buffers above
 them in turn (six on that run's tree database). The run went on in the same
 build folder from the tree stage, after the checkout had moved to
 ``4362054``, which changes only the tree stage and this record.
+
+Branch buffers moved to their fanout (trial after the sign-off run)
+-------------------------------------------------------------------
+
+After the sign-off run (runs/signoff.rst), one trial moved every tree buffer
+whose fanout's centre lay more than 300 um away to that centre, right after
+the tree was built and before the clock wires were cut (49 buffers), on the
+run's placement with 4 threads. Register arrivals on a fresh global route at
+the slow corner, against the run's own tree stage read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run's tree
+     - trial
+   * - register arrivals (min, mean, max)
+     - 2.372, 2.847, 4.320 ns
+     - 2.368, 2.924, 4.251 ns
+   * - ``u_egress.g_master[1].g_entry[1].keep_q[2]`` (worst port register at
+       sign-off)
+     - 3.778 ns (+0.93 ns from the mean)
+     - 3.311 ns (+0.39 ns)
+   * - spread on placement wires
+     - 1.017 ns
+     - 0.849 ns
+
+The west-edge port registers come within the 0.5 ns window on these wires.
+The latest registers on the global route are the corridor registers of the
+Ethernet pair (``u_reasm.pair_data_q[235]`` to ``[239]``), which the
+extracted sign-off run did not show as late, so the global-route figures are
+not a sign-off estimate. The change was not taken into the flow in this
+session, and no later stage ran on the trial.

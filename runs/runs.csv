@@ -18,3 +18,5 @@ trial_repair_no_buffering,2026-12-20,ca3ec40 (rtl) repair stage of f453795 less 
 trial_tree_root_nets,2026-12-20,ca3ec40 (rtl) uncommitted flow,cts,0.038,0.0,0.048,,,777432,,tree on the two root nets only with buf_4 leaves and one buf_4 below each gate copy; trunk every 200 um; 222 far-driven SRAM inputs buffered; spread 0.754 ns mean 2.974 ns on placement wires; 458 hold buffers; runs/closure_trials.rst
 run_e6b80da,2026-12-20,ca3ec40 (rtl) e6b80da (flow),droute (stopped),-0.342,-1.149,-0.208,0,,,,make signoff stopped in detailed routing: the fast-only hold pass at global route put seven delay cells on an SRAM read-enable path (-4.431 ns on a fresh route); register arrivals 2.124 to 3.549 ns on global-route wires; runs/closure_trials.rst
 run_9e9fb34,2026-12-20,ca3ec40 (rtl) 9e9fb34 (flow),droute (failed),-0.340,,-0.142,0,,,,global route met setup (+0.005 ns) before the second hold pass; detailed route stopped with DRT-0222 on five clock buffers left without a load; runs/closure_trials.rst
+signoff_4362054,2026-12-20,ca3ec40 (rtl) 4362054 (flow),signoff,0.036,0.0,0.019,0,0,794217,40143,make signoff of the base revision (continued in the build folder of the 9e9fb34 run from the tree stage); SIGNOFF FAIL on clocks (port skew 1.119 ns on 7 west-edge registers) and three stale pending rows; electrical open (26 pins up to 1.532 ns); DRC LVS IR antenna pass; utilization 49.99%; register spread 1.684 ns; hold buffers 1.85%; runs/signoff.rst
+signoff_eco_4fb4227,2026-12-20,ca3ec40 (rtl) 4fb4227 (eco on the 4362054 base),signoff,0.191,0.0,0.039,0,0,800014,40493,ECO revision by make eco handoff then make signoff-eco; SIGNOFF FAIL on clocks alone (port skew 1.182 ns on the base's 7 west-edge registers); frozen 6/6; transition within 0.8 ns; hold with 0.06 ns uncertainty met; 602 instances touched (1.50%); check-eco pass; runs/signoff.rst
