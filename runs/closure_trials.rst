@@ -436,3 +436,36 @@ Ethernet pair (``u_reasm.pair_data_q[235]`` to ``[239]``), which the
 extracted sign-off run did not show as late, so the global-route figures are
 not a sign-off estimate. The change was not taken into the flow in this
 session, and no later stage ran on the trial.
+
+Second repair round on the base (trial after the sign-off run)
+---------------------------------------------------------------
+
+The ECO script (``flow/eco.tcl`` of ``4fb4227``) ran once more on the base
+revision's final database with the base's own constraints
+(``constraints/palette_pkt_func.sdc``: 1.2 ns, 0.04 ns), 6 threads, into a
+scratch folder, and its result was extracted by ``flow/extract.tcl``. The
+round started from the 26 pins over 1.2 ns that sign-off had found, mended
+14 nets on their extracted values (drivers resized or buffered), touched 35
+cells (24 added, 3 resized, 8 diodes) and routed the changed nets again
+with no antenna violation left, in 821 s. On its own extraction at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - after the trial round
+   * - pins over 1.2 ns
+     - 26 (sign-off)
+     - 0
+   * - worst setup slack
+     - +0.036 ns (sign-off)
+     - +0.05 ns
+   * - worst hold slack
+     - +0.165 ns (sign-off)
+     - +0.18 ns
+
+This is the fix for the base's open transition item: a repair round on
+extracted values after the repair stage. It is not yet a stage of the base
+flow, and sign-off did not run on the trial's result.
