@@ -38,7 +38,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 .DEFAULT_GOAL := all
 
-.PHONY: ci all synth floorplan scan pdn place cts groute droute repair final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
+.PHONY: ci all synth floorplan scan pdn place cts groute droute repair repair2 final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
 
 all: report
 
@@ -51,6 +51,7 @@ cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 droute: $(BUILD)/8_route.odb
 repair: $(BUILD)/8_repair.odb
+repair2: $(BUILD)/8_repair2.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 report: $(REPORTS)/timing.txt
@@ -68,7 +69,8 @@ KEY_cts := $(BUILD)/5_place.odb flow/cts.tcl flow/sram_clock.tcl $(SETUP) $(SDC_
 KEY_groute := $(BUILD)/6_cts.odb flow/groute.tcl flow/sram_clock.tcl flow/groute_fast.tcl $(SETUP) $(SDC_FUNC)
 KEY_droute := $(BUILD)/7_groute.odb flow/droute.tcl $(SETUP) $(SDC_FUNC)
 KEY_repair := $(BUILD)/8_route.odb flow/extract.tcl flow/repair.tcl $(SETUP) $(SDC_FUNC)
-KEY_final := $(BUILD)/8_repair.odb flow/final.tcl $(SETUP) $(SDC_FUNC)
+KEY_repair2 := $(BUILD)/8_repair.odb flow/extract.tcl flow/eco.tcl $(SETUP) $(SDC_FUNC)
+KEY_final := $(BUILD)/8_repair2.odb flow/final.tcl $(SETUP) $(SDC_FUNC)
 KEY_gds := $(BUILD)/9_final.odb
 KEY_report := $(BUILD)/5_place.odb flow/report.tcl $(SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 
@@ -81,7 +83,8 @@ $(KEYS)/groute.key: $(BUILD)/6_cts.odb
 $(KEYS)/report.key: $(BUILD)/5_place.odb
 $(KEYS)/droute.key: $(BUILD)/7_groute.odb
 $(KEYS)/repair.key: $(BUILD)/8_route.odb
-$(KEYS)/final.key: $(BUILD)/8_repair.odb
+$(KEYS)/repair2.key: $(BUILD)/8_repair.odb
+$(KEYS)/final.key: $(BUILD)/8_repair2.odb
 $(KEYS)/gds.key: $(BUILD)/9_final.odb
 
 $(KEYS)/%.key: FORCE
@@ -127,6 +130,19 @@ $(BUILD)/8_route.odb: $(KEYS)/droute.key
 $(BUILD)/8_repair.odb: $(KEYS)/repair.key
 	$(call stage,extract_route,env STAGE=8_route $(OPENROAD) -no_init -exit flow/extract.tcl)
 	$(call stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
+
+# A second repair round on the repair stage's extracted wires. The repair stage buffers a net for
+# a wire estimated from its pins, and the nets that it routes again can detour around the macros:
+# on 4362054, 26 pins on 10 such nets came out over 1.2 ns at sign-off. The ECO's round
+# (flow/eco.tcl) runs here with the base's own constraints: drivers of nets within 10% of the
+# transition limit on extracted values are resized or buffered, hold is repaired at both corners,
+# unchanged cells stay locked, and only the changed nets are routed again. Its cells are counted
+# against the repair stage's database (REFERENCE). In a trial on the base of 4362054 it cleared
+# all 26 pins and touched 35 cells (runs/closure_trials.rst).
+$(BUILD)/8_repair2.odb: $(KEYS)/repair2.key
+	$(call stage,extract_repair,env STAGE=8_repair $(OPENROAD) -no_init -exit flow/extract.tcl)
+	$(call stage,repair2,env BASE=$(BUILD) START=$(BUILD)/8_repair RESULT=8_repair2 REFERENCE=$(BUILD)/8_repair.odb \
+	  SDC_ECO_FUNC=$(SDC_FUNC) $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(BUILD)/9_final.odb: $(KEYS)/final.key
 	$(call stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
@@ -250,10 +266,16 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 
 # Both revisions are signed off and checked even when the base's verdict is FAIL, since the ECO
 # starts from whatever routed base there is. A failed ECO build skips only the ECO's sign-off.
+# The base's sign-off runs beside the ECO's build and the hand-off views, which read only the
+# base's routed views, on 7 cores next to the flow's 8 threads; its output is logged and shown
+# once it ends, and the ECO's sign-off starts after it, so the two never record at once.
+BASE_SIGNOFF_CORES ?= 7
 signoff: $(BUILD)/9_final.gds
-	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
-	if $(MAKE) eco handoff; then $(MAKE) signoff-eco || status=1; \
+	status=0; mkdir -p $(LOGS); \
+	signoff run signoff/$(TOP).toml -j $(BASE_SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & base=$$!; \
+	$(MAKE) eco handoff; built=$$?; \
+	wait $$base || status=1; cat $(LOGS)/signoff.log; \
+	if [ $$built = 0 ]; then $(MAKE) signoff-eco || status=1; \
 	else echo "the ECO revision or the hand-off views were not built"; status=1; fi; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -k check-eco || status=1; \

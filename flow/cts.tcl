@@ -200,6 +200,51 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# The builder places some branch buffers far from the sinks that they drive: the branch to the
+# west-edge video egress ran from a buffer in the west macro column, legalized north of it, then
+# through four repeaters (1.56 ns), and those port registers arrived 1.1 ns after the mean at
+# sign-off on 4362054. Every tree buffer whose loads' centre lies over 300 um from it moves to
+# that centre before the wires are cut; in a trial on that run's placement 49 buffers moved and
+# the worst port register came from 0.93 to 0.39 ns after the mean on a global route
+# (runs/closure_trials.rst).
+proc move_branches_to_loads {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {!$loads} continue
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+    lassign [$inst getLocation] now_x now_y
+    if {abs($x - $now_x) + abs($y - $now_y) > $reach} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "branch buffers moved to their loads: [move_branches_to_loads 300]"
+detailed_placement
+estimate_parasitics -placement
+
 # Branch buffers whose place lies in a macro column are legalized beyond it, up to 850 um from
 # their leaves, and the resizer's own limit (1,471 um) leaves those wires alone. Clock wires are
 # cut at 500 um before the branches are balanced.

@@ -9,9 +9,12 @@ proc place_of {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
-# every cell of the base revision, fill aside, against which the ECO is counted in every round
+# every cell of the reference, fill aside, against which the round is counted: the base
+# revision's final database for the ECO, the repair stage's database when the base flow runs this
+# script as its own second repair round (REFERENCE)
+set reference [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "$base/9_final.odb"}]
 set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $base/9_final.odb
+odb::read_db $base_db $reference
 set cells_base {}
 foreach inst [[[$base_db getChip] getBlock] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue

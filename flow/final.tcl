@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/8_repair.odb
+read_db $out/8_repair2.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
