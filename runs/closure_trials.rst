@@ -469,3 +469,27 @@ corner:
 This is the fix for the base's open transition item: a repair round on
 extracted values after the repair stage. It is not yet a stage of the base
 flow, and sign-off did not run on the trial's result.
+
+Both fixes as flow stages (commit ``143a1ba``)
+-----------------------------------------------
+
+The two trials above became flow steps: ``flow/cts.tcl`` moves every tree
+buffer whose loads' centre lies over 300 um away to that centre right after
+the tree is built, and the base flow runs ``flow/eco.tcl`` with its own
+constraints as the stage ``repair2`` after ``repair`` (cells counted
+against ``8_repair.odb``). Before the full run reached them, each was run
+from the databases of the run on ``4362054`` with 3 threads into a scratch
+folder:
+
+* The tree stage of ``143a1ba`` on that run's placement (the full run's
+  placement was byte-identical) moved 49 buffers and gave the same figures
+  as the trial above at every line of its log that reports the tree
+  (free-register mean 2.922 ns, 616 gates).
+* ``repair2`` on that run's ``8_repair.odb`` and its extraction started from
+  the same 26 pins over 1.2 ns, repaired 12 nets in the first and 2 in the
+  second pass on extracted values, touched 35 cells (24 buffers, 3 resized,
+  8 diodes), routed 51 nets again with one antenna round and no violation
+  left, in 1,322 s. Its own figures at the start: setup +0.036 ns, hold
+  +0.165 ns slow and +0.019 ns fast, the same as that run's sign-off.
+
+The figures of the full run are in runs/signoff.rst.
