@@ -568,6 +568,250 @@ foreach entry [buffer_leads $register_mean] {
 }
 close $handle
 
+# Port registers at the die's edges hang on the far ends of the builder's tree, whose levels run
+# back and forth along the centre row: on the routed wires of 143a1ba the west egress's count and
+# keep registers arrived 0.52 to 0.68 ns after the register mean, against sign-off's window of
+# 0.5 ns, while reading only +0.34 ns on placement wires. On this stage's global route, the cell
+# that clocks each late port register (its leaf buffer, or its clock gate) gets an express branch:
+# buf_16 repeaters every 300 um on a straight route from the ancestor in its own branch whose
+# arrival plus the repeaters' delay (0.45 ps a micron, as on the trunk) comes nearest the
+# mean. Port registers more than 0.15 ns after the mean on this route get one: in a trial, a
+# register at +0.25 ns here read +0.50 ns once extracted, where global-route estimates of the far
+# branches ran up to 0.4 ns high. The next stage routes and repairs hold on the new branches.
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![string match clk_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      lappend pins $clock
+    }
+  }
+  return $pins
+}
+
+# the pin that an express branch drives: the input of the register's leaf buffer, or the clock
+# pin of its gate, whose own buffer stays
+proc express_sink {register_pin} {
+  set driver [driver_of [$register_pin getNet]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[string match clock_gate_buffer_* [$inst getName]]} {
+    set above [driver_of [[input_of $inst] getNet]]
+    if {$above eq ""} {
+      return ""
+    }
+    set inst [$above getInst]
+  }
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [input_of $inst]
+}
+
+# macro areas with their halos, where a repeater would be legalized far from its route
+set macro_areas {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set grow [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+  lappend macro_areas [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+
+proc in_macro_area {x y} {
+  foreach area $::macro_areas {
+    lassign $area left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# repeater places every 300 um from (x, y) towards the sink, across first or along first,
+# whichever puts fewer of them in a macro area
+proc express_route {x y sink_x sink_y count} {
+  set step [expr {300 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best ""
+  foreach order {across along} {
+    set places {}
+    set blocked 0
+    for {set i 0} {$i < $count} {incr i} {
+      set walked [expr {$i * $step}]
+      set first [expr {$order eq "across" ? abs($sink_x - $x) : abs($sink_y - $y)}]
+      set rest [expr {max(0, $walked - $first)}]
+      set walked [expr {min($walked, $first)}]
+      set dx [expr {$sink_x > $x ? 1 : -1}]
+      set dy [expr {$sink_y > $y ? 1 : -1}]
+      if {$order eq "across"} {
+        set place [list [expr {$x + $dx * $walked}] [expr {$y + $dy * $rest}]]
+      } else {
+        set place [list [expr {$x + $dx * $rest}] [expr {$y + $dy * $walked}]]
+      }
+      incr blocked [in_macro_area {*}$place]
+      lappend places $place
+    }
+    if {$best eq "" || $blocked < [lindex $best 0]} {
+      set best [list $blocked $places]
+    }
+  }
+  return $best
+}
+
+# The ancestor of a group's first sink whose arrival plus the repeaters' delay to the group's
+# centre comes nearest the group's target, on a net with room under the fanout limit of 8. Each
+# ancestor takes at most two branches: in a trial without that limit, six branches on one net
+# made its buffer, and every register below it, 0.2 ns later.
+proc plan_express {sink sink_x sink_y target} {
+  global express_taps
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set net [$sink getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set above [$driver getInst]
+    lassign [centre_of $above] x y
+    set length [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+    set planned [expr {[dict exists $express_taps [$net getName]] ? [dict get $express_taps [$net getName]] : 0}]
+    if {$net ne [$sink getNet] && $planned < 2 && [$net getITermCount] + $planned < 8} {
+      set estimate [expr {[iterm_arrival $driver] + 0.00045 * $length + 0.05}]
+      if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $estimate $x $y $length]
+      }
+    }
+    set input [input_of $above]
+    if {$input eq "" || [$input getNet] eq "NULL" || [$input getNet] eq $net} break
+    set net [$input getNet]
+  }
+  if {$best eq "" || [lindex $best 1] >= [iterm_arrival $sink] - 0.05} {
+    return ""
+  }
+  dict incr express_taps [[lindex $best 0] getName]
+  return $best
+}
+
+proc build_express {sinks sink_x sink_y plan index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  lassign $plan tap estimate x y length
+  set count [expr {max(1, int(ceil($length / 300.0)))}]
+  lassign [express_route $x $y $sink_x $sink_y $count] blocked places
+  set source $tap
+  set i 0
+  foreach place $places {
+    lassign $place buffer_x buffer_y
+    set buffer [odb::dbInst_create $block $master express_clock_${index}_$i]
+    set drive [odb::dbNet_create $block express_clock_net_${index}_$i]
+    $drive setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $drive
+    $buffer setLocation [expr {$buffer_x - [$master getWidth] / 2}] [expr {$buffer_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set source $drive
+    incr i
+  }
+  foreach sink $sinks {
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect $source
+    remove_dead_branch $old
+  }
+  puts [format "express branch %d: %s from %s, %.0f um, %d repeaters (%d in a macro area), %.3f ns estimated at the sinks" \
+    $index [join [lmap sink $sinks {[$sink getInst] getName}] ", "] [$tap getName] $length $count $blocked $estimate]
+  return $count
+}
+
+# Late port registers by the cell that clocks them; each sink aims at the mean less the delay
+# from it to its latest register. Every branch is planned on this route's timing before any is
+# built.
+set port_mean [mean_clock_arrival clk_core slow]
+set express_sinks {}
+foreach pin [port_register_clock_pins] {
+  # registers of the ring's clock have their own mean and stand near it
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [$pin getName]] vertices] 0] rise]
+  if {![dict exists $arrivals clk_core slow]} continue
+  set arrival [iterm_arrival $pin]
+  if {$arrival <= $port_mean + 0.15} continue
+  set sink [express_sink $pin]
+  if {$sink eq ""} continue
+  set below [expr {$arrival - [iterm_arrival $sink]}]
+  if {![dict exists $express_sinks [$sink getName]] || [lindex [dict get $express_sinks [$sink getName]] 1] < $below} {
+    dict set express_sinks [$sink getName] [list $sink $below $arrival]
+  }
+}
+# Sinks within 200 um of the latest one left share its branch, up to seven on its last repeater.
+set express_taps {}
+set express_plans {}
+set express_left [lsort -real -decreasing -index 2 [dict values $express_sinks]]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+while {[llength $express_left]} {
+  lassign [lindex $express_left 0] first
+  lassign [centre_of [$first getInst]] first_x first_y
+  set group {}
+  set rest {}
+  foreach entry $express_left {
+    lassign $entry sink below arrival
+    lassign [centre_of [$sink getInst]] x y
+    if {[llength $group] < 7 && abs($x - $first_x) + abs($y - $first_y) <= 200 * $dbu} {
+      lappend group $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set express_left $rest
+  set sum_x 0
+  set sum_y 0
+  set target 0.0
+  foreach entry $group {
+    lassign $entry sink below arrival
+    lassign [centre_of [$sink getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    set target [expr {$target + $port_mean - $below}]
+  }
+  set size [llength $group]
+  set centre_x [expr {$sum_x / $size}]
+  set centre_y [expr {$sum_y / $size}]
+  set plan [plan_express $first $centre_x $centre_y [expr {$target / $size}]]
+  if {$plan eq ""} {
+    puts [format "no express branch for %s (latest register %.3f ns after the mean)" [$first getName] \
+      [expr {[lindex $group 0 2] - $port_mean}]]
+    continue
+  }
+  lappend express_plans [list [lmap entry $group {lindex $entry 0}] $centre_x $centre_y $plan]
+}
+set express_buffers 0
+set express_index 0
+foreach entry $express_plans {
+  incr express_buffers [build_express {*}$entry [incr express_index]]
+}
+puts "express branches to late port registers: [llength $express_plans] for [dict size $express_sinks] sinks, $express_buffers repeaters"
+detailed_placement
+
 # Gate moves and SRAM joins leave some of the buffers that cut long wires with nothing to drive,
 # and the detailed router stops on their pins (DRT-0222). They go, and the buffers above them
 # in turn.
