@@ -336,6 +336,22 @@ than 150 um from it, they get a buffer beside them and the leaf becomes
 later legalizations (up to 170 um of movement in the trials) keep the skew
 that hold repair has met.
 
+The builder also leaves some branch buffers far from the loads that they
+drive, and its levels run back and forth along the centre row. Right after
+the tree is built, every tree buffer whose loads' centre lies over 300 um
+away moves to that centre. The port registers stand by the pins, at the
+die's edges, so they hang on the far ends of the tree: in the run on
+``4362054`` the west egress registers arrived 1.1 ns after the mean, and on
+``143a1ba`` (with the buffers moved) still 0.68 ns after it on the routed
+wires. The tree stage therefore measures the port registers on its global
+route, and the cell that clocks each one more than 0.15 ns after the mean
+(its leaf buffer or clock gate) is fed by an express branch: ``sg13g2_buf_16``
+repeaters every 300 um on a straight route from the ancestor in its own
+branch whose arrival, plus 0.45 ps a micron for the repeaters (the trunk's
+figure), comes nearest the mean. Sinks within 200 um share a branch, and an
+ancestor takes at most two, since six branches on one net made its buffer
+0.2 ns later in a trial.
+
 The tree is built with the SRAM clock pins off the net, since the tree
 builder would give them a tree of their own and hang the clock gates on it.
 Each buffer pair and each single-port macro then gets a clock buffer of its
@@ -387,6 +403,12 @@ stage adds:
      - electrical limits with 30% margin, setup 0.08 ns by sizing, pin swaps,
        cloning and buffer removal only, hold 0.05 ns at both corners and in
        the shift mode; only the changed nets are routed again
+   * - second round after detailed routing (``repair2``)
+     - extracted again, as above
+     - drivers of nets within 10% of the transition limit on their extracted
+       wires resized or buffered, electrical limits with 20% margin, the
+       extracted check once more, hold 0.05 ns at both corners and in shift;
+       unchanged cells locked, only the changed nets routed again
 
 The resizer leaves a net under case analysis alone, and ``scan_en`` and
 ``test_mode`` are held at 0 in ``func``, so every electrical repair lifts that
@@ -399,6 +421,13 @@ and a net that the resizer changes is estimated from its pins. With the
 extracted parasitics alone, the resizer took a changed net as bare. An
 estimate from the global route stopped the resizer on nets that had gained
 diodes after their route.
+
+The first round estimates a net that it changes from its pins, and the nets
+that it routes again can detour around the macros: on ``4362054``, 26 pins
+on 10 such nets came out over 1.2 ns at sign-off. The second round is the
+ECO revision's own script (``flow/eco.tcl``) run with the base's
+constraints, which reads those detours from the new extraction; it counts
+its cells against the first round's database.
 
 Antenna diodes go in at global route and in two rounds after detailed
 routing. A gate that a long single-layer run still breaks after that gets a
