@@ -402,6 +402,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# Setup on the extracted wires, by sizing, pin swaps and cloning as in the repair stage. That
+# stage's estimate of the nets that it routed again read setup 0.1 ns better than their
+# extraction on 149ab49 (+0.075 against -0.020 ns), and one path then missed by 0.02 ns. Hold
+# repair below keeps the setup slack that this leaves.
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffering
+legalize
+
 # whatever the resizer left on the extracted values
 repair_extracted second 0.1
 legalize
