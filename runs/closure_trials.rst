@@ -493,3 +493,39 @@ folder:
   +0.165 ns slow and +0.019 ns fast, the same as that run's sign-off.
 
 The figures of the full run are in runs/signoff.rst.
+
+Run on 143a1ba: branch buffers moved, second repair round
+---------------------------------------------------------
+
+``make signoff THREADS=8`` on a clean checkout of ``143a1ba`` (run
+directory of its own, 8 flow threads, base sign-off on 7 cores beside the
+ECO build). Base flow 4,165 s (tree 260, global route 390, detailed route
+1,437, repair 1,366, second repair round 672, final 48).
+
+Base revision: SIGNOFF FAIL (26 checks passing, DRC, LVS, IR, antenna and
+equivalence among them):
+
+* electrical: no pin over any limit; the check failed only on the pending
+  row of the last run's 26 slew pins, under which nothing failed any more.
+  The second repair round started from 27 pins over 1.2 ns on its own
+  extraction and touched 30 cells.
+* slack: setup -0.023 ns at the slow corner on 2 of 15,793 endpoints,
+  ``vid0_tready`` to ``u_egress.g_master[0].out_data_q[11]``. The path
+  holds two delay cells of the hold repair (0.64 and 0.67 ns), one right
+  behind the input port, which every path from that port shares.
+* clocks: port-register skew 0.673 ns against 0.5 ns on 5 of 600 port
+  registers, worst ``u_egress.g_master[1].count_q[1]`` at 3.633 ns against
+  a mean of 2.960 ns (1.119 ns on 7 registers in the run before).
+
+The flow's own figures agreed: setup -0.027 ns at the start of the second
+round on its extraction, which repairs transition and hold but not setup.
+The ECO revision on this base failed the same setup path (-0.019 ns) and
+port-register skew (0.647 ns on 4 registers), with 576 instances touched.
+
+The clock trace of ``count_q[0]`` on the routed wires shows the cause of the
+remaining skew: from the root buffer at the die's centre its branch runs
+through the builder's levels 1 to 6, which step back and forth along the
+centre row between x = 566 and 1,032 um (1.3 ns for no net distance), before
+it turns south-west (2.587 ns at level 6, 3.640 ns at the registers). A
+straight buffered route from the centre to those registers would take about
+0.45 ps a micron. That led to the express branches of ``149ab49``.
