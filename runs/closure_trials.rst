@@ -499,8 +499,9 @@ Run on 143a1ba: branch buffers moved, second repair round
 
 ``make signoff THREADS=8`` on a clean checkout of ``143a1ba`` (run
 directory of its own, 8 flow threads, base sign-off on 7 cores beside the
-ECO build). Base flow 4,165 s (tree 260, global route 390, detailed route
-1,437, repair 1,366, second repair round 672, final 48).
+ECO build). Base flow 4,679 s by its stage records (placement 410, tree 260, global
+route 390, detailed route 1,437, repair 1,366, second repair round 672,
+final and GDS 57).
 
 Base revision: SIGNOFF FAIL (26 checks passing, DRC, LVS, IR, antenna and
 equivalence among them):
