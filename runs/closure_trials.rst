@@ -521,7 +521,12 @@ equivalence among them):
 The flow's own figures agreed: setup -0.027 ns at the start of the second
 round on its extraction, which repairs transition and hold but not setup.
 The ECO revision on this base failed the same setup path (-0.019 ns) and
-port-register skew (0.647 ns on 4 registers), with 576 instances touched.
+port-register skew (0.647 ns on 4 registers); everything else passed,
+frozen 6 of 6 among it, and ``check-eco`` counted 587 touched instances
+(1.45%). Own checks: register spread 1.352 ns (2.510 to 3.862 ns) against
+the plan's 1.0 ns, IR estimate with default activity 3.04% on VDD (the same
+36.5 mV as before), everything else passing; utilization 50.09%, hold
+buffers 2.38%.
 
 The clock trace of ``count_q[0]`` on the routed wires shows the cause of the
 remaining skew: from the root buffer at the die's centre its branch runs
