@@ -33,12 +33,8 @@ $(ECO_BUILD)/%: REPORTS := $(ECO_BUILD)/reports
 
 # Each round repairs, reroutes and writes its routed views in one session, as the incremental
 # route needs, and the extraction runs in a session of its own, since it drops the router's metal
-# patches. The first round's estimates miss the detours of long nets, so later rounds repair
-# what their extracted wires still show; a round with nothing to repair changes no wire. The
-# last round's own changes are seen by no extraction before sign-off: on c632876 the resizer's
-# fanout repair in the second round put an sg13g2_buf_1 on a 300 um net to an SRAM input buffer,
-# which read 1.55 ns of slew and -0.229 ns of setup at sign-off. A third round repairs what the
-# second left.
+# patches. The first round's estimates miss the detours of long nets, so a second round repairs
+# what its extracted wires still show; a round with nothing to repair changes no wire.
 $(ECO_BUILD)/eco_1.odb: $(ECO_KEYS)/eco.key
 	$(call stage,eco_1,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(BASE)/9_final RESULT=eco_1 SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
 	  $(OPENROAD) -no_init -exit flow/eco.tcl)
@@ -46,18 +42,10 @@ $(ECO_BUILD)/eco_1.odb: $(ECO_KEYS)/eco.key
 $(ECO_BUILD)/eco_1_slow.spef: $(ECO_BUILD)/eco_1.odb flow/extract.tcl
 	$(call stage,eco_1_extract,env OUT=$(ECO_BUILD) STAGE=eco_1 $(OPENROAD) -no_init -exit flow/extract.tcl)
 
-$(ECO_BUILD)/eco_2.odb: $(ECO_BUILD)/eco_1_slow.spef
-	$(call stage,eco_2,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(ECO_BUILD)/eco_1 RESULT=eco_2 SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/eco_1_slow.spef
+	$(call stage,eco_2,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(ECO_BUILD)/eco_1 RESULT=9_final SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
 	  $(OPENROAD) -no_init -exit flow/eco.tcl)
-
-$(ECO_BUILD)/eco_2_slow.spef: $(ECO_BUILD)/eco_2.odb flow/extract.tcl
-	$(call stage,eco_2_extract,env OUT=$(ECO_BUILD) STAGE=eco_2 $(OPENROAD) -no_init -exit flow/extract.tcl)
-
-$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/eco_2_slow.spef
-	$(call stage,eco_3,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(ECO_BUILD)/eco_2 RESULT=9_final SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl)
-	@cat $(ECO_BUILD)/reports/eco_1_summary.txt $(ECO_BUILD)/reports/eco_2_summary.txt $(ECO_BUILD)/reports/9_final_summary.txt \
-	  | grep -E '_cells_|_slew_|_hold_wns|_extracted_|_clock_pins_|elapsed'
+	@cat $(ECO_BUILD)/reports/eco_1_summary.txt $(ECO_BUILD)/reports/9_final_summary.txt | grep -E '_cells_|_slew_|_hold_wns|_extracted_|_clock_pins_|elapsed'
 
 $(ECO_BUILD)/9_final.v $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.sdc: $(ECO_BUILD)/9_final.odb ;
 
