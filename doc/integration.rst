@@ -12,10 +12,12 @@ TopMetal1. TopMetal2 is left entirely to the chip, which runs its own supply
 straps and signal routing over the block on that layer.
 
 Every figure below names the run that produced it. Unless it says otherwise,
-it comes from the last sign-off run (runs/signoff.rst): the base revision
-built by ``make signoff`` on commit ``4362054`` and the ECO revision built
-on that base on commit ``4fb4227``, RTL frozen at ``ca3ec40``. Neither
-revision is signed off; what is open is listed at the end.
+it comes from the last sign-off run (runs/signoff.rst): ``make signoff``
+with the base revision's stages through ``repair`` on commit ``149ab49``
+and the rest, the ECO revision among it, on ``c632876`` in the same build
+folder, RTL frozen at ``ca3ec40``. The base revision is signed off; the ECO
+revision is not, and what is open is listed at the end. Figures from the
+runs before (``4362054``, ``4fb4227``) are named as such.
 
 Revisions
 ---------
@@ -187,19 +189,21 @@ base revision's database with its extracted parasitics.
      - maximum
    * - ``clk_core``
      - 7,104
-     - 2.468 ns
-     - 2.923 ns
-     - 4.153 ns
+     - 2.510 ns
+     - 2.932 ns
+     - 3.845 ns
    * - ``clk_ring``
      - 125
-     - 0.795 ns
-     - 0.823 ns
-     - 1.024 ns
+     - 0.781 ns
+     - 0.809 ns
+     - 1.002 ns
 
-The latest ``clk_core`` registers are the entries of the second video
-egress at the west edge, and 7 of them are port registers more than 0.5 ns
-from the mean, which sign-off fails (see Open items). The SRAM clock pins are
-clocked 0.615 ns ahead of the register mean on
+The latest ``clk_core`` registers are the Ethernet pair's corridor
+registers inside the block, which have no port path. The port registers lie
+within -0.395 to +0.330 ns of the mean at the slow corner on the flow's
+extraction, and sign-off's ``clocks`` check found none over 0.5 ns at any
+corner: the budgets below may be taken from the mean. The SRAM clock pins are
+clocked 0.607 ns ahead of the register mean on
 purpose (the plan, SRAM timing and the clock lead). They have no port path,
 so the chip does not see the lead.
 
@@ -242,19 +246,19 @@ include. ``make power-sources`` writes them again from a database, and
      - 3%
    * - ``palette_pkt``
      - sign-off ``ir`` (workload power, typical)
-     - 2.40 mV (0.20%)
-     - 1.54 mV (0.13%)
+     - 1.81 mV (0.15%)
+     - 1.39 mV (0.12%)
      - 3%
    * - ``palette_pkt_eco``
      - sign-off ``ir`` (workload power, typical)
-     - 2.38 mV (0.20%)
-     - 1.55 mV (0.13%)
+     - passed (figure not kept; 2.38 mV, 0.20%, on ``4fb4227``)
+     - passed (1.55 mV, 0.13%, on ``4fb4227``)
      - 3%
 
 The own estimate uses OpenSTA's default switching activity instead of the
 workload, so it shows the strength of the grid and does not replace the
-sign-off figure. Its worst point lies in the row north of the west macro
-column, where the clock tree's branch buffers were legalized side by side.
+sign-off figure. Its worst point lies at x = 2,384, y = 412 um (36.5 mV at
+196 mW, the same figure as in the two runs before).
 
 Differences between the revisions
 ---------------------------------
@@ -274,20 +278,21 @@ pass that.
    * - ECO-touched instances, by the ECO script's count
      - count
    * - added
-     - 350 (293 buffers and delay cells, 57 antenna diodes)
+     - 352 (280 buffers and delay cells, 72 antenna diodes)
    * - resized
-     - 219
+     - 212
    * - moved
-     - 90 (all of them resized)
+     - 80 (all of them resized)
    * - removed
      - 0
-   * - in all, of 40,158 base instances (limit 1,204)
-     - 569 (1.42%)
+   * - in all, of 40,406 base instances (limit 1,212)
+     - 564 (1.40%)
 
-Sign-off's count from its ``frozen`` figures, which ``make check-eco`` holds
-to 3%, is 602 (1.50%): 293 added, 219 resized and 90 moved. It counts the
-moved cells, which are resized ones, a second time, and leaves out the 57
-diodes.
+These are the ECO script's figures on this run. Sign-off's count from its
+``frozen`` figures, which ``make check-eco`` holds to 3%, was not taken in
+this run; on ``4fb4227`` it was 602 (1.50%) against the script's 569, since
+it counts the moved cells, which are resized ones, a second time and leaves
+out the diodes.
 
 Each revision is held to its own targets.
 
@@ -298,32 +303,29 @@ Each revision is held to its own targets.
      - ``palette_pkt``
      - ``palette_pkt_eco``
    * - worst setup slack, ``func``, slow corner
-     - +0.036 ns
-     - +0.191 ns
+     - +0.090 ns
+     - -0.229 ns on 2 endpoints (open)
    * - worst hold slack, ``func``, fast corner
-     - +0.019 ns (0.04 ns uncertainty)
-     - +0.039 ns (0.06 ns uncertainty)
-   * - worst hold slack, ``shift``, fast corner
-     - +0.019 ns
-     - +0.039 ns
+     - +0.039 ns (0.04 ns uncertainty)
+     - met with 0.06 ns uncertainty (+0.049 ns on the flow's extraction)
    * - transition at the slow corner
-     - 1.532 ns worst against 1.2 ns, 26 pins over (open)
-     - within 0.8 ns on every pin at every corner
-   * - port-register skew, ``clk_core``, slow corner
-     - 1.119 ns against 0.5 ns, 7 of 600 registers (open)
-     - 1.182 ns, the same 7 registers (open)
+     - within 1.2 ns on every pin at every corner
+     - 1.552 ns worst against 0.8 ns, 20 pins over (open)
+   * - port-register skew, ``clk_core``
+     - within 0.5 ns at every corner
+     - within 0.5 ns at every corner, on the same tree
    * - hold-buffer area
-     - 1.85%
-     - 1.96%
+     - 2.25%
+     - not measured in this run
    * - routed utilization
-     - 49.99%
-     - 50.14%
+     - 50.12%
+     - not measured in this run
    * - power at the workload, typical
-     - 55.0 mW
-     - 55.1 mW
+     - 56.1 mW
+     - not kept
 
-The skew miss is the same in both revisions, on the clock tree that the ECO
-keeps. A chip that moves from the base to the ECO revision takes the ECO's
+The ECO's two misses lie on the nets to two SRAM input buffers that its
+resizer split and drove with ``sg13g2_buf_1``. A chip that moves from the base to the ECO revision takes the ECO's
 Liberty, netlist and SPEF, since the buffers on long nets and the hold delay
 cells change the delays inside the block. The ports' budgets and the pins
 are the same.
@@ -337,35 +339,39 @@ What was run
    * - run
      - revision
      - result
-   * - ``make signoff`` on ``4362054`` (runs/signoff.rst)
+   * - ``make signoff``: stages through ``repair`` on ``149ab49``, the rest on
+       ``c632876``, base sign-off repeated with the pending list of
+       ``9a62e79`` (runs/signoff.rst)
      - ``palette_pkt``
-     - SIGNOFF FAIL on clocks (port-register skew) and on three pending
-       rows of the closure run that no longer failed; electrical open;
-       with the rows brought up to date, a run of the four affected checks
-       read antenna and slack PASS, clocks and electrical OPEN
-   * - ``make eco handoff``, ``make signoff-eco``, ``make check-eco`` on
-       ``4fb4227``, on that base (runs/signoff.rst)
+     - SIGNOFF PASS (29 checks); the first run with the older pending list failed only on its two rows that no longer failed
+   * - ECO revision of ``c632876`` (two rounds) on that base
      - ``palette_pkt_eco``
-     - SIGNOFF FAIL on clocks alone (port-register skew); 29 checks passed, among them frozen (6 of 6), electrical at 0.8 ns, slack with 0.06 ns hold uncertainty, DRC, LVS and IR drop; ``make check-eco`` passed
+     - SIGNOFF FAIL on electrical (1.552 ns on 20 pins of one net that the
+       second round drove with ``sg13g2_buf_1``) and setup (-0.229 ns through
+       it); clocks, frozen and the rest passed
+   * - ``make eco handoff``, ``make signoff-eco``, ``make -k check-eco`` on
+       ``0eb0415`` (three rounds) on the same base
+     - ``palette_pkt_eco``
+     - not run to sign-off: the third round's own extraction read setup -0.468 ns and 19 pins over 0.8 ns, and the flow went back to two rounds
    * - ``make handoff`` in the same run
      - both
-     - every view written, with checksums in ``views.sha256``
-   * - ECO trial on the closure run's database (runs/eco_closure_base.rst)
-     - ``palette_pkt_eco``
-     - the trial that set the ECO script's repair on extracted values
+     - every view written, with checksums in ``views.sha256``; the ECO's
+       views were written again from the three-round database of
+       ``0eb0415``, which the flow no longer builds
 
-The ECO revision was not built by one ``make signoff`` of one commit from a
-clean checkout: the base was, and the ECO targets ran afterwards on its build
-at a later commit that changes no base input. The typical Liberty views and
-SPEF were written but not compared with any other timing. No view was read
-back by a chip-level tool, and the abstract was not checked against the GDS.
+Neither revision was built by one ``make signoff`` of one commit from a
+clean checkout in this run. The typical Liberty views and SPEF were written
+but not compared with any other timing. No view was read back by a
+chip-level tool, and the abstract was not checked against the GDS.
 
 Open items
 ----------
 
-Both revisions miss the port-register skew: the entries of the second video
-egress at the west edge hang on a branch that runs from a clock buffer
-legalized north of the west macro column, 1.1 ns later than the mean at the
-slow corner. The base revision also misses the 1.2 ns transition limit on 26
-pins of 10 nets that its repair stage routed again. ``signoff/pending`` lists
-both with their figures.
+The ECO revision misses the 0.8 ns transition limit on 20 pins (1.552 ns)
+and setup by 0.229 ns on the nets to the SRAM input buffers
+``sram_input_buffer_25`` and ``_34``, which its resizer drives with
+``sg13g2_buf_1``. Its DRC and ``make check-eco`` were not run on this run's
+database. The base revision's own checks miss the plan's register spread
+(1.335 ns against 1.0 ns) and the own IR estimate with default activity
+(3.04%); sign-off does not judge either. ``signoff/pending`` lists all of
+them with their figures.

@@ -21,3 +21,6 @@ run_9e9fb34,2026-12-20,ca3ec40 (rtl) 9e9fb34 (flow),droute (failed),-0.340,,-0.1
 signoff_4362054,2026-12-20,ca3ec40 (rtl) 4362054 (flow),signoff,0.036,0.0,0.019,0,0,794217,40143,make signoff of the base revision (continued in the build folder of the 9e9fb34 run from the tree stage); SIGNOFF FAIL on clocks (port skew 1.119 ns on 7 west-edge registers) and three stale pending rows; electrical open (26 pins up to 1.532 ns); DRC LVS IR antenna pass; utilization 49.99%; register spread 1.684 ns; hold buffers 1.85%; runs/signoff.rst
 signoff_eco_4fb4227,2026-12-20,ca3ec40 (rtl) 4fb4227 (eco on the 4362054 base),signoff,0.191,0.0,0.039,0,0,800014,40493,ECO revision by make eco handoff then make signoff-eco; SIGNOFF FAIL on clocks alone (port skew 1.182 ns on the base's 7 west-edge registers); frozen 6/6; transition within 0.8 ns; hold with 0.06 ns uncertainty met; 602 instances touched (1.50%); check-eco pass; runs/signoff.rst
 signoff_143a1ba,2026-12-21,ca3ec40 (rtl) 143a1ba (flow),signoff,-0.023,-0.038,0.052,0,0,798018,40384,make signoff on a clean checkout: branch clock buffers moved to their loads and the second repair round; SIGNOFF FAIL on setup (vid0_tready path with two hold delay cells) and a stale pending row; electrical met; port skew open at 0.673 ns on 5 registers; ECO revision failed the same setup path (-0.019 ns) and port skew (0.647 ns); 587 ECO-touched; runs/closure_trials.rst
+signoff_c632876,2026-12-21,ca3ec40 (rtl) 149ab49 (through repair) c632876 (from repair2),signoff,0.090,0.0,0.039,0,0,799387,40391,make signoff of the base with express clock branches and the second repair round with setup repair; SIGNOFF PASS on the repeated run with the pending list of 9a62e79 (the first failed only on two stale rows); port registers within the window; register spread 1.335 ns and own IR estimate 3.04% open; hold buffers 2.25%; utilization 50.12%; runs/signoff.rst
+eco_c632876,2026-12-21,ca3ec40 (rtl) c632876 (eco on the c632876 base),signoff,-0.229,-0.458,0.049,0,not run,,,ECO revision (two rounds) on the signed-off base; SIGNOFF FAIL on electrical (20 pins up to 1.552 ns on nets to SRAM input buffers driven by an sg13g2_buf_1 from the resizer's fanout repair) and setup through them; clocks frozen equiv LVS IR pass; 564 touched by the script's count; run stopped before DRC; runs/signoff.rst
+eco_0eb0415,2026-12-21,ca3ec40 (rtl) 0eb0415 (three ECO rounds),eco,-0.468,-1.549,0.052,0,not run,,,a third ECO round on the same base; its own extraction read setup -0.468 ns and 19 pins over 0.8 ns (two more sg13g2_buf_1 fanout buffers); sign-off stopped; reverted; runs/signoff.rst

@@ -3,7 +3,20 @@ palette_pkt,bench_cycles,5619
 palette_pkt,bench_downstream_gbps,8.767
 palette_pkt,bench_replay_window,16
 palette_pkt,bench_video_latency_cycles,8
-palette_pkt,synth_cells,36237
+palette_pkt,cell_area_um2,799387
+palette_pkt,core_area_um2,3.82254e+06
+palette_pkt,die_area_um2,3.89205e+06
+palette_pkt,die_aspect_ratio,2
+palette_pkt,excepted_endpoints,11736
+palette_pkt,exceptions,15
+palette_pkt,hold_slack_ns,0.038622
+palette_pkt,max_delays_ns,7.3
+palette_pkt,period_ns,7.3
+palette_pkt,power_mw,56.1107
+palette_pkt,setup_slack_ns,0.090202
+palette_pkt,synth_cells,36779
+palette_pkt,timed_endpoints,49470
+palette_pkt,wire_length_um,3.17406e+06
 palette_pkt_eco,bench_cycles,5619
 palette_pkt_eco,bench_downstream_gbps,8.767
 palette_pkt_eco,bench_replay_window,16

@@ -15,8 +15,8 @@ margin 0.08 ns, sizing, pin swaps and cloning). The checkout moved to it
 and ``make signoff`` went on in the same build folder: every stage through
 ``repair`` kept its result, since the content keys of its inputs had not
 changed, and the second repair round, the final views, the GDS, the base's
-sign-off, the ECO revision, the hand-off views, the ECO's sign-off and the
-own checks ran on ``c632876``.
+sign-off, the ECO revision, the hand-off views and the ECO's sign-off ran
+on ``c632876``. The own checks of the base ran by hand afterwards (below).
 
 The base's sign-off read the pending list of ``c632876`` and failed only on
 two of its rows, under which nothing failed any more (the base's slew and
@@ -62,13 +62,17 @@ machine, so they are longer than on an idle machine.
      - 978
    * - final views, extraction, GDS
      - 70
-   * - base sign-off (7 cores), each of the two runs
-     - about 2,500
+   * - base sign-off (7 cores), first run and repeated run
+     - about 2,610 and 2,450, DRC most of each
 
 Base revision
 -------------
 
-SIGNOFF_BASE_RESULT
+SIGNOFF PASS on the repeated run with the pending list of ``9a62e79``: 29
+checks passed (frozen, rebuilt, levels, faults and record not applicable),
+DRC in 2,446 s of the run. The first run, with the list of ``c632876``,
+failed only the pending rows of the base's slew and port skew, under which
+nothing failed any more; every check and figure was otherwise the same.
 
 .. list-table::
    :header-rows: 1
@@ -107,17 +111,17 @@ Clock tree, before and after
    * - mean register insertion
      - 2.923 ns
      - 2.960 ns
-     - CLOCK_MEAN
+     - 2.932 ns
      - at most 3.6 ns
    * - register spread
      - 1.684 ns
      - 1.352 ns
-     - CLOCK_SPREAD
+     - 1.335 ns (2.510 to 3.845)
      - at most 1.0 ns
    * - SRAM lead
      - 0.615 ns
      - 0.631 ns
-     - CLOCK_LEAD
+     - 0.607 ns
      - 0.6 to 0.9 ns
    * - port-register skew (sign-off, ``func``, slow)
      - 1.119 ns, 7 of 600 over 0.5 ns
@@ -136,14 +140,87 @@ the corridor registers of the Ethernet pair (``u_reasm.pair_addr_q``,
 ECO revision
 ------------
 
-SIGNOFF_ECO_RESULT
+The ECO revision of ``c632876`` ran two rounds on this base (1,472 s and
+748 s; 564 instances touched by the script's count). Its sign-off read
+clocks PASS (every port register within the window on the base's tree) and
+frozen, equivalence, LVS, IR and the rest PASS, but failed:
+
+* electrical: 20 pins over 0.8 ns at the slow corner, worst
+  ``sram_input_buffer_25/A`` and the diode beside it at 1.552 ns (0.930 ns
+  at typical);
+* slack: setup -0.229 ns at the slow corner on 2 endpoints,
+  ``u_egress.g_read[0].rd_slot_q[3]`` to ``u_reasm.u_vid0_hi`` ``B_MEN``,
+  through that net.
+
+The net is the one that ``place14879`` (``sg13g2_buf_4``) drives in the
+base, from (569, 1160) um to the SRAM input buffer at (594, 866) um and
+five gates. In the second round the resizer's fanout repair split it and
+drove it from a new ``fanout18657``, an ``sg13g2_buf_1``, sized on the
+wire estimated from the pins; no extraction saw the round's own changes
+before sign-off. Its DRC was not waited for: the run was stopped once
+those two checks had failed.
+
+Commit ``0eb0415`` gave the ECO a third round, which reads the second
+round's extraction (``scripts/eco.mk``), and ``make eco handoff`` ran again
+on it in the same build folder (the base was not rebuilt, since no input of
+a base stage changed). The third round repaired 2 nets on their extracted
+values (577 instances touched in all), and its own extraction then read
+setup -0.468 ns and 19 pins over 0.8 ns: the resizer had split the nets to
+the SRAM input buffers ``sram_input_buffer_25`` and ``_34`` again, with two
+more ``sg13g2_buf_1`` (``fanout18670``, ``fanout18671``, 1.48 ns at their own
+outputs). Its sign-off was stopped early, and commit ``f8f2c34`` takes the
+ECO back to two rounds, whose result is the one above.
+
+The ECO revision is not signed off. The fault lies in the resizer's fanout
+repair inside the ECO round (undersized ``sg13g2_buf_1`` on nets of about
+300 um, sized on a wire estimated from its pins), not in the number of
+rounds; the next step is to size the buffers that a round adds on their
+extracted load before the round ends, or to keep ``sg13g2_buf_1`` out of
+the ECO's repair (signoff/pending).
 
 Own checks
 ----------
 
-OWN_CHECKS_RESULT
+``make own-checks`` on the base (run by hand in the same build once the
+ECO was to be built again, since ``make signoff`` had been stopped with it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-routed``
+     - PASS: utilization 50.12% (799,387 um2 in 40,391 cells and
+       1,116,552 um2 of macros on 3.823 mm2), hold buffers 2.25% (1,106)
+   * - ``check-clock``
+     - FAIL on the register spread (1.335 ns against 1.0 ns); insertion
+       2.932 ns and SRAM lead 0.607 ns pass
+   * - ``check-hold-endpoints``
+     - PASS: ECO estimate of 62 cells against a budget of 1,212 (no hold
+       endpoint within 20 ps at either corner; 240 pins over 0.8 ns on 62
+       nets at slow)
+   * - ``ir-estimate``
+     - FAIL on VDD: 3.04% (36.5 mV) with default activity (196 mW), worst
+       at x = 2,384, y = 412 um; VSS 1.37%
+   * - ``check-reset-domains``, ``scan-shift``, ``xcheck``,
+       ``check-floorplan`` on the final database
+     - PASS (check-floorplan: all 10 checks)
+
+The ECO's own checks (``make check-eco``) did not run in this run: the
+first ECO sign-off was stopped before its DRC once electrical and slack had
+failed, and the second was stopped at its start.
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` holds the base revision's figures as the repeated
+sign-off run recorded them. The ECO revision's rows are still those of
+``4fb4227``, since no ECO sign-off run of this run reached its record.
 
 What was not run
 ----------------
 
-RELEASE_NOT_RUN
+``signoff run --release`` was not run, since the ECO revision is not signed
+off and the run was not one ``make signoff`` of one commit from a clean
+checkout. The ECO revision's DRC and ``make check-eco`` were not run on this
+run's ECO. No view was read back by a chip-level tool.
