@@ -288,6 +288,60 @@ proc split_tie {tie net} {
   }
 }
 
+# The extracted wires of the round's start, without the nets whose pins changed in this session:
+# read over them, the start's wires of a net that a buffer had split gave the remaining part the
+# whole net's parasitics and left the new part on its estimate (STA-1651 on every pin that moved).
+# Names are compared without their escapes, which the SPEF and the database write differently.
+proc read_unchanged_spef {} {
+  global start out result nets_start
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_start $name] || [dict get $nets_start $name] ne [lsort [lmap term [$net getITerms] {$term getName}]]} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  foreach name [dict keys $nets_start] {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  foreach corner {slow fast} {
+    set source [open ${start}_$corner.spef]
+    set target [open $out/${result}_unchanged_$corner.spef w]
+    set names {}
+    set skip 0
+    set skipped 0
+    while {[gets $source line] >= 0} {
+      if {$skip} {
+        if {[string match {\*END*} $line]} {
+          set skip 0
+        }
+        continue
+      }
+      if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+        dict set names $index [string map {\\ {}} $name]
+      } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
+        set name [expr {[dict exists $names $index] ? [dict get $names $index] : [string map {\\ {}} $index]}]
+        if {[dict exists $changed $name]} {
+          set skip 1
+          incr skipped
+          continue
+        }
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    if {$skip} {
+      error "${start}_$corner.spef ends inside a net"
+    }
+    puts "$corner: [dict size $changed] changed nets, $skipped left out of ${start}_$corner.spef"
+    read_spef -corner $corner $out/${result}_unchanged_$corner.spef
+  }
+}
+
 # The resizer buffers a net for a wire estimated from its pins, which misses the detours of nets
 # routed around the macros. Every pin within the margin of the transition limit on the parasitics
 # read here, or over a capacitance limit, gets a stronger driver sized for its net's load: a buffer
@@ -372,11 +426,8 @@ proc repair_extracted {stage margin} {
     incr fixed
   }
   if {!$buffered && [llength $resize]} {
-    global start
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-      read_spef -corner $corner ${start}_$corner.spef
-    }
+    read_unchanged_spef
   }
   figure ${stage}_extracted_nets_fixed $fixed
   figure ${stage}_clock_pins_over [dict size $clock_pins]
@@ -393,6 +444,16 @@ legalize
 
 # Transition first, with margin for the wires of the nets that are routed again. The new buffers
 # are legalized after each pass, so that the next one sees their nets at their final length.
+# The ECO's rounds keep the weakest buffers out of this pass (ECO_REPAIR_DONT_USE, set by the
+# ECO's make fragment; the base's second repair round sets none). Diodes of the first round's
+# antenna repair took nets over Liberty's fanout limit of 8, and the second round split one of
+# them with an sg13g2_buf_1 sized for a wire estimated from its pins: routed around the macros,
+# its net reached 1.55 ns against the ECO's 0.8 ns, with no round after it to see the extraction
+# (c632876, runs/signoff.rst). An sg13g2_buf_4 drives the same 0.25 pF within 0.45 ns.
+set weak [expr {[info exists ::env(ECO_REPAIR_DONT_USE)] ? $::env(ECO_REPAIR_DONT_USE) : ""}]
+if {[llength $weak]} {
+  set_dont_use $weak
+}
 for {set pass 0} {$pass < 4} {incr pass} {
   set violations [sta::max_slew_violation_count]
   repair_electrical -slew_margin 20 -cap_margin 20
@@ -400,6 +461,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {[sta::max_slew_violation_count] >= $violations} {
     break
   }
+}
+if {[llength $weak]} {
+  unset_dont_use $weak
+  set_dont_use $dont_use
 }
 
 # Setup on the extracted wires, by sizing, pin swaps and cloning as in the repair stage. That

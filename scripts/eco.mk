@@ -18,13 +18,16 @@ eco: $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/reports/eco_timing.txt
 # make gds (or make signoff) builds them.
 BASE_ROUTED := $(BASE)/9_final.odb $(BASE)/9_final_slow.spef $(BASE)/9_final_fast.spef
 ECO_KEY_eco := $(BASE_ROUTED) flow/eco.tcl $(SETUP) $(SDC_ECO_FUNC) $(SDC_FUNC)
+
+# buffers that the ECO's electrical repair may not add or size to (flow/eco.tcl says why)
+ECO_REPAIR_DONT_USE := sg13g2_buf_1 sg13g2_buf_2
 ECO_KEY_handoff_base := $(BASE_ROUTED) $(BASE)/9_final.v $(BASE)/9_final.gds flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(ECO_KEYS)/%.key: FORCE
 	@mkdir -p $(ECO_KEYS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@for file in $(ECO_KEY_$*); do \
 	  test -f $$file || { echo "$$file is missing; the base revision is built by make gds"; exit 1; }; done
-	@{ sha256sum $(ECO_KEY_$*); echo '$(THREADS)'; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_KEY_$*); echo '$(THREADS) $(ECO_REPAIR_DONT_USE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the stage macro logs to the ECO's own folder
@@ -37,14 +40,14 @@ $(ECO_BUILD)/%: REPORTS := $(ECO_BUILD)/reports
 # what its extracted wires still show; a round with nothing to repair changes no wire.
 $(ECO_BUILD)/eco_1.odb: $(ECO_KEYS)/eco.key
 	$(call stage,eco_1,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(BASE)/9_final RESULT=eco_1 SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl)
+	  ECO_REPAIR_DONT_USE="$(ECO_REPAIR_DONT_USE)" $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(ECO_BUILD)/eco_1_slow.spef: $(ECO_BUILD)/eco_1.odb flow/extract.tcl
 	$(call stage,eco_1_extract,env OUT=$(ECO_BUILD) STAGE=eco_1 $(OPENROAD) -no_init -exit flow/extract.tcl)
 
 $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/eco_1_slow.spef
 	$(call stage,eco_2,env OUT=$(ECO_BUILD) BASE=$(BASE) START=$(ECO_BUILD)/eco_1 RESULT=9_final SDC_ECO_FUNC=$(SDC_ECO_FUNC) \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl)
+	  ECO_REPAIR_DONT_USE="$(ECO_REPAIR_DONT_USE)" $(OPENROAD) -no_init -exit flow/eco.tcl)
 	@cat $(ECO_BUILD)/reports/eco_1_summary.txt $(ECO_BUILD)/reports/9_final_summary.txt | grep -E '_cells_|_slew_|_hold_wns|_extracted_|_clock_pins_|elapsed'
 
 $(ECO_BUILD)/9_final.v $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.sdc: $(ECO_BUILD)/9_final.odb ;
