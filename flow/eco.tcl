@@ -449,7 +449,10 @@ legalize
 # antenna repair took nets over Liberty's fanout limit of 8, and the second round split one of
 # them with an sg13g2_buf_1 sized for a wire estimated from its pins: routed around the macros,
 # its net reached 1.55 ns against the ECO's 0.8 ns, with no round after it to see the extraction
-# (c632876, runs/signoff.rst). An sg13g2_buf_4 drives the same 0.25 pF within 0.45 ns.
+# (c632876, runs/signoff.rst). With only the two weakest buffers barred, it took
+# sg13g2_dlygate4sd3_1 for both split nets (1.41 ns, setup -0.626 ns in a trial on 58b5441), so
+# the delay cells are barred from this pass too. An sg13g2_buf_4 drives the same 0.25 pF within
+# 0.45 ns. Hold repair below may still use every cell.
 set weak [expr {[info exists ::env(ECO_REPAIR_DONT_USE)] ? $::env(ECO_REPAIR_DONT_USE) : ""}]
 if {[llength $weak]} {
   set_dont_use $weak

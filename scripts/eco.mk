@@ -19,8 +19,9 @@ eco: $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/reports/eco_timing.txt
 BASE_ROUTED := $(BASE)/9_final.odb $(BASE)/9_final_slow.spef $(BASE)/9_final_fast.spef
 ECO_KEY_eco := $(BASE_ROUTED) flow/eco.tcl $(SETUP) $(SDC_ECO_FUNC) $(SDC_FUNC)
 
-# buffers that the ECO's electrical repair may not add or size to (flow/eco.tcl says why)
-ECO_REPAIR_DONT_USE := sg13g2_buf_1 sg13g2_buf_2
+# buffers that the ECO's electrical repair may not add or size to (flow/eco.tcl says why): the
+# two weakest buffers and the delay cells, which the resizer's fanout repair took next
+ECO_REPAIR_DONT_USE := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 ECO_KEY_handoff_base := $(BASE_ROUTED) $(BASE)/9_final.v $(BASE)/9_final.gds flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(ECO_KEYS)/%.key: FORCE
