@@ -452,10 +452,21 @@ legalize
 # (c632876, runs/signoff.rst). With only the two weakest buffers barred, it took
 # sg13g2_dlygate4sd3_1 for both split nets (1.41 ns, setup -0.626 ns in a trial on 58b5441), so
 # the delay cells are barred from this pass too. An sg13g2_buf_4 drives the same 0.25 pF within
-# 0.45 ns. Hold repair below may still use every cell.
+# 0.45 ns. Barring the delay cells also let the pass swap a hold delay cell of the base for an
+# sg13g2_buf_4 (hold17875, for slew within the margin), and that path came out 13 ps short of hold
+# at the fast corner once routed (trial on b6a884b). So the delay cells of the round's start are
+# held (dont_touch) through this pass, and only hold repair below changes them.
 set weak [expr {[info exists ::env(ECO_REPAIR_DONT_USE)] ? $::env(ECO_REPAIR_DONT_USE) : ""}]
+set held_delays {}
 if {[llength $weak]} {
   set_dont_use $weak
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_delays $inst
+    }
+  }
+  figure delay_cells_held [llength $held_delays]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   set violations [sta::max_slew_violation_count]
@@ -468,6 +479,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 if {[llength $weak]} {
   unset_dont_use $weak
   set_dont_use $dont_use
+  foreach inst $held_delays {
+    $inst setDoNotTouch 0
+  }
 }
 
 # Setup on the extracted wires, by sizing, pin swaps and cloning as in the repair stage. That
