@@ -12,12 +12,13 @@ TopMetal1. TopMetal2 is left entirely to the chip, which runs its own supply
 straps and signal routing over the block on that layer.
 
 Every figure below names the run that produced it. Unless it says otherwise,
-it comes from the last sign-off run (runs/signoff.rst): ``make signoff``
-with the base revision's stages through ``repair`` on commit ``149ab49``
-and the rest, the ECO revision among it, on ``c632876`` in the same build
-folder, RTL frozen at ``ca3ec40``. The base revision is signed off; the ECO
-revision is not, and what is open is listed at the end. Figures from the
-runs before (``4362054``, ``4fb4227``) are named as such.
+it comes from the sign-off run of commit ``06fc5ba`` (runs/signoff.rst): one
+``make signoff THREADS=8`` on a clean checkout, which built both revisions
+from the sources, their hand-off views, both sign-off runs and the own
+checks, RTL frozen at ``ca3ec40``. Both revisions are signed off at their own targets; two of the
+project's own checks on the base are open, and release 1.0 is not made (the
+end of this note). Figures from earlier
+runs (``4362054``, ``4fb4227``, ``c632876``) are named as such.
 
 Revisions
 ---------
@@ -251,8 +252,8 @@ include. ``make power-sources`` writes them again from a database, and
      - 3%
    * - ``palette_pkt_eco``
      - sign-off ``ir`` (workload power, typical)
-     - passed (figure not kept; 2.38 mV, 0.20%, on ``4fb4227``)
-     - passed (1.55 mV, 0.13%, on ``4fb4227``)
+     - 1.80 mV (0.15%)
+     - 1.39 mV (0.12%)
      - 3%
 
 The own estimate uses OpenSTA's default switching activity instead of the
@@ -275,24 +276,28 @@ pass that.
 .. list-table::
    :header-rows: 1
 
-   * - ECO-touched instances, by the ECO script's count
-     - count
+   * - ECO-touched instances
+     - sign-off's ``frozen`` figures (``make check-eco``)
+     - the ECO script's count
    * - added
-     - 352 (280 buffers and delay cells, 72 antenna diodes)
+     - 287
+     - 336 (287 buffers and delay cells, 49 antenna diodes)
    * - resized
-     - 212
+     - 207
+     - 207
    * - moved
-     - 80 (all of them resized)
+     - 84
+     - 84 (all of them resized)
    * - removed
      - 0
+     - 0
    * - in all, of 40,406 base instances (limit 1,212)
-     - 564 (1.40%)
+     - 578 (1.43%)
+     - 543 (1.34%)
 
-These are the ECO script's figures on this run. Sign-off's count from its
-``frozen`` figures, which ``make check-eco`` holds to 3%, was not taken in
-this run; on ``4fb4227`` it was 602 (1.50%) against the script's 569, since
-it counts the moved cells, which are resized ones, a second time and leaves
-out the diodes.
+Sign-off's count, which ``make check-eco`` holds to 3%, counts the moved
+cells, which are resized ones, a second time and leaves out the diodes; the
+script counts each instance once. Both are from the run of ``06fc5ba``.
 
 Each revision is held to its own targets.
 
@@ -304,28 +309,27 @@ Each revision is held to its own targets.
      - ``palette_pkt_eco``
    * - worst setup slack, ``func``, slow corner
      - +0.090 ns
-     - -0.229 ns on 2 endpoints (open)
+     - +0.114 ns
    * - worst hold slack, ``func``, fast corner
      - +0.039 ns (0.04 ns uncertainty)
-     - met with 0.06 ns uncertainty (+0.049 ns on the flow's extraction)
+     - +0.051 ns (0.06 ns uncertainty)
    * - transition at the slow corner
      - within 1.2 ns on every pin at every corner
-     - 1.552 ns worst against 0.8 ns, 20 pins over (open)
+     - within 0.8 ns on every pin at every corner
    * - port-register skew, ``clk_core``
      - within 0.5 ns at every corner
      - within 0.5 ns at every corner, on the same tree
    * - hold-buffer area
      - 2.25%
-     - not measured in this run
+     - 2.39%
    * - routed utilization
      - 50.12%
-     - not measured in this run
+     - 50.29%
    * - power at the workload, typical
      - 56.1 mW
-     - not kept
+     - 56.3 mW
 
-The ECO's two misses lie on the nets to two SRAM input buffers that its
-resizer split and drove with ``sg13g2_buf_1``. A chip that moves from the base to the ECO revision takes the ECO's
+A chip that moves from the base to the ECO revision takes the ECO's
 Liberty, netlist and SPEF, since the buffers on long nets and the hold delay
 cells change the delays inside the block. The ports' budgets and the pins
 are the same.
@@ -339,39 +343,34 @@ What was run
    * - run
      - revision
      - result
-   * - ``make signoff``: stages through ``repair`` on ``149ab49``, the rest on
-       ``c632876``, base sign-off repeated with the pending list of
-       ``9a62e79`` (runs/signoff.rst)
+   * - one ``make signoff THREADS=8`` on a clean checkout of ``06fc5ba``
+       (runs/signoff.rst)
      - ``palette_pkt``
-     - SIGNOFF PASS (29 checks); the first run with the older pending list failed only on its two rows that no longer failed
-   * - ECO revision of ``c632876`` (two rounds) on that base
+     - SIGNOFF PASS (29 checks)
+   * - the ECO revision in the same run, on that run's routed base
      - ``palette_pkt_eco``
-     - SIGNOFF FAIL on electrical (1.552 ns on 20 pins of one net that the
-       second round drove with ``sg13g2_buf_1``) and setup (-0.229 ns through
-       it); clocks, frozen and the rest passed
-   * - ``make eco handoff``, ``make signoff-eco``, ``make -k check-eco`` on
-       ``0eb0415`` (three rounds) on the same base
-     - ``palette_pkt_eco``
-     - not run to sign-off: the third round's own extraction read setup -0.468 ns and 19 pins over 0.8 ns, and the flow went back to two rounds
+     - SIGNOFF PASS (30 checks, ``frozen`` among them); ``make check-eco``
+       PASS
    * - ``make handoff`` in the same run
      - both
-     - every view written, with checksums in ``views.sha256``; the ECO's
-       views were written again from the three-round database of
-       ``0eb0415``, which the flow no longer builds
+     - every view written (GDS, LEF, Liberty at three corners, netlist,
+       SPEF at three corners, SDC for each mode and corner), with
+       checksums in ``views.sha256``
+   * - ``make own-checks`` in the same run
+     - ``palette_pkt``
+     - FAIL on the register spread and the own IR estimate (below); the
+       rest pass
 
-Neither revision was built by one ``make signoff`` of one commit from a
-clean checkout in this run. The typical Liberty views and SPEF were written
-but not compared with any other timing. No view was read back by a
-chip-level tool, and the abstract was not checked against the GDS.
+The typical Liberty views and SPEF were written but not compared with any
+other timing. No view was read back by a chip-level tool, and the abstract
+was not checked against the GDS. ``signoff run --release`` was not run.
 
 Open items
 ----------
 
-The ECO revision misses the 0.8 ns transition limit on 20 pins (1.552 ns)
-and setup by 0.229 ns on the nets to the SRAM input buffers
-``sram_input_buffer_25`` and ``_34``, which its resizer drives with
-``sg13g2_buf_1``. Its DRC and ``make check-eco`` were not run on this run's
-database. The base revision's own checks miss the plan's register spread
-(1.335 ns against 1.0 ns) and the own IR estimate with default activity
-(3.04%); sign-off does not judge either. ``signoff/pending`` lists all of
-them with their figures.
+The base revision's own checks miss the plan's register spread (1.335 ns
+against 1.0 ns, set by the Ethernet pair's corridor registers, which have no
+port path) and the own IR estimate with default activity (3.04% against
+3%); sign-off does not judge either, and both revisions pass its own
+``clocks`` and ``ir`` checks. ``signoff/pending`` lists both with their
+figures. Release 1.0 waits for them.

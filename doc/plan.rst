@@ -440,6 +440,21 @@ counts, on the routed base, the hold endpoints that 0.06 ns would make
 negative at each corner and the nets with a pin over 0.8 ns at the slow
 corner, one cell for each, and fails when the sum exceeds the budget.
 
+The ECO's electrical repair adds and sizes no buffer weaker than
+``sg13g2_buf_4`` (``ECO_REPAIR_DONT_USE`` in the ECO's make fragment). The
+antenna diodes of its first round take a few nets over Liberty's fanout
+limit of 8, and in the second round the resizer's fanout repair drove the far
+part of each with the weakest buffer it had, sized for a wire estimated from
+its pins: ``sg13g2_buf_1`` on ``c632876`` and ``sg13g2_dlygate4sd3_1`` once
+``buf_1`` and ``buf_2`` were barred (``58b5441``). Routed around the macros,
+those nets reached 1.41 to 1.55 ns against 0.8 ns, and no extraction follows
+the last round to see them (runs/eco.rst). With the delay cells barred, the
+same pass swapped one of the base's hold delay cells for an ``sg13g2_buf_4``
+to meet its slew margin, and that path missed hold at the fast corner by
+13 ps once routed (``b6a884b``), so the delay cells present at the start of
+each round are held (dont_touch) through the pass. Hold repair keeps every
+cell, and the base's own second repair round is unchanged.
+
 Replay window
 -------------
 
@@ -449,9 +464,8 @@ were 33,816 at 16, 35,210 at 32 and 37,502 at 64 (runs/replay_window.rst),
 so the window is 16. With the window at the bottom of its range the
 specification's 32,000 cells is an estimate that the design does not reach
 down to, and the planned size is the measured one: 35,585 cells at placement
-and 40,143 routed (fill aside) in the last sign-off run (``make signoff`` on
-commit ``4362054``, runs/signoff.rst), with 36,779 cells in its synthesized
-netlist. Control runs at full rate for acknowledge round
+and 40,391 routed (fill aside) in the sign-off run of commit ``06fc5ba``
+(runs/signoff.rst), with 36,779 cells in its synthesized netlist. Control runs at full rate for acknowledge round
 trips of up to 16 containers. The replay store keeps its 64 slots, since its
 macros are the kit's smallest.
 

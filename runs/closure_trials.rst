@@ -407,7 +407,7 @@ build folder from the tree stage, after the checkout had moved to
 Branch buffers moved to their fanout (trial after the sign-off run)
 -------------------------------------------------------------------
 
-After the sign-off run (runs/signoff.rst), one trial moved every tree buffer
+After the sign-off run of ``4362054`` (runs/signoff.rst as of ``c162897``), one trial moved every tree buffer
 whose fanout's centre lay more than 300 um away to that centre, right after
 the tree was built and before the clock wires were cut (49 buffers), on the
 run's placement with 4 threads. Register arrivals on a fresh global route at
@@ -492,7 +492,7 @@ folder:
   left, in 1,322 s. Its own figures at the start: setup +0.036 ns, hold
   +0.165 ns slow and +0.019 ns fast, the same as that run's sign-off.
 
-The figures of the full run are in runs/signoff.rst.
+The figures of the full run are in the next section.
 
 Run on 143a1ba: branch buffers moved, second repair round
 ---------------------------------------------------------

@@ -6,8 +6,8 @@ revision will have to change: one cell for each hold endpoint within 20 ps
 of zero at either corner (what 0.06 ns of uncertainty instead of 0.04 ns
 would make negative) and one for each net with a pin over 0.8 ns at the
 slow corner. The ECO then ran on the same base. Figures from the runs named
-in the first column (runs/signoff.rst, runs/closure_trials.rst and the run
-records of those commits).
+in the first column (runs/signoff.rst, runs/signoff_c632876.rst,
+runs/closure_trials.rst and the run records of those commits).
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,11 @@ records of those commits).
      - 564 by the script's count (280 buffers and delay cells, 72 diodes,
        212 resized, 80 of them moved); sign-off's count not taken
      - 1,212
+   * - ``06fc5ba``, same commit (one clean ``make signoff``)
+     - 62 cells: no hold endpoint; 240 pins on 62 nets
+     - 578 by sign-off's count (287 added, 207 resized, 84 moved); 543 by
+       the script's (287 added, 49 diodes, 207 resized, 84 of them moved)
+     - 1,212
 
 On ``c632876`` the ECO's first round started from the same 240 pins on its
 own reading of the base's extraction. It repaired the drivers of 164 nets
@@ -47,3 +52,54 @@ base needed no change for the ECO's sake (doc/plan.rst).
 The estimate's count of one cell a net is a lower bound; a better one would
 count the nets within 10% of the limit and the hold endpoints within
 0.05 ns, the margins that the ECO applies. That change was not made.
+
+The weak buffers of the fanout repair
+-------------------------------------
+
+The ECO of ``c632876`` failed sign-off on 20 pins over 0.8 ns (1.552 ns)
+and setup -0.229 ns, all on two nets to the SRAM input buffers
+``sram_input_buffer_25`` and ``_34`` (runs/signoff_c632876.rst). Reading
+the rounds' databases showed the cause. In the base, ``place14879``
+(``sg13g2_buf_4``) drives eight loads, two of them antenna diodes. The
+first ECO round reroutes the net and its antenna repair adds a third diode
+(``ANTENNA_656``), which takes the net over Liberty's fanout limit of 8.
+The second round's electrical repair (``repair_design``) then splits the
+net and drives its far part from a new ``fanout18657`` placed beside the
+old driver, with the weakest buffer it has, ``sg13g2_buf_1``, sized for a
+wire estimated from the pins. Routed around the macros, that part carries
+about 0.25 pF, and no extraction follows the last round to see it.
+
+Three ECO trials on the ``c632876`` base (its routed database and SPEF, run
+by ``make eco`` with each commit's ECO scripts) took the fault apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO scripts
+     - change
+     - ECO's own extraction, slow and fast
+   * - ``58b5441``
+     - ``sg13g2_buf_1`` and ``_2`` barred from the ECO's electrical
+       repair; the start's SPEF read again without the nets that the round
+       changed
+     - setup -0.626 ns, 20 pins up to 1.42 ns: the fanout repair took
+       ``sg13g2_dlygate4sd3_1`` for both nets instead
+   * - ``b6a884b``
+     - the three delay cells barred as well
+     - setup +0.098 ns, no pin over 0.8 ns, hold -0.013 ns at fast on one
+       endpoint: the same pass had swapped the base's hold delay cell
+       ``hold17875`` for an ``sg13g2_buf_4`` to meet its slew margin
+   * - ``06fc5ba``
+     - the delay cells of each round's start held (dont_touch) through that
+       pass
+     - setup +0.114 ns, hold +0.216 ns slow and +0.051 ns fast, no pin
+       over 0.8 ns in either mode; 543 instances touched by the script's
+       count (287 added, 49 diodes, 207 resized, 84 of them moved)
+
+Only the ECO's rounds bar those cells (``ECO_REPAIR_DONT_USE`` in its make
+fragment); the base's second repair round runs the same script without it
+and is unchanged. The same commit stops ``repair_extracted`` from reading
+the start's SPEF over nets that a buffer had split earlier in the session,
+which gave the remaining part the whole net's parasitics (STA-1651 on
+every pin that had moved: 1,001 warnings in the first round of
+``c632876``, none since).

@@ -24,3 +24,11 @@ signoff_143a1ba,2026-12-21,ca3ec40 (rtl) 143a1ba (flow),signoff,-0.023,-0.038,0.
 signoff_c632876,2026-12-21,ca3ec40 (rtl) 149ab49 (through repair) c632876 (from repair2),signoff,0.090,0.0,0.039,0,0,799387,40391,make signoff of the base with express clock branches and the second repair round with setup repair; SIGNOFF PASS on the repeated run with the pending list of 9a62e79 (the first failed only on two stale rows); port registers within the window; register spread 1.335 ns and own IR estimate 3.04% open; hold buffers 2.25%; utilization 50.12%; runs/signoff.rst
 eco_c632876,2026-12-21,ca3ec40 (rtl) c632876 (eco on the c632876 base),signoff,-0.229,-0.458,0.049,0,not run,,,ECO revision (two rounds) on the signed-off base; SIGNOFF FAIL on electrical (20 pins up to 1.552 ns on nets to SRAM input buffers driven by an sg13g2_buf_1 from the resizer's fanout repair) and setup through them; clocks frozen equiv LVS IR pass; 564 touched by the script's count; run stopped before DRC; runs/signoff.rst
 eco_0eb0415,2026-12-21,ca3ec40 (rtl) 0eb0415 (three ECO rounds),eco,-0.468,-1.549,0.052,0,not run,,,a third ECO round on the same base; its own extraction read setup -0.468 ns and 19 pins over 0.8 ns (two more sg13g2_buf_1 fanout buffers); sign-off stopped; reverted; runs/signoff.rst
+eco_58b5441,2026-12-21,ca3ec40 (rtl) 58b5441 (eco on the c632876 base),eco,-0.626,-3.144,0.051,0,not run,,,ECO with sg13g2_buf_1 and _2 barred from its electrical repair and the start's SPEF read without the nets changed in the round; its own extraction read 20 pins up to 1.42 ns and setup -0.626 ns: the fanout repair took sg13g2_dlygate4sd3_1 (fanout18662 and fanout18666) instead; runs/eco.rst
+run_58b5441,2026-12-21,ca3ec40 (rtl) 58b5441 (flow),droute (stopped),,,,,,,,make signoff on a clean checkout; stopped in detailed routing once the ECO trial of the same commit showed the delay-cell fanout buffers; no figures kept
+trial_late_registers,2026-12-21,ca3ec40 (rtl) b6a884b with express branches to every clk_core register over 0.5 ns after the mean (uncommitted),cts,,,,,,,,tree stage on the c632876 placement: 274 late registers gave 24 express branches (92 sinks) and 83 repeaters; register arrivals on the global route 2.470 to 3.823 ns (1.353 ns) against 2.399 to 4.238 ns (1.839 ns) on the c632876 tree with the same script; not routed; runs/signoff.rst
+eco_b6a884b,2026-12-21,ca3ec40 (rtl) b6a884b (eco on the c632876 base),eco,0.098,0.000,-0.013,0,not run,,,ECO with buf_1 buf_2 and the three delay cells barred from its electrical repair; its own extraction read no pin over 0.8 ns and setup +0.098 ns but hold -0.013 ns at fast on one endpoint (u_reasm.launch_data_q[68] to pair_data_q[196]) whose hold delay cell hold17875 the pass had swapped for sg13g2_buf_4; runs/eco.rst
+run_b6a884b,2026-12-21,ca3ec40 (rtl) b6a884b (flow),repair (stopped),,,,,,,,make signoff on a clean checkout; stopped in the repair stage once the ECO trial of the same commit showed the hold miss; no figures kept
+eco_06fc5ba,2026-12-21,ca3ec40 (rtl) 06fc5ba (eco on the c632876 base),eco,0.114,0.000,0.051,0,see record,,,ECO with the weak buffers and delay cells barred from its electrical repair and the start's delay cells held through it; its own extraction read setup +0.114 ns hold +0.216 slow +0.051 fast and no pin over 0.8 ns in either mode; 543 instances touched by the script's count; runs/eco.rst
+signoff_06fc5ba,2026-12-21,ca3ec40 (rtl) 06fc5ba (flow),signoff,0.090,0.0,0.039,0,0,799387,40391,one make signoff THREADS=8 on a clean checkout; base SIGNOFF PASS (29 checks); final netlist and DEF equal to those of c632876; own checks fail on the register spread (1.335 ns) and the own IR estimate (3.04%); runs/signoff.rst
+signoff_eco_06fc5ba,2026-12-21,ca3ec40 (rtl) 06fc5ba (eco on the base of the same run),signoff,0.114,0.0,0.051,0,0,805659,40727,ECO revision in the same make signoff; SIGNOFF PASS (30 checks) with 0.06 ns hold uncertainty and 0.8 ns transition; frozen 6/6; 578 instances touched by the frozen figures (1.43%); hold buffers 2.39%; utilization 50.29%; runs/signoff.rst

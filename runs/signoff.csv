@@ -21,17 +21,17 @@ palette_pkt_eco,bench_cycles,5619
 palette_pkt_eco,bench_downstream_gbps,8.767
 palette_pkt_eco,bench_replay_window,16
 palette_pkt_eco,bench_video_latency_cycles,8
-palette_pkt_eco,cell_area_um2,800014
+palette_pkt_eco,cell_area_um2,805659
 palette_pkt_eco,core_area_um2,3.82254e+06
 palette_pkt_eco,die_area_um2,3.89205e+06
 palette_pkt_eco,die_aspect_ratio,2
-palette_pkt_eco,excepted_endpoints,11734
+palette_pkt_eco,excepted_endpoints,11736
 palette_pkt_eco,exceptions,15
-palette_pkt_eco,hold_slack_ns,0.038813
+palette_pkt_eco,hold_slack_ns,0.050923
 palette_pkt_eco,max_delays_ns,7.3
 palette_pkt_eco,period_ns,7.3
-palette_pkt_eco,power_mw,55.1021
-palette_pkt_eco,setup_slack_ns,0.191267
+palette_pkt_eco,power_mw,56.2836
+palette_pkt_eco,setup_slack_ns,0.11364
 palette_pkt_eco,synth_cells,36779
-palette_pkt_eco,timed_endpoints,49469
-palette_pkt_eco,wire_length_um,3.15463e+06
+palette_pkt_eco,timed_endpoints,49470
+palette_pkt_eco,wire_length_um,3.17468e+06
