@@ -658,7 +658,7 @@ they were 5 um wide at 75.6 um, and the own IR estimate of that sign-off run
 read 36.5 mV (3.04%) on one 60 um length of rail under the upstream CRC's
 XOR tree. The solver's netlist (``write_pg_spice``) joins that length to the
 rest of its rail only through two 10 nm slivers where the supply pins of the
-rows above and below meet, about 114 and 172 ohm in series, while the layout
+rows above and below meet, about 119 and 179 ohm in series, while the layout
 has one continuous rail. The figure is kept as the solver gives it; the
 finer pitch puts a stack inside any such length over 37.8 um and quarters
 the rail's own drop, and the narrower straps keep the stacks' share of the

@@ -468,15 +468,59 @@ if {[llength $weak]} {
   }
   figure delay_cells_held [llength $held_delays]
 }
+# A held delay cell can also be a load of a net that the pass buffers, and the resizer then stops
+# with RSZ-3006 (the load pin is dont_touch) before it changes that net (first run of 6246215,
+# net u_reasm.launch_data_q[68] with load hold17540). The held loads of that net are then let go
+# and the pass is run again; any other error stops the round as before.
+proc electrical_repair {} {
+  repair_electrical -slew_margin 20 -cap_margin 20
+}
+proc electrical_pass {} {
+  global held_delays
+  set block [ord::get_db_block]
+  for {set retry 0} {$retry < 50} {incr retry} {
+    set captured ""
+    if {![catch {tee -variable captured electrical_repair} message]} {
+      return
+    }
+    if {$message ne "RSZ-3006" || ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $captured -> name]} {
+      error $message
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "RSZ-3006 on a net that the database does not name: $name"
+    }
+    set released 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [lsearch -exact $held_delays $inst] >= 0} {
+        $inst setDoNotTouch 0
+        set held_delays [lsearch -all -inline -not -exact $held_delays $inst]
+        incr released
+        puts "delay cell let go for the electrical pass: [$inst getName] on [$net getName]"
+      }
+    }
+    if {!$released} {
+      error $message
+    }
+    incr ::delay_cells_released $released
+  }
+  error "the electrical pass stopped on RSZ-3006 fifty times"
+}
+set ::delay_cells_released 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set violations [sta::max_slew_violation_count]
-  repair_electrical -slew_margin 20 -cap_margin 20
+  electrical_pass
   legalize
   if {[sta::max_slew_violation_count] >= $violations} {
     break
   }
 }
 if {[llength $weak]} {
+  figure delay_cells_released $::delay_cells_released
   unset_dont_use $weak
   set_dont_use $dont_use
   foreach inst $held_delays {
