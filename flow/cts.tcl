@@ -763,28 +763,6 @@ foreach pin [port_register_clock_pins] {
     dict set express_sinks [$sink getName] [list $sink $below $arrival]
   }
 }
-# Every other clk_core register more than 0.5 ns after the mean on this route gets the same kind
-# of branch. These are mostly the Ethernet pair's corridor registers (u_reasm.pair_addr_q and
-# pair_data_q) at the end of the longest gated branches; in the sign-off run of 06fc5ba they set
-# the late end of the register spread (3.845 ns against a mean of 2.932 ns, extracted). Half the
-# plan's spread of 1.0 ns is the margin, so a register within it keeps its place on the tree.
-set late_margin 0.5
-set late_count 0
-dict for {pin corners} [lindex [::clock_arrival::measure clk_core] 1] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} continue
-  if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
-  set arrival [iterm_arrival $iterm]
-  if {$arrival <= $port_mean + $late_margin} continue
-  set sink [express_sink $iterm]
-  if {$sink eq ""} continue
-  incr late_count
-  set below [expr {$arrival - [iterm_arrival $sink]}]
-  if {![dict exists $express_sinks [$sink getName]] || [lindex [dict get $express_sinks [$sink getName]] 1] < $below} {
-    dict set express_sinks [$sink getName] [list $sink $below $arrival]
-  }
-}
-puts "late registers (over $late_margin ns after the mean): $late_count"
 # Sinks within 200 um of the latest one left share its branch, up to seven on its last repeater.
 set express_taps {}
 set express_plans {}
