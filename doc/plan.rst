@@ -350,7 +350,15 @@ repeaters every 300 um on a straight route from the ancestor in its own
 branch whose arrival, plus 0.45 ps a micron for the repeaters (the trunk's
 figure), comes nearest the mean. Sinks within 200 um share a branch, and an
 ancestor takes at most two, since six branches on one net made its buffer
-0.2 ns later in a trial.
+0.2 ns later in a trial. That figure holds only for branches clear of the
+SRAM columns: in the runs of ``4ad7f93`` and ``ed923da``, whose finer grid
+changed the placement, branches run north to south over a column (where the
+SRAMs block Metal1 to Metal4 and Metal5 runs east to west) ended 0.36 to
+0.63 ns after their plan. Port registers came 0.655 ns after the mean at
+sign-off in the first and 0.80 ns on the detailed route in the second, there
+on a leaf that the tree stage's global route had not shown late
+(runs/grid_change.rst). The placement of ``06fc5ba`` showed no such miss at
+sign-off.
 
 The tree is built with the SRAM clock pins off the net, since the tree
 builder would give them a tree of their own and hang the clock gates on it.

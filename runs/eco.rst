@@ -103,3 +103,35 @@ the start's SPEF over nets that a buffer had split earlier in the session,
 which gave the remaining part the whole net's parasitics (STA-1651 on
 every pin that had moved: 1,001 warnings in the first round of
 ``c632876``, none since).
+
+Held delay cells as loads (RSZ-3006), on the base of 4ad7f93
+-------------------------------------------------------------
+
+The clean run of ``6246215`` stopped in the ECO's first round:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'hold17540/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_reasm.launch_data_q\[68\]
+
+The round holds the start's delay cells (dont_touch) through its electrical
+pass, and the resizer refuses to buffer a net in front of such a load. Since
+``4ad7f93`` the pass captures the resizer's messages (``tee -variable``);
+on ``RSZ-3006`` it lets go the held delay cells among that net's loads and
+runs again, at most 50 times, and any other error still stops the round.
+The figure ``delay_cells_released`` counts them. In the clean run of
+``4ad7f93`` (runs/grid_change.rst) the first round let go one cell,
+``hold17540``, and both rounds finished (``delay_cells_released`` 1 and 0).
+The ECO's own timing on its extraction read setup +0.300 ns, hold
++0.191 ns slow and +0.049 ns fast, and 3 pins over 0.8 ns; the rounds
+touched 561 instances by the script's count (249 added, 106 of them
+diodes, 206 resized, 86 moved).
+
+Those 3 pins are one net, ``net14025``: an ``sg13g2_buf_16``
+(``place14025``) drives the D pins of ``u_reasm.launch_data_q[44]`` and
+``[108]`` and three antenna diodes, 0.93 ns at the second round's start and
+0.848 ns at sign-off. The pass neither split that net nor moved its
+driver; why was not traced. The ECO's sign-off on that base failed
+``electrical`` on it, and ``clocks`` on the base's tree. The run of
+``06fc5ba`` had no such net and no ``RSZ-3006``, so the retry changes
+nothing there.

@@ -32,3 +32,10 @@ run_b6a884b,2026-12-21,ca3ec40 (rtl) b6a884b (flow),repair (stopped),,,,,,,,make
 eco_06fc5ba,2026-12-21,ca3ec40 (rtl) 06fc5ba (eco on the c632876 base),eco,0.114,0.000,0.051,0,see record,,,ECO with the weak buffers and delay cells barred from its electrical repair and the start's delay cells held through it; its own extraction read setup +0.114 ns hold +0.216 slow +0.051 fast and no pin over 0.8 ns in either mode; 543 instances touched by the script's count; runs/eco.rst
 signoff_06fc5ba,2026-12-21,ca3ec40 (rtl) 06fc5ba (flow),signoff,0.090,0.0,0.039,0,0,799387,40391,one make signoff THREADS=8 on a clean checkout; base SIGNOFF PASS (29 checks); final netlist and DEF equal to those of c632876; own checks fail on the register spread (1.335 ns) and the own IR estimate (3.04%); runs/signoff.rst
 signoff_eco_06fc5ba,2026-12-21,ca3ec40 (rtl) 06fc5ba (eco on the base of the same run),signoff,0.114,0.0,0.051,0,0,805659,40727,ECO revision in the same make signoff; SIGNOFF PASS (30 checks) with 0.06 ns hold uncertainty and 0.8 ns transition; frozen 6/6; 578 instances touched by the frozen figures (1.43%); hold buffers 2.39%; utilization 50.29%; runs/signoff.rst
+trial_late_registers_routed,2026-12-21,ca3ec40 (rtl) 58b5441 with express branches to every clk_core register over 0.5 ns after the mean (uncommitted; the tree change of 6246215 on the old grid),repair,0.137,,0.050,0,not run,,,routed through the repair stage in a build of its own; hold +0.106 ns slow and +0.050 fast on its extraction; check-clock on the extracted wires read a register spread of 1.127 ns (2.517 to 3.644 ns; mean 2.961 ns) against 1.335 ns on 06fc5ba; late end u_egress.g_read[2].read_capture_q[60] behind a chain of wire buffers 500 um from its leaf; early end u_replay.g_entry[1] behind clock_gate_buffer_455 at 2.42 to 2.52 ns; no sign-off run; runs/clock_spread.rst
+run_6246215,2026-12-21,ca3ec40 (rtl) 6246215 (flow),eco (stopped),0.221,,0.051,0,,,,make signoff THREADS=8 on a clean checkout; repair stage on extraction setup +0.221 ns hold +0.170 slow +0.051 fast; own ir-estimate PASS 8.6 mV VDD (0.72%) and 9.8 mV VSS (0.81%) at 197 mW on the new grid; check-clock FAIL spread 1.349 ns (2.425 to 3.774 ns; mean 2.908 ns) with SRAM lead 0.625 ns; the ECO's first round stopped on RSZ-3006 (net u_reasm.launch_data_q[68] with the held delay cell hold17540 as a load); the base's sign-off result was lost with the machine; runs/eco.rst
+run_75fc077,2026-12-21,ca3ec40 (rtl) 75fc077 (flow; 6246215 without the late-register branches; a commit of a run folder that was not kept),repair (stopped),,,,,,,,make signoff THREADS=8 on a clean checkout; stopped in the repair stage when the machine was replaced; no figures kept
+eco_retry_6246215,2026-12-21,ca3ec40 (rtl) 6246215 with the RSZ-3006 retry of 4ad7f93 (eco on the run_6246215 base),eco (stopped),,,,,,,,make eco THREADS=8 on a copy of the run_6246215 base; stopped when the machine was replaced; no figures kept
+run_4ad7f93,2026-12-21,ca3ec40 (rtl) 4ad7f93 (flow),signoff,0.225,0.0,0.046,0,0,799552,40367,make signoff THREADS=8 on a clean checkout; base SIGNOFF FAIL (28 passed; clocks): u_replay.store_data_q[0][3] 0.655 ns after the mean at slow (2 of 600 port registers over 0.5 ns) behind express branch 9 which the tree stage had planned 0.615 ns early; hold +0.168 slow; IR 0.17%; own ir-estimate PASS (VDD 0.72%) and check-clock FAIL spread 1.349 ns; base figures equal to run_6246215; runs/grid_change.rst
+signoff_eco_4ad7f93,2026-12-21,ca3ec40 (rtl) 4ad7f93 (eco on the base of the same run),signoff,0.300,0.0,0.049,0,,,,ECO revision in the same make signoff; the RSZ-3006 retry let go one held delay cell (hold17540) and both rounds finished; 561 instances touched by the script's count; SIGNOFF FAIL on electrical (net14025: 3 pins at 0.848 ns against 0.8) and on clocks (the base's tree); runs/eco.rst
+run_ed923da,2026-12-21,ca3ec40 (rtl) ed923da (flow; 4ad7f93 without the late-register branches; a commit of a run folder that was not kept),repair (stopped),,,,0,,,,make signoff THREADS=8 from the tree stage on the placement of run_4ad7f93 (same inputs through placement); on the detailed route's extraction u_replay.store_data_q[0][9] arrived at 3.712 ns against a register mean of 2.909 ns (+0.80 ns; the port window is 0.5 ns) and the register spread read 1.473 ns (2.450 to 3.923 ns); stopped in the repair stage since no later stage changes the tree; runs/grid_change.rst

@@ -1,0 +1,122 @@
+The register spread of clk_core: three attempts and what limits it
+===================================================================
+
+The plan (doc/plan.rst, Clock tree) aims at a register spread of at most
+1.0 ns at the slow corner, on extracted wires, so that every register on a
+port path stands within sign-off's 0.5 ns of the mean wherever it falls. The
+project's own ``check-clock`` measures it on the final database with the
+slow corner's SPEF. Sign-off itself judges only the port registers, and they
+have been within 0.5 ns of the mean since ``c632876``. Three different
+changes to the tree have each narrowed the spread, and none has met 1.0 ns;
+the item stays in ``signoff/pending`` with the best figure below.
+
+Figures
+-------
+
+Every figure is ``check-clock`` on extracted wires at the slow corner, from
+the run named (runs/runs.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - grid
+     - register arrivals (min, mean, max)
+     - spread
+   * - first full pass, ``5cf2747``
+     - stock tree below 134 clock gates
+     - 5 um straps at 75.6 um
+     - not recorded
+     - 1.556 ns
+   * - ``4362054``
+     - attempt 1: gate copies at their groups, tree on the root nets
+     - 5 um straps at 75.6 um
+     - mean 2.923 ns
+     - 1.684 ns
+   * - ``143a1ba``
+     - attempt 1 with branch buffers moved to their loads
+     - 5 um straps at 75.6 um
+     - 2.510, 2.960, 3.862 ns
+     - 1.352 ns
+   * - ``06fc5ba``
+     - attempt 2: express branches to the late port registers
+     - 5 um straps at 75.6 um
+     - 2.510, 2.932, 3.845 ns
+     - 1.335 ns
+   * - ``trial_late_registers_routed`` (``58b5441`` with the change of
+       ``6246215``)
+     - attempt 3: express branches to every register over 0.5 ns after
+       the mean
+     - 5 um straps at 75.6 um
+     - 2.517, 2.961, 3.644 ns
+     - 1.127 ns (best)
+   * - ``run_6246215`` and ``run_4ad7f93`` (equal bases)
+     - attempt 3
+     - 2.5 um straps at 37.8 um
+     - 2.425, 2.908, 3.774 ns
+     - 1.349 ns
+   * - ``run_ed923da``, detailed route before repair
+     - attempt 2 alone
+     - 2.5 um straps at 37.8 um
+     - 2.450, 2.909, 3.923 ns
+     - 1.473 ns
+
+The three attempts
+------------------
+
+1. **Gate copies at their registers** (closure pass, runs/closure_trials.rst,
+   Clock gates). Flat synthesis gives one clock gate to each enable, with up
+   to 480 registers over 730 um, and the tree builder hung a deep branch
+   below each gate and a 2 ns chain of delay buffers at the free registers'
+   root to match. Each gate is now copied for every group of at most eight
+   registers and placed at its centre, the tree is built on the root nets
+   only, each gate's clock pin moves up its branch to meet the mean, and
+   tree buffers far from their loads move to them. The spread went from
+   1.556 ns in the first full pass to 1.352 ns on ``143a1ba``.
+2. **Express branches to the port registers** (doc/plan.rst, Clock tree).
+   The port registers stand at the die's edges on the far ends of the tree.
+   Each cell that clocks a port register more than 0.15 ns after the mean
+   on the tree stage's global route is fed by a chain of ``sg13g2_buf_16``
+   repeaters from an ancestor whose arrival is nearest the mean. Sign-off's
+   port-register skew went from 0.673 ns to none over 0.5 ns; the spread
+   stayed at 1.335 ns, its late end now the Ethernet pair's corridor
+   registers, which are no port registers.
+3. **Express branches to every late register** (``6246215``). Every
+   ``clk_core`` register over 0.5 ns after the mean on that global route gets
+   the same kind of branch. On the old grid this took the spread to
+   1.127 ns, the best figure; on the grid of ``6246215``, whose finer
+   TopMetal1 pitch changes the placement, it read 1.349 ns.
+
+What limits it
+--------------
+
+Read on the extracted databases of ``trial_late_registers_routed`` and
+``run_4ad7f93`` (arrivals, drivers and places read by hand in OpenROAD; the
+commands are not part of the flow):
+
+* **The express branches' delay model.** The planner estimates a branch's
+  end as its tap's arrival on the tree stage's global route plus 0.45 ps a
+  micron and 0.05 ns. In ``run_4ad7f93``, 10 of the 21 branches ended 0.36
+  to 0.63 ns after their plan, with 0.17 to 0.29 ns a repeater against 0.12
+  to 0.17 ns on the others; all ten run north to south across the SRAM
+  columns (as do two of the others), where Metal1 to Metal4 are blocked and Metal5 runs east to
+  west (runs/grid_change.rst). Their registers stay late.
+* **A lone register far from its leaf.** The late end in both runs is
+  ``u_egress.g_read[2].read_capture_q[60]`` (3.644 and 3.774 ns), behind
+  ``wire17052``, one of the buffers with which ``repair_clock_nets`` cuts
+  long clock wires after the express branches are planned, so that the
+  planner never sees its delay.
+* **An early gated group.** The registers of ``u_replay.g_entry[1]``
+  behind ``clock_gate_buffer_455`` arrive 0.45 to 0.5 ns before the mean
+  (2.425 ns in ``run_4ad7f93``). The tree moves a gate up its branch to meet
+  the mean, but adds no delay to a gate that is early.
+
+In ``run_4ad7f93``, 77 of the 7,104 registers lie outside the best 1.0 ns
+window (2.575 to 3.575 ns): 16 early and 61 late.
+
+A fourth change would plan the express branches after the wire repair, with
+a delay per repeater that depends on the branch's length, and delay the
+early gated groups; it was not made in this session, since each of its
+trials needs a routed and extracted database and the session's time went to
+the sign-off run of the landed commit.
