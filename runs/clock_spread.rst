@@ -103,10 +103,15 @@ commands are not part of the flow):
   columns (as do two of the others), where Metal1 to Metal4 are blocked and Metal5 runs east to
   west (runs/grid_change.rst). Their registers stay late.
 * **A lone register far from its leaf.** The late end in both runs is
-  ``u_egress.g_read[2].read_capture_q[60]`` (3.644 and 3.774 ns), behind
-  ``wire17052``, one of the buffers with which ``repair_clock_nets`` cuts
-  long clock wires after the express branches are planned, so that the
-  planner never sees its delay.
+  ``u_egress.g_read[2].read_capture_q[60]`` (3.644 and 3.774 ns). In
+  ``run_4ad7f93`` it stands at x = 1,671, y = 885 um, in the 60 um channel
+  between the east column's Ethernet SRAMs, alone on its clock net, and its
+  clock comes from ``clknet_7_26__leaf_clk_core_regs`` at x = 1,168,
+  y = 1,043 um through three ``sg13g2_buf_8`` (``max_length17053``,
+  ``wire17075``, ``wire17052``) with which ``repair_clock_nets`` cut that
+  500 um wire. The tree stage's global route did not read it 0.5 ns after
+  the mean, since it got no express branch in ``run_4ad7f93``; extraction
+  reads it 0.87 ns after.
 * **An early gated group.** The registers of ``u_replay.g_entry[1]``
   behind ``clock_gate_buffer_455`` arrive 0.45 to 0.5 ns before the mean
   (2.425 ns in ``run_4ad7f93``). The tree moves a gate up its branch to meet
@@ -115,8 +120,44 @@ commands are not part of the flow):
 In ``run_4ad7f93``, 77 of the 7,104 registers lie outside the best 1.0 ns
 window (2.575 to 3.575 ns): 16 early and 61 late.
 
-A fourth change would plan the express branches after the wire repair, with
-a delay per repeater that depends on the branch's length, and delay the
-early gated groups; it was not made in this session, since each of its
-trials needs a routed and extracted database and the session's time went to
-the sign-off run of the landed commit.
+A fourth change, in trial
+-------------------------
+
+Commit ``acf3bf9`` (on ``4ad7f93``; not in the landed flow) routes each
+express branch east to west, then north to south in a column that crosses
+no macro area between its two ends' heights, then east to west, and counts
+that route's length in the plan; a repeater place that falls in a macro area
+moves back along the route until it is clear. It ran with 8 threads from
+the tree stage on the placement of ``run_4ad7f93`` (``trial_express_columns``
+in runs/runs.csv). All 21 branches were planned with no repeater in a macro
+area. On the detailed route's extraction, before the repair stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - ``run_4ad7f93`` (sign-off)
+     - trial, detailed route
+   * - register arrivals (min, mean, max)
+     - 2.425, 2.908, 3.774 ns
+     - 2.454, 2.896, 3.755 ns
+   * - register spread
+     - 1.349 ns
+     - 1.301 ns
+   * - registers outside the best 1.0 ns window
+     - 77 (16 early, 61 late)
+     - 30 (28 early, 2 late)
+   * - latest port register (604 found as sign-off finds them)
+     - +0.655 ns (``u_replay.store_data_q[0][3]``)
+     - +0.496 ns (``u_egress.g_read[1].read_capture_q[9]``)
+   * - earliest port register
+     - -0.237 ns
+     - -0.443 ns (``u_egress.g_master[1].out_keep_q[2]``)
+
+The port registers come inside 0.5 ns, by 4 ps. The spread's late end is
+still the lone register behind ``wire17052`` (3.755 ns), and its early end
+is now the west egress master's leaf ``clkbuf_leaf_482`` on express branch
+15 (from ``clknet_1_0_1_clk_core_regs``, 1,780 um along the west edge, six
+repeaters), which the planner estimated at 2.464 ns at its sinks, 0.43 ns
+before the mean; why it took that tap was not read. RUN14_RESULT
+

@@ -37,7 +37,7 @@ The same registers read 0.447 ns at the typical corner and 0.326 ns at the
 fast one, both within 0.5 ns.
 
 The own checks on the base: ``ir-estimate`` passes on the new grid (VDD
-8.6 mV, 0.72%; VSS 9.8 mV, 0.81%, at 197 mW in ``run_6246215``; RUN12_IR),
+8.6 mV, 0.72%; VSS 9.8 mV, 0.81%, at 197 mW, equal in ``run_6246215`` and this run),
 ``check-clock`` still misses the register spread (1.349 ns, 2.425 to
 3.774 ns, mean 2.908 ns) and meets the SRAM lead (0.625 ns).
 
