@@ -216,10 +216,11 @@ Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, both at 1.2 V nominal.
-Its supply pins are its TopMetal1 straps, 5 um wide at a pitch of 75.6 um,
-36 of each net over the whole core height. On the closure run's database the
-first ``VSS`` strap is centred at x = 77.515 um and each ``VDD`` strap lies
-10 um east of its ``VSS`` strap. The power grid script sets them from the
+Its supply pins are its TopMetal1 straps, 2.5 um wide at a pitch of 37.8 um,
+73 of each net over the whole core height. The first ``VSS`` strap is
+centred at x = 43.465 um and each ``VDD`` strap lies 5 um east of its ``VSS``
+strap (read from the feed points that ``make signoff-power`` wrote from this
+grid). The power grid script sets them from the
 macro positions, so the positions must be read from the abstract of the
 delivered revision. The ECO adds no strap.
 
@@ -227,7 +228,7 @@ The chip is expected to run TopMetal2 straps east to west across the block
 and to drop TopVia2 arrays wherever they cross a block strap of the same net.
 The feed points assume a pair of 10 um TopMetal2 straps every 150 um, with
 ``VDD`` centred at y = 65 + 150k um and ``VSS`` 20 um further north. That
-gives 9 crossings on each block strap and 324 feed points per net, listed in
+gives 9 crossings on each block strap and 657 feed points per net, listed in
 ``signoff/palette_pkt.power.toml``, which both sign-off configurations
 include. ``make power-sources`` writes them again from a database, and
 ``make ir-estimate`` runs a static drop estimate with them.

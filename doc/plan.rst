@@ -346,19 +346,33 @@ die's edges, so they hang on the far ends of the tree: in the run on
 wires. The tree stage therefore measures the port registers on its global
 route, and the cell that clocks each one more than 0.15 ns after the mean
 (its leaf buffer or clock gate) is fed by an express branch: ``sg13g2_buf_16``
-repeaters every 300 um on a straight route from the ancestor in its own
-branch whose arrival, plus 0.45 ps a micron for the repeaters (the trunk's
-figure), comes nearest the mean. Sinks within 200 um share a branch, and an
-ancestor takes at most two, since six branches on one net made its buffer
-0.2 ns later in a trial. That figure holds only for branches clear of the
-SRAM columns: in the runs of ``4ad7f93`` and ``ed923da``, whose finer grid
-changed the placement, branches run north to south over a column (where the
-SRAMs block Metal1 to Metal4 and Metal5 runs east to west) ended 0.36 to
-0.63 ns after their plan. Port registers came 0.655 ns after the mean at
-sign-off in the first and 0.80 ns on the detailed route in the second, there
-on a leaf that the tree stage's global route had not shown late
-(runs/grid_change.rst). The placement of ``06fc5ba`` showed no such miss at
-sign-off.
+repeaters every 300 um from the ancestor in its own branch whose arrival,
+plus 0.45 ps a micron for the repeaters (the trunk's figure), comes nearest
+the mean. Sinks within 200 um share a branch, and an ancestor takes at most
+two, since six branches on one net made its buffer 0.2 ns later in a trial.
+
+A branch runs east to west, then north to south in a column that crosses no
+SRAM between its two ends' heights, then east to west, and the planner
+counts that route's length; a repeater place that falls in a macro area
+moves back along the route until it is clear. The SRAMs block Metal1 to
+Metal4 and Metal5 runs east to west, so a wire north to south over an SRAM
+column detours: in the run of ``4ad7f93``, whose finer grid changed the
+placement, the ten branches with straight routes across the columns ended
+0.36 to 0.63 ns after their plan and two port registers came 0.655 ns after
+the mean at sign-off (runs/grid_change.rst). With the column routes, no
+branch repeater stands in a macro area, and on the same placement the
+latest port register came 0.496 ns after the mean on the detailed route
+(runs/clock_spread.rst).
+
+Every other ``clk_core`` register that arrives more than 0.5 ns after the
+mean on that global route gets the same kind of branch. In the sign-off run
+of ``06fc5ba`` the register spread was 1.335 ns on extracted wires (2.510 to
+3.845 ns), and its late end was the Ethernet pair's corridor registers in
+``u_reasm`` at the ends of the longest gated branches, which are no port
+registers. A tree-stage trial with these branches (runs/runs.csv,
+``trial_late_registers``) gave 274 registers 24 branches with 83 repeaters
+and took the spread on the global route from 1.839 to 1.353 ns; the global
+route reads far branches about 0.4 ns later than extraction does.
 
 The tree is built with the SRAM clock pins off the net, since the tree
 builder would give them a tree of their own and hang the clock gates on it.
@@ -649,17 +663,21 @@ running east to west and TopMetal1 straps running north to south. Each
 Metal5 strap (2 um wide, 60.48 um pitch) runs mid-row between two rails,
 because the grid generator makes no via stack from a rail to TopMetal1 under
 a Metal5 strap. The rails reach TopMetal1 through their own stacks, and the
-Metal5 straps join TopMetal1 where they cross. The straps take 9.3% of
-Metal5 over the core. The own IR estimate of the sign-off run of
-``06fc5ba`` read 36.5 mV (3.04%) on one 60 um length of rail under the
-upstream CRC's XOR tree. The solver's netlist (``write_pg_spice``) joins that
-length to the rest of its rail only through two 10 nm slivers where the
-supply pins of the rows above and below meet, about 119 and 179 ohm in
-series, while the layout has one continuous rail (runs/ir_estimate.rst). The
-figure is kept as the solver gives it. The TopMetal1 straps are 5 um wide
-at a pitch of 75.6 um; straps of 2.5 um at 37.8 um took it to 8.6 mV (0.72%) in the run of ``4ad7f93``, but
-that grid's placement left two port registers 0.655 ns from the mean at
-sign-off, and it is not taken (runs/grid_change.rst). The
+Metal5 straps join TopMetal1 where they cross. The straps take 9.4% of
+Metal5 over the core. The TopMetal1 straps are 2.5 um wide in pairs at a
+pitch of 37.8 um, so each rail has a stack every 37.8 um. Up to 06fc5ba
+they were 5 um wide at 75.6 um, and the own IR estimate of that sign-off run
+read 36.5 mV (3.04%) on one 60 um length of rail under the upstream CRC's
+XOR tree. The solver's netlist (``write_pg_spice``) joins that length to the
+rest of its rail only through two 10 nm slivers where the supply pins of the
+rows above and below meet, about 119 and 179 ohm in series, while the layout
+has one continuous rail (runs/ir_estimate.rst). The figure is kept as the
+solver gives it; the finer pitch puts a stack inside any such length over 37.8 um and quarters
+the rail's own drop, and the narrower straps keep the stacks' share of the
+Metal2 to Metal4 tracks as it was. Where a TopMetal1 strap meets the end of
+a Metal5 strap at a macro column's edge by less than one via, the grid
+generator leaves that crossing without a via (30 warnings PDN-0110); the
+strap is fed by its other crossings. The
 block's supply pins are its TopMetal1 straps. Over every SRAM, Metal5 straps
 cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2
 belongs to the chip. For the IR check the block is fed where the chip's

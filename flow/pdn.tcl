@@ -27,7 +27,15 @@ set strap_offset [expr {4.5 * $row_height}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
 
-# one TopMetal1 pair runs down the gap between the buffer columns, whose short rows no other strap reaches
+# TopMetal1 pairs, 2.5 um wide at a pitch of 37.8 um, and one of them runs down the gap between the
+# buffer columns, whose short rows no other strap reaches. Each rail reaches TopMetal1 at every strap,
+# so the pitch sets the length of rail that one stack feeds. At 5 um and 75.6 um (up to 06fc5ba) the
+# own IR estimate read 36.5 mV (3.04%) on one 60 um length of rail under the upstream CRC's XOR tree,
+# which the solver joins to the rest of its rail only through two 10 nm slivers where supply pins of
+# the rows above and below meet (45.8 and 68.4 ohm at x = 2,361 um, 81.8 and 90.5 ohm at 2,422 um in
+# its netlist from write_pg_spice; the layout's rail is one shape). Half the pitch puts a stack inside
+# any such length over 37.8 um and quarters the rail's own drop; half the width keeps the stacks'
+# share of the Metal2 to Metal4 tracks as it was.
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
@@ -36,10 +44,11 @@ foreach inst [$block getInsts] {
 }
 lassign [lsort -integer [dict keys $columns]] west_start east_edge
 set west_edge [dict get $columns $west_start]
-set pitch 75.6
+set pitch 37.8
+set top_width 2.5
 set gap_center [expr {($west_edge + $east_edge) / 2.0 / $dbu - [$core xMin] / double($dbu)}]
-set offset [expr {fmod($gap_center - 7.5, $pitch)}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch $pitch -offset $offset
+set offset [expr {fmod($gap_center - 1.5 * $top_width, $pitch)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_width -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
