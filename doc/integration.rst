@@ -12,13 +12,15 @@ TopMetal1. TopMetal2 is left entirely to the chip, which runs its own supply
 straps and signal routing over the block on that layer.
 
 Every figure below names the run that produced it. Unless it says otherwise,
-it comes from the sign-off run of commit ``06fc5ba`` (runs/signoff.rst): one
-``make signoff THREADS=8`` on a clean checkout, which built both revisions
-from the sources, their hand-off views, both sign-off runs and the own
-checks, RTL frozen at ``ca3ec40``. Both revisions are signed off at their own targets; two of the
-project's own checks on the base are open, and release 1.0 is not made (the
-end of this note). Figures from earlier
-runs (``4362054``, ``4fb4227``, ``c632876``) are named as such.
+it comes from the sign-off run of commit ``acf3bf9``
+(runs/signoff_acf3bf9.rst), whose flow is this commit's: ``make signoff
+THREADS=8``, with synthesis through placement taken from the clean run of
+``4ad7f93`` (the same inputs), which built both revisions, their hand-off
+views, both sign-off runs and the own checks, RTL frozen at ``ca3ec40``.
+Both revisions are signed off at their own targets; one of the project's
+own checks on the base is open, and release 1.0 is not made (the end of
+this note). Figures from earlier runs (``4362054``, ``4fb4227``,
+``c632876``, ``06fc5ba``) are named as such.
 
 Revisions
 ---------
@@ -242,25 +244,27 @@ include. ``make power-sources`` writes them again from a database, and
      - ``VSS``
      - limit
    * - ``palette_pkt``
-     - own estimate (195 mW, default activity)
-     - 36.5 mV (3.04%, over the limit)
-     - 16.4 mV (1.37%)
+     - own estimate (197 mW, default activity)
+     - 8.6 mV (0.72%)
+     - 9.8 mV (0.81%)
      - 3%
    * - ``palette_pkt``
      - sign-off ``ir`` (workload power, typical)
-     - 1.81 mV (0.15%)
-     - 1.39 mV (0.12%)
+     - 2.07 mV (0.17%)
+     - 1.41 mV (0.12%)
      - 3%
    * - ``palette_pkt_eco``
      - sign-off ``ir`` (workload power, typical)
-     - 1.80 mV (0.15%)
+     - 2.04 mV (0.17%)
      - 1.39 mV (0.12%)
      - 3%
 
 The own estimate uses OpenSTA's default switching activity instead of the
 workload, so it shows the strength of the grid and does not replace the
-sign-off figure. Its worst point lies at x = 2,384, y = 412 um (36.5 mV at
-196 mW, the same figure as in the two runs before).
+sign-off figure. Its worst point on this grid lies at x = 2,368, y = 397 um
+(8.6 mV at 197 mW, read from the estimate's voltage file). On the earlier grid (TopMetal1 straps of 5 um
+at 75.6 um, up to the run of ``06fc5ba``) it read 36.5 mV (3.04%) at
+x = 2,384, y = 412 um, over the limit (runs/ir_estimate.rst).
 
 Differences between the revisions
 ---------------------------------
@@ -281,24 +285,24 @@ pass that.
      - sign-off's ``frozen`` figures (``make check-eco``)
      - the ECO script's count
    * - added
-     - 287
-     - 336 (287 buffers and delay cells, 49 antenna diodes)
+     - 311
+     - 367 (311 buffers and delay cells, 56 antenna diodes)
    * - resized
-     - 207
-     - 207
+     - 201
+     - 201
    * - moved
-     - 84
-     - 84 (all of them resized)
+     - 94
+     - 94 (all of them resized)
    * - removed
      - 0
      - 0
-   * - in all, of 40,406 base instances (limit 1,212)
-     - 578 (1.43%)
-     - 543 (1.34%)
+   * - in all, of 40,458 base instances (limit 1,213)
+     - 606 (1.50%)
+     - 568 (1.40%)
 
 Sign-off's count, which ``make check-eco`` holds to 3%, counts the moved
 cells, which are resized ones, a second time and leaves out the diodes; the
-script counts each instance once. Both are from the run of ``06fc5ba``.
+script counts each instance once. Both are from the run of ``acf3bf9``.
 
 Each revision is held to its own targets.
 
@@ -309,11 +313,11 @@ Each revision is held to its own targets.
      - ``palette_pkt``
      - ``palette_pkt_eco``
    * - worst setup slack, ``func``, slow corner
-     - +0.090 ns
-     - +0.114 ns
+     - +0.255 ns
+     - +0.290 ns
    * - worst hold slack, ``func``, fast corner
-     - +0.039 ns (0.04 ns uncertainty)
-     - +0.051 ns (0.06 ns uncertainty)
+     - +0.050 ns (0.04 ns uncertainty)
+     - +0.046 ns (0.06 ns uncertainty)
    * - transition at the slow corner
      - within 1.2 ns on every pin at every corner
      - within 0.8 ns on every pin at every corner
@@ -321,14 +325,14 @@ Each revision is held to its own targets.
      - within 0.5 ns at every corner
      - within 0.5 ns at every corner, on the same tree
    * - hold-buffer area
-     - 2.25%
-     - 2.39%
+     - 2.51%
+     - 2.66%
    * - routed utilization
-     - 50.12%
-     - 50.29%
+     - 50.19%
+     - 50.36%
    * - power at the workload, typical
-     - 56.1 mW
      - 56.3 mW
+     - 56.5 mW
 
 A chip that moves from the base to the ECO revision takes the ECO's
 Liberty, netlist and SPEF, since the buffers on long nets and the hold delay
@@ -344,8 +348,9 @@ What was run
    * - run
      - revision
      - result
-   * - one ``make signoff THREADS=8`` on a clean checkout of ``06fc5ba``
-       (runs/signoff.rst)
+   * - ``make signoff THREADS=8`` in a checkout of ``acf3bf9``, with
+       synthesis through placement from the clean run of ``4ad7f93``
+       (runs/signoff_acf3bf9.rst)
      - ``palette_pkt``
      - SIGNOFF PASS (29 checks)
    * - the ECO revision in the same run, on that run's routed base
@@ -359,8 +364,9 @@ What was run
        checksums in ``views.sha256``
    * - ``make own-checks`` in the same run
      - ``palette_pkt``
-     - FAIL on the register spread and the own IR estimate (below); the
-       rest pass
+     - FAIL on the register spread (below); the rest pass, ``scan-shift``
+       once the placement's chain report was copied in
+       (runs/signoff_acf3bf9.rst)
 
 The typical Liberty views and SPEF were written but not compared with any
 other timing. No view was read back by a chip-level tool, and the abstract
@@ -369,9 +375,8 @@ was not checked against the GDS. ``signoff run --release`` was not run.
 Open items
 ----------
 
-The base revision's own checks miss the plan's register spread (1.335 ns
-against 1.0 ns, set by the Ethernet pair's corridor registers, which have no
-port path) and the own IR estimate with default activity (3.04% against
-3%); sign-off does not judge either, and both revisions pass its own
-``clocks`` and ``ir`` checks. ``signoff/pending`` lists both with their
-figures. Release 1.0 waits for them.
+The base revision's own checks miss the plan's register spread (1.291 ns
+against 1.0 ns; runs/clock_spread.rst), which sign-off does not judge; both
+revisions pass its own ``clocks`` check, the latest port register 0.497 ns
+after the mean at the slow corner against 0.5 ns. ``signoff/pending`` lists
+the spread with its figure. Release 1.0 waits for it.

@@ -486,8 +486,8 @@ were 33,816 at 16, 35,210 at 32 and 37,502 at 64 (runs/replay_window.rst),
 so the window is 16. With the window at the bottom of its range the
 specification's 32,000 cells is an estimate that the design does not reach
 down to, and the planned size is the measured one: 35,585 cells at placement
-and 40,391 routed (fill aside) in the sign-off run of commit ``06fc5ba``
-(runs/signoff.rst), with 36,779 cells in its synthesized netlist. Control runs at full rate for acknowledge round
+and 40,443 routed (fill aside) in the sign-off run of commit ``acf3bf9``
+(runs/signoff_acf3bf9.rst), with 36,779 cells in its synthesized netlist. Control runs at full rate for acknowledge round
 trips of up to 16 containers. The replay store keeps its 64 slots, since its
 macros are the kit's smallest.
 

@@ -1,14 +1,15 @@
-The register spread of clk_core: three attempts and what limits it
-===================================================================
+The register spread of clk_core: four attempts and what limits it
+==================================================================
 
 The plan (doc/plan.rst, Clock tree) aims at a register spread of at most
 1.0 ns at the slow corner, on extracted wires, so that every register on a
 port path stands within sign-off's 0.5 ns of the mean wherever it falls. The
 project's own ``check-clock`` measures it on the final database with the
 slow corner's SPEF. Sign-off itself judges only the port registers, and they
-have been within 0.5 ns of the mean since ``c632876``. Three different
-changes to the tree have each narrowed the spread, and none has met 1.0 ns;
-the item stays in ``signoff/pending`` with the best figure below.
+have been within 0.5 ns of the mean since ``c632876``, except on the
+placement of ``4ad7f93`` before attempt 4. Four different changes to the
+tree have each narrowed the spread, and none has met 1.0 ns; the item stays
+in ``signoff/pending`` with the best figure below.
 
 Figures
 -------
@@ -61,9 +62,14 @@ the run named (runs/runs.csv).
      - 2.5 um straps at 37.8 um
      - 2.450, 2.909, 3.923 ns
      - 1.473 ns
+   * - ``run_acf3bf9`` (landed flow)
+     - attempt 4: express branches in clear columns
+     - 2.5 um straps at 37.8 um
+     - 2.437, 2.882, 3.728 ns
+     - 1.291 ns
 
-The three attempts
-------------------
+The first three attempts
+------------------------
 
 1. **Gate copies at their registers** (closure pass, runs/closure_trials.rst,
    Clock gates). Flat synthesis gives one clock gate to each enable, with up
@@ -120,15 +126,15 @@ commands are not part of the flow):
 In ``run_4ad7f93``, 77 of the 7,104 registers lie outside the best 1.0 ns
 window (2.575 to 3.575 ns): 16 early and 61 late.
 
-A fourth change, in trial
--------------------------
+Attempt 4: express branches in clear columns
+--------------------------------------------
 
-Commit ``acf3bf9`` (on ``4ad7f93``; not in the landed flow) routes each
+Commit ``acf3bf9`` (on ``4ad7f93``; its flow is the landed one) routes each
 express branch east to west, then north to south in a column that crosses
 no macro area between its two ends' heights, then east to west, and counts
 that route's length in the plan; a repeater place that falls in a macro area
 moves back along the route until it is clear. It ran with 8 threads from
-the tree stage on the placement of ``run_4ad7f93`` (``trial_express_columns``
+the tree stage on the placement of ``run_4ad7f93`` (``run_acf3bf9``
 in runs/runs.csv). All 21 branches were planned with no repeater in a macro
 area. On the detailed route's extraction, before the repair stages:
 
@@ -159,5 +165,14 @@ still the lone register behind ``wire17052`` (3.755 ns), and its early end
 is now the west egress master's leaf ``clkbuf_leaf_482`` on express branch
 15 (from ``clknet_1_0_1_clk_core_regs``, 1,780 um along the west edge, six
 repeaters), which the planner estimated at 2.464 ns at its sinks, 0.43 ns
-before the mean; why it took that tap was not read. RUN14_RESULT
+before the mean; why it took that tap was not read.
+
+The same run then went on through sign-off (runs/signoff_acf3bf9.rst). On
+the final database, sign-off's latest port register is
+``u_egress.g_read[1].read_capture_q[9]`` at 0.497 ns after the mean, and
+the own ``check-clock`` reads a register spread of 1.291 ns (mean
+2.882 ns, SRAM lead 0.625 ns). The four attempts together took
+the spread from 1.556 ns to about 1.3 ns; the plan's 1.0 ns needs the lone
+register by the Ethernet SRAMs and the early ends of the long branches
+mended as well.
 

@@ -135,3 +135,20 @@ driver; why was not traced. The ECO's sign-off on that base failed
 ``electrical`` on it, and ``clocks`` on the base's tree. The run of
 ``06fc5ba`` had no such net and no ``RSZ-3006``, so the retry changes
 nothing there.
+
+The ECO on the base of acf3bf9
+------------------------------
+
+On the base of the run of ``acf3bf9`` (runs/signoff_acf3bf9.rst), whose
+placement is that of ``4ad7f93`` and whose tree differs in its express
+branches, the first round started from 185 pins within the ECO's 0.8 ns
+less 10% on the base's extraction, held 1,228 delay cells through its
+electrical pass and touched 497 instances (267 added, 48 of them diodes,
+182 resized, 81 of them moved; 1,010 nets routed again). The second round
+started from 7 such pins and ended at 568 (311 added, 56 diodes, 201
+resized, 94 moved; 131 nets routed again). Neither round stopped on
+``RSZ-3006`` (``delay_cells_released`` 0 and 0). The flow's own timing of
+the ECO on its extraction read setup +0.290 ns, hold +0.214 ns slow and
++0.046 ns fast with 0.06 ns of uncertainty, and no pin over 0.8 ns in
+either mode. Sign-off passed the ECO revision (SIGNOFF PASS, 30 checks; 606
+instances touched by the ``frozen`` figures, 1.50%).

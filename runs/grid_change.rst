@@ -103,8 +103,12 @@ registers came 0.53 ns after the mean.
 The miss does not come from the late-register branches. With this
 placement the tree stage both misjudges which port registers are late (on
 its global route) and plans the branches down the SRAM columns too early;
-with the placement of ``06fc5ba`` neither showed at sign-off. The flow goes
+with the placement of ``06fc5ba`` neither showed at sign-off. The flow went
 back to the grid and tree of ``06fc5ba`` (commit ``bac5608``), whose run
-signed off both revisions; the ECO's ``RSZ-3006`` retry stays. The own IR
-estimate stays open on that grid (runs/ir_estimate.rst), and the finer grid
-can come back once the express branches keep their plan.
+signed off both revisions, with the ECO's ``RSZ-3006`` retry kept, while a
+fourth change to the tree ran on the same placement: express branches
+routed north to south only in columns clear of the SRAMs (``acf3bf9``,
+runs/clock_spread.rst). Its run signed off both revisions
+(runs/signoff_acf3bf9.rst), so the finer grid and the late-register
+branches came back with it (commit ``d77c56a``), and the own IR estimate
+passes (0.72%, 8.6 mV).

@@ -39,4 +39,5 @@ eco_retry_6246215,2026-12-21,ca3ec40 (rtl) 6246215 with the RSZ-3006 retry of 4a
 run_4ad7f93,2026-12-21,ca3ec40 (rtl) 4ad7f93 (flow),signoff,0.225,0.0,0.046,0,0,799552,40367,make signoff THREADS=8 on a clean checkout; base SIGNOFF FAIL (28 passed; clocks): u_replay.store_data_q[0][3] 0.655 ns after the mean at slow (2 of 600 port registers over 0.5 ns) behind express branch 9 which the tree stage had planned 0.615 ns early; hold +0.168 slow; IR 0.17%; own ir-estimate PASS (VDD 0.72%) and check-clock FAIL spread 1.349 ns; base figures equal to run_6246215; runs/grid_change.rst
 signoff_eco_4ad7f93,2026-12-21,ca3ec40 (rtl) 4ad7f93 (eco on the base of the same run),signoff,0.300,0.0,0.049,0,,,,ECO revision in the same make signoff; the RSZ-3006 retry let go one held delay cell (hold17540) and both rounds finished; 561 instances touched by the script's count; SIGNOFF FAIL on electrical (net14025: 3 pins at 0.848 ns against 0.8) and on clocks (the base's tree); runs/eco.rst
 run_ed923da,2026-12-21,ca3ec40 (rtl) ed923da (flow; 4ad7f93 without the late-register branches; a commit of a run folder that was not kept),repair (stopped),,,,0,,,,make signoff THREADS=8 from the tree stage on the placement of run_4ad7f93 (same inputs through placement); on the detailed route's extraction u_replay.store_data_q[0][9] arrived at 3.712 ns against a register mean of 2.909 ns (+0.80 ns; the port window is 0.5 ns) and the register spread read 1.473 ns (2.450 to 3.923 ns); stopped in the repair stage since no later stage changes the tree; runs/grid_change.rst
-trial_express_columns,2026-12-21,ca3ec40 (rtl) acf3bf9 (flow; 4ad7f93 with express branches routed north to south only in columns clear of the SRAMs; a trial commit that did not land),droute,,,,0,,,,8 threads from the tree stage on the placement of run_4ad7f93; 21 branches with no repeater in a macro area; on the detailed route's extraction register spread 1.301 ns (2.454 to 3.755 ns; mean 2.896 ns) with 30 registers outside the best 1.0 ns window against 77; latest port register +0.496 ns (u_egress.g_read[1].read_capture_q[9]) against +0.655 ns; RUN14_CSV; runs/clock_spread.rst
+run_acf3bf9,2026-12-21,ca3ec40 (rtl) acf3bf9 (flow; 4ad7f93 with express branches routed north to south only in columns clear of the SRAMs; the flow of d77c56a),signoff,0.255,0.0,0.050,0,0,801976,40443,make THREADS=8 from the tree stage on the placement of run_4ad7f93 (same inputs through placement) and then make signoff; base SIGNOFF PASS (29 checks); latest port register +0.497 ns (u_egress.g_read[1].read_capture_q[9]); on the detailed route's extraction register spread 1.301 ns with 30 registers outside the best 1.0 ns window against 77 on run_4ad7f93; own check-clock spread 1.291 ns (2.437 to 3.728 ns); own ir-estimate PASS (VDD 0.72%); scan-shift failed first on a missing chain report (not copied with the placement) and passed once it was copied from run_4ad7f93; runs/signoff_acf3bf9.rst
+signoff_eco_acf3bf9,2026-12-21,ca3ec40 (rtl) acf3bf9 (eco on the base of the same run),signoff,0.290,0.0,0.046,0,0,808615,40810,ECO revision in the same make signoff; SIGNOFF PASS (30 checks) with 0.06 ns hold uncertainty and 0.8 ns transition; frozen 6/6; 606 instances touched by the frozen figures (1.50%); hold buffers 2.66%; utilization 50.36%; runs/signoff_acf3bf9.rst
