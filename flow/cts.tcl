@@ -653,34 +653,94 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# repeater places every 300 um from (x, y) towards the sink, across first or along first,
-# whichever puts fewer of them in a macro area
-proc express_route {x y sink_x sink_y count} {
-  set step [expr {300 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set best ""
-  foreach order {across along} {
-    set places {}
-    set blocked 0
-    for {set i 0} {$i < $count} {incr i} {
-      set walked [expr {$i * $step}]
-      set first [expr {$order eq "across" ? abs($sink_x - $x) : abs($sink_y - $y)}]
-      set rest [expr {max(0, $walked - $first)}]
-      set walked [expr {min($walked, $first)}]
-      set dx [expr {$sink_x > $x ? 1 : -1}]
-      set dy [expr {$sink_y > $y ? 1 : -1}]
-      if {$order eq "across"} {
-        set place [list [expr {$x + $dx * $walked}] [expr {$y + $dy * $rest}]]
-      } else {
-        set place [list [expr {$x + $dx * $rest}] [expr {$y + $dy * $walked}]]
-      }
-      incr blocked [in_macro_area {*}$place]
-      lappend places $place
-    }
-    if {$best eq "" || $blocked < [lindex $best 0]} {
-      set best [list $blocked $places]
+# The route of an express branch from (x, y) to the sink. Metal5 runs east to west and the SRAMs
+# block Metal1 to Metal4, so a wire cannot run north to south over a macro area without a
+# detour. In the sign-off run of 4ad7f93 the ten branches whose straight routes ran north to
+# south over the SRAM columns took 0.17 to 0.29 ns a repeater on extracted wires and ended 0.36
+# to 0.63 ns after their plan, against 0.12 to 0.17 ns a repeater and -0.12 to +0.21 ns for
+# the others, and two port registers came 0.655 ns after the mean at sign-off
+# (runs/grid_change.rst). The north-to-south leg therefore runs in a column that crosses no
+# macro area between the two ends' heights: the source's, the sink's, or the nearest one beside
+# a macro area, whichever makes the route shortest. The route is east-west, north-south,
+# east-west, and its length is what the planner counts.
+proc express_path {x y sink_x sink_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low [expr {min($y, $sink_y)}]
+  set high [expr {max($y, $sink_y)}]
+  set blocked {}
+  foreach area $::macro_areas {
+    lassign $area left bottom right top
+    if {$top > $low && $bottom < $high} {
+      lappend blocked [list $left $right]
     }
   }
-  return $best
+  set margin [expr {10 * $dbu}]
+  set columns [list $x $sink_x]
+  foreach span $blocked {
+    lassign $span left right
+    lappend columns [expr {$left - $margin}] [expr {$right + $margin}]
+  }
+  set best ""
+  foreach column $columns {
+    set free 1
+    foreach span $blocked {
+      lassign $span left right
+      if {$column > $left && $column < $right} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set length [expr {abs($column - $x) + abs($sink_y - $y) + abs($sink_x - $column)}]
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set best [list $length $column]
+    }
+  }
+  if {$best eq ""} {
+    set best [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $x]
+  }
+  lassign $best length column
+  return [list $length [list [list $x $y] [list $column $y] [list $column $sink_y] [list $sink_x $sink_y]]]
+}
+
+# the point at a distance from the start of a route
+proc path_point {points distance} {
+  set walked 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked + $leg >= $distance && $leg > 0} {
+      set t [expr {double($distance - $walked) / $leg}]
+      return [list [expr {round($x0 + $t * ($x1 - $x0))}] [expr {round($y0 + $t * ($y1 - $y0))}]]
+    }
+    set walked [expr {$walked + $leg}]
+  }
+  return [lindex $points end]
+}
+
+# Repeater places every 300 um along the route. A place that falls in a macro area (on an
+# east-west leg over a column) moves back along the route until it is clear of it, so that
+# legalization does not carry it away from its wire.
+proc express_route {x y sink_x sink_y count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {300 * $dbu}]
+  lassign [express_path $x $y $sink_x $sink_y] length points
+  set places {}
+  set blocked 0
+  set previous -1
+  for {set i 0} {$i < $count} {incr i} {
+    set distance [expr {$i * $step}]
+    set place [path_point $points $distance]
+    while {[in_macro_area {*}$place] && $distance - 5 * $dbu > $previous} {
+      set distance [expr {$distance - 5 * $dbu}]
+      set place [path_point $points $distance]
+    }
+    incr blocked [in_macro_area {*}$place]
+    set previous $distance
+    lappend places $place
+  }
+  return [list $blocked $places]
 }
 
 # The ancestor of a group's first sink whose arrival plus the repeaters' delay to the group's
@@ -695,7 +755,7 @@ proc plan_express {sink sink_x sink_y target} {
   while {[set driver [driver_of $net]] ne ""} {
     set above [$driver getInst]
     lassign [centre_of $above] x y
-    set length [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+    set length [expr {[lindex [express_path $x $y $sink_x $sink_y] 0] / double($dbu)}]
     set planned [expr {[dict exists $express_taps [$net getName]] ? [dict get $express_taps [$net getName]] : 0}]
     if {$net ne [$sink getNet] && $planned < 2 && [$net getITermCount] + $planned < 8} {
       set estimate [expr {[iterm_arrival $driver] + 0.00045 * $length + 0.05}]
