@@ -17,12 +17,14 @@ In a checkout of ``acf3bf9`` with 8 flow threads:
   of the clean run of ``4ad7f93`` (runs/grid_change.rst), since their
   inputs are the same files; each stage's key (a hash of its inputs and
   settings) was copied with it and matched, so ``make`` did not run them
-  again.
-* ``make build/palette_pkt/8_repair.odb THREADS=8`` ran the tree stage
-  through the repair stage, and ``make signoff THREADS=8`` the rest: the
+  again. Their logs came along, their reports did not (see Own checks).
+* ``make build/palette_pkt/7_groute.odb THREADS=8`` ran the tree stage and
+  global route, ``make build/palette_pkt/8_repair.odb THREADS=8`` detailed
+  routing and the repair stage, and ``make signoff THREADS=8`` the rest: the
   second repair round, the final views and GDS, the base's sign-off on 7
   cores beside the ECO build and the hand-off views, the ECO's sign-off, the
-  own checks and ``make check-eco``. Nothing was run by hand in between.
+  own checks and ``make check-eco``. Nothing was run by hand in between,
+  except what Own checks names.
 * The detailed route's extraction was read by hand once (register and port
   register arrivals, runs/clock_spread.rst) before the repair stage ended.
 
