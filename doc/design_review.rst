@@ -478,8 +478,254 @@ states each point below.
        Found while the interface document was corrected for RV-05 to
        RV-10, by reading ``pkt_up``; not run.
      - minor
-     - *Open*. The interface document says an acknowledge-only container
-       goes out when no container is ready for the current slot. The
-       schedule is a register setting, and a schedule without a slot for
-       a stream that has traffic stalls that stream already.
-     - *open*
+     - Fixed in release 1.1: the condition looks at the current slot's
+       streams, as the interface document (Upstream, Schedule) states.
+       Release 1.0 keeps it as an erratum. The bench case ``ack_slot``
+       fails on the 1.0 RTL (runs/release_1.1.rst).
+     - bench ``acknowledge +then=ack_slot`` (every owed acknowledge within
+       31 cycles); sign-off faults ``ack_slot_old_rule`` and
+       ``ack_slot_no_eth_term`` of ``palette_pkt_eco2``
+
+
+Review of the acknowledge-only rule change
+------------------------------------------
+
+The release 1.1 change was read by a reviewer that took no part in it,
+before it was carried to the layout. Its findings are RV-12 to RV-18, and
+the outcomes below include the document changes made after it.
+
+The release 1.1 change to ``pkt_up`` (one condition, ``send_ack``) was read
+against the interface document (Upstream framing, Schedule, Replay, Restart,
+Control, Registers) and the control replay document (Upstream builder,
+Decisions), and against ``pkt_up``, ``pkt_replay`` and ``palette_pkt``. The
+bench was built from two scratch copies of the RTL (``COPY`` below), one as in
+release 1.0 and one with the change, each into its own build folder (``OBJ``).
+The PDK simulation models of both SRAMs and of the standard cells (for the
+clock gate) were added, since the bench does not elaborate without them. Each
+of the twelve runs of ``design.json`` was run on both copies from the
+repository root. All twelve pass on both, and their output is the same apart
+from the simulator's own lines. Scratch cases were then written with the case
+generator's ``Case`` class and run the same way from a scratch folder with its
+own ``tests/cases``, a scratch copy of ``pkt_up`` recorded the longest time
+that ``ack_owed`` stayed high without ``ack_taken`` in every run, and a copy
+of the uncommitted bench case ``ack_slot`` for this change, as it stood
+during the review, was run on both releases. The results are in the first
+table below. RV-11 is confirmed on 1.0 and fixed by 1.1. No fault was found
+that the change brings into the RTL, and no case was found in which 1.1 loses
+or repeats an acknowledge or starves a stream. The points where the document
+is silent, where both releases already differ from it, or where the bench
+rejects what the document allows are RV-12 to RV-18. Not done: synthesis and
+timing of the changed path (``send_ack`` now follows ``send_eth``, so
+``send_any`` and ``header_issue`` may gain a gate level), equivalence,
+gate-level simulation, the Murphi models (the messages model already lets an
+acknowledge-only container go at any time while one is owed and leaves the
+schedule out), and the sign-off command. No scratch case resets the core, so
+core reset rests on reading the RTL and on the ``reset_core``,
+``reset_control`` and ``restart`` runs. Nothing was committed.
+
+.. code-block:: sh
+
+   M=$PDK_ROOT/ihp-sg13g2/libs.ref
+   verilator --binary --timing -j 4 --top-module palette_pkt_tb \
+     -Wno-fatal -Wno-lint -Wno-style --Mdir OBJ \
+     $M/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $M/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+     $M/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+     $M/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+     $M/sg13g2_stdcell/verilog/sg13g2_udp.v \
+     $M/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+     COPY/rtl/pkt_pkg.sv COPY/rtl/pkt_sync.sv COPY/rtl/pkt_reset_sync.sv \
+     COPY/rtl/pkt_clock_gate.sv COPY/rtl/pkt_sram_1p.sv COPY/rtl/pkt_sram_2p.sv \
+     COPY/rtl/pkt_rx.sv COPY/rtl/pkt_reasm.sv COPY/rtl/pkt_egress.sv \
+     COPY/rtl/pkt_up_ingress.sv COPY/rtl/pkt_up.sv COPY/rtl/pkt_replay.sv \
+     COPY/rtl/pkt_regs.sv COPY/rtl/pkt_ring.sv COPY/rtl/palette_pkt.sv \
+     tb/pkt_tb_pkg.sv tb/palette_pkt_tb.sv
+   OBJ/Vpalette_pkt_tb +test=NAME +period_ns=7.3
+   OBJ/Vpalette_pkt_tb +test=replay +window=16 +period_ns=7.3
+   OBJ/Vpalette_pkt_tb +test=NAME +period_ns=7.3 +trace    # scratch cases, restart
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - run
+     - set-up
+     - 1.0
+     - 1.1
+   * - twelve bench runs
+     - as in ``design.json``
+     - pass
+     - pass
+   * - ``restart`` (trace)
+     - ``UP_SCHEDULE`` 0xAAAAAAAA with control offered after ``CONTROL.SEQ_LOAD``
+     - pass, acknowledge waits for the control header at cycle 30368
+     - pass, acknowledge-only header at 30246
+   * - scratch ``rv_starve``
+     - ``UP_SCHEDULE`` 0x55555555, an Ethernet frame waits, one control container delivered
+     - fail at 5435: "the far end has no acknowledge of control f8"
+     - pass
+   * - scratch ``rv_mixed``, ``rv_mixed2``
+     - traffic both ways with control errors, ``pcs_tx_ready`` 70%, ``ctl_dn_tready`` 80%, ten schedules, counters read
+     - fail: "no upstream NAK of 8e", "of 6e"
+     - pass
+   * - ``ack_slot`` (uncommitted)
+     - every owed acknowledge timed against 31 cycles, stalled cycles not counted
+     - fail at 1571: f8 owed since 1539
+     - pass, 154 timed, longest 20
+   * - longest ``ack_owed`` run
+     - every run except ``ack_slot`` with ``pcs_tx_ready`` high throughout
+     - 3,069 cycles (``rv_starve``)
+     - 18 cycles
+   * - same
+     - ``rv_mixed``, ``rv_mixed2`` (``pcs_tx_ready`` 70%)
+     - 109,764 cycles before the run stopped at 30 errors
+     - 28 cycles
+
+The changed condition gives the following against the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - point
+     - release 1.1 against the document
+     - document
+   * - link containers, held answer
+     - As stated. ``send_link`` masks ``send_ack``, so a link container still
+       goes first. While an answer is held, acknowledge-only containers go
+       ahead of it as Schedule allows.
+     - complete (bench check: RV-17)
+   * - owed NAK, expected number
+     - As stated. An owed NAK raises ``ack_owed`` only while no accepted
+       container waits, so an acknowledge-only container carries a NAK only
+       then, and otherwise the ACK of the last container taken on ``ctl_dn``.
+     - complete
+   * - header already issued
+     - No acknowledge-only container goes while a non-link header waits to
+       be offered (``headers_pending_q``). That header carries the
+       acknowledge.
+     - silent (RV-14)
+   * - slot stepping, slot number
+     - As stated. An acknowledge-only container carries the slot it goes in,
+       and the scheduler steps once for it (slot 8, then Ethernet in slot 9).
+     - complete
+   * - credits, ``pcs_tx`` back-pressure
+     - As stated. An acknowledge-only container waits for credit like any
+       header, and a container that becomes ready for the slot meanwhile
+       goes in its place and carries the acknowledge.
+     - no bound on the delay (RV-13)
+   * - ``TX_CONTAINERS``
+     - As stated. The extra acknowledge-only containers are counted, and the
+       bench's own count agrees in ``rv_mixed`` and ``rv_mixed2``.
+     - complete
+   * - starvation, bandwidth
+     - No starvation, since an acknowledge-only container goes only in a slot
+       with nothing ready for it and the scheduler then steps. It can cost
+       a stream one cycle for each such slot.
+     - cost not stated (RV-12)
+   * - ``UP_SCHEDULE`` between slots
+     - A slot that waits for credit is decided with the new value, as in 1.0.
+     - differs (RV-15)
+   * - core reset
+     - As stated. ``ack_owed`` needs known numbers, so nothing is acknowledged
+       in the quiet and waiting states, and ``slot_q`` and
+       ``headers_pending_q`` return to 0.
+     - complete
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or outcome
+     - cover
+   * - RV-12
+     - ``UP_SCHEDULE`` 0x99999999 (control and Ethernet slots alternate),
+       ``eth_up`` saturated, no upstream control, 1-byte control containers
+       back to back downstream. 1.1 sends 29 acknowledge-only containers
+       among 40 Ethernet containers, each followed two cycles later by an
+       Ethernet header with the same acknowledge or a newer one
+       (acknowledge-only header at cycle 2557 with ff in slot 8, Ethernet
+       header at 2559 with ff in slot 9). 720 Ethernet words take 788 cycles
+       against 759 in 1.0 (3.8%).
+     - minor
+     - Stated in Schedule. The RTL does what Schedule says. Sending an
+       acknowledge-only container only while no ready container has any
+       slot in ``UP_SCHEDULE`` was tried in a scratch copy. A scratch copy with that rule sent none in this case
+       (759 cycles) and passed the twelve runs, but its longest ``ack_owed``
+       run in ``rv_bw_skip`` (one Ethernet slot, fifteen skips) grew from 13
+       to 32 cycles.
+     - scratch cases ``rv_bw_alt``, ``rv_bw_alt_dense`` and ``rv_bw_skip``
+       (not committed)
+   * - RV-13
+     - The interface document bounds how late an owed acknowledge leaves only
+       from below (a header is offered eight cycles or more after its issue).
+       The far end's ``REPLAY_TIMEOUT`` must cover the delay, and in 1.0 a
+       schedule could make it unbounded (RV-11). The ``ack_slot`` case times
+       acknowledges against 31 cycles and cites Schedule, which gives no
+       such number.
+     - minor
+     - Stated in Schedule: 31 cycles, not counting cycles in which
+       ``pcs_tx`` holds a word not taken. Measured
+       with 1.1: 20 cycles from the ``ctl_dn`` beat (``ack_slot``) and 18
+       cycles of ``ack_owed`` with ``pcs_tx_ready`` high.
+     - bench ``acknowledge +then=ack_slot``. Acknowledges owed by
+       containers discarded after a core reset, and after
+       ``CONTROL.SEQ_LOAD``, are not timed (*open*)
+   * - RV-14
+     - ``pcs_tx_ready`` low holds three Ethernet containers in the output
+       register and queue, acknowledge f8 falls owed and ``UP_SCHEDULE`` is
+       0. Nothing is ready for the current slot, so Schedule calls for an
+       acknowledge-only container. Both releases send none, and the queued
+       header first offered at cycle 2600 carries f8.
+     - note
+     - Stated in Schedule, as the control replay document (Upstream
+       builder) already did.
+     - scratch case ``rv_credit_ack`` (not committed)
+   * - RV-15
+     - A slot of Ethernet use waits for credit with an Ethernet container
+       ready while ``pcs_tx_ready`` is low, and ``UP_SCHEDULE`` is written to
+       0. Schedule uses a new value from the next slot, so the waiting slot
+       should still send Ethernet. The RTL decides it with the new value.
+       1.1 sends an acknowledge-only container in slot 10, 1.0 skips the
+       slot, and in both the Ethernet container leaves only after the
+       schedule is restored.
+     - note
+     - Stated in Schedule: a new value also decides a slot that waits for
+       room on ``pcs_tx``.
+     - scratch case ``rv_credit_ack2`` (not committed)
+   * - RV-16
+     - The bench allows the old ``UP_SCHEDULE`` value only until the ring
+       response of the write. With ``pcs_tx_ready`` low, an Ethernet
+       container first offered at cycle 2339, before the write, completes at
+       2605 and fails as "Ethernet container in schedule slot 9 of use 0".
+       Containers issued before the write and still queued fail the same
+       way, on both releases.
+     - minor
+     - *Open* (bench). Allow the old value for every container issued before
+       the write was performed, for example until every word on ``pcs_tx``
+       or in the output queue at the response has been taken.
+     - *open*: scratch cases ``rv_credit_ack`` and ``rv_credit_ack2``
+   * - RV-17
+     - ``ctl_dn_tready`` toggles, six 64-byte control containers wait, the
+       far end sends a request, and ``UP_SCHEDULE`` 0x55555555 leaves a
+       waiting Ethernet frame without a slot. 1.1 sends seven
+       acknowledge-only containers ahead of the held answer, as Schedule and
+       Restart allow, and the bench fails with "container of kind 2 sent
+       ahead of the answer owed since cycle 2493". 1.0 sends none there and
+       passes.
+     - note
+     - *Open*. This is the open cover of RV-06, now reached by a schedule
+       without a slot for a waiting stream. The bench's order check must let
+       containers go ahead of a held answer.
+     - *open*: scratch case ``rv_held``
+   * - RV-18
+     - The change leaves the release 1.0 rule in the control replay document
+       (Upstream builder, and the acknowledge-only entry of Decisions) and
+       RV-11 open in this table.
+     - note
+     - Fixed. The control replay document and the RV-11 row state the 1.1
+       rule and the 1.0 erratum.
+     - document

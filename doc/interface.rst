@@ -554,10 +554,19 @@ The scheduler steps through 16 slots, one for each container that it sends.
 ``UP_SCHEDULE`` gives each slot's use: 0 skip, 1 control only, 2 Ethernet
 only, 3 control first, else Ethernet. A slot whose streams have no ready
 container is skipped without sending. A new value of ``UP_SCHEDULE`` is used
-from the next slot. When the block owes the far end an acknowledge and no
+from the next slot, and also decides a slot that is still waiting for room
+on ``pcs_tx``. When the block owes the far end an acknowledge and no
 container is ready for the current slot, it sends an acknowledge-only
 container, whatever the
-schedule, with the current slot number in its header. An acknowledge is owed
+schedule, with the current slot number in its header. None is sent while a
+header issued earlier still waits to be offered, since that header carries
+the acknowledge. An acknowledge-only container takes a slot like any other
+container, so with control and Ethernet slots alternating it can delay the
+other stream by one cycle where the next header would have carried the same
+acknowledge. Release 1.0 sends an acknowledge-only container only while no
+control or Ethernet container is ready at all, in any slot (design review
+finding RV-11), and so can hold an acknowledge back for as long as a stream
+without a slot waits. An acknowledge is owed
 when a control container has been taken whole on ``ctl_dn`` or discarded
 after a core reset, when a duplicate is received, and when an owed NAK can be
 carried (see Control), until a header has carried it. An owed request, or
@@ -568,7 +577,14 @@ is held back, acknowledge-only, Ethernet and control containers are sent
 ahead of it as usual.
 
 A header is issued when the scheduler picks its container, and it is first
-offered on ``pcs_tx`` eight cycles or more later.
+offered on ``pcs_tx`` eight cycles or more later. From release 1.1, an owed
+acknowledge is carried by a header first offered at most 31 cycles after the beat on
+``ctl_dn`` or the trailer on ``pcs_rx_data`` that made it owed, not counting
+cycles in which ``pcs_tx_valid`` is high and ``pcs_tx_ready`` low. The 31
+cycles are three until a header can carry a new acknowledge (see Where
+requests meet), 17 for the rest of a 64-byte container whose header was
+offered just before, two for a link container that goes first, one to pick
+the next container and eight from its issue to its first offer.
 
 Every Ethernet, control and acknowledge-only header carries the block's
 current acknowledge: ``nak`` with ``expected`` while a NAK is owed and can be

@@ -443,8 +443,10 @@ control (use 1 or 3) sends the offered control container. A slot allowed
 Ethernet (use 2 or 3) sends a complete Ethernet container when no control
 container goes. A slot with neither is skipped. An acknowledge-only container
 is sent in the current slot, whatever its use, when an acknowledge is owed, no
-control or Ethernet container is ready and no header issued earlier is still
-waiting to be offered, since that header will carry the acknowledge. A link
+container is ready for that slot and no header issued earlier is still
+waiting to be offered, since that header will carry the acknowledge. Release
+1.0 sends one only while no control or Ethernet container is ready at all, in
+any slot (design review finding RV-11). A link
 header waiting to be offered does not count, since it carries none.
 ``UP_SCHEDULE`` is read in every cycle, so a new value is used from the next
 slot.
@@ -782,10 +784,13 @@ it leaves open or follow from the models.
 * ``CONTROL.SEQ_LOAD`` renumbers instead of discarding: containers copied and
   not yet sent go out with the loaded numbers. After a load, a container's
   slot follows its internal number, not its number on the link.
-* An acknowledge-only container goes out only when no control or Ethernet
-  container is ready. An Ethernet container that waits in a schedule without
-  an Ethernet slot counts as ready, so such a schedule holds acknowledges back
-  until a container goes.
+* An acknowledge-only container goes out when nothing is ready for the
+  current slot. Release 1.0 sent one only when no control or Ethernet
+  container was ready in any slot, so that a schedule without a slot for a
+  waiting stream held acknowledges back until a container went (design
+  review finding RV-11). Release 1.1 can instead send an acknowledge-only
+  container a few cycles ahead of a header that would have carried the same
+  acknowledge, which costs the other stream one slot each time.
 * The Ethernet ingress ring holds 64 containers, which limits it below 2,048
   bytes only for frames whose containers average less than 32 bytes.
 * On ``ctl_up`` and ``eth_up``, a ``tlast`` beat counts its bytes from byte 0

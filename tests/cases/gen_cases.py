@@ -43,6 +43,7 @@ OP_SCAN_RESETS = 0x18
 OP_LINK = 0x19
 OP_ACK_DELIVERED = 0x1A
 OP_WAIT_RELEASE = 0x1B
+OP_ACK_BOUND = 0x1C
 OP_END = 0x1F
 # ingress messages
 OP_ETH_MESSAGE = 0x40
@@ -135,6 +136,14 @@ STANDARD_MAP = {SLOT_VID0: "vid0", SLOT_VID1: "vid1", SLOT_ETH: "eth", SLOT_CTL:
 
 FAR_END_FIRST_SEQ = 0xF0
 DOWNSTREAM_FIRST_SEQ = 0xF8
+
+# cycles within which an owed acknowledge is in a header on pcs_tx, stalls not counted
+# (interface document, Schedule)
+ACK_BOUND = 31
+
+# UP_SCHEDULE values, two bits a slot: every slot control only, every slot Ethernet only
+SCHEDULE_CONTROL = 0x55555555
+SCHEDULE_ETHERNET = 0xAAAAAAAA
 
 
 class Case:
@@ -314,6 +323,10 @@ class Case:
 
     def mark(self, label):
         self.line(OP_MARK, data=label)
+
+    def ack_bound(self, cycles):
+        """From here on every owed acknowledge must be in a header on pcs_tx within cycles."""
+        self.line(OP_ACK_BOUND, data=cycles)
 
     def far_end(self, mute=False, carriers=True, freeze=False, load_expected=None, lag=None,
                 deaf=False):
@@ -2360,9 +2373,93 @@ def run_reset_control():
     return case
 
 
+def owe_acknowledges(case, gap=True):
+    """Control containers that the block must acknowledge: taken on ctl_dn, a duplicate,
+    and a gap right behind a 64-byte container, whose NAK is owed once that container has
+    left on ctl_dn."""
+    for nbytes in (64, 1, 37):
+        case.control(nbytes)
+        case.idle(60)
+    case.control_at(-1)
+    case.idle(60)
+    case.control(64)
+    if gap:
+        case.control_at(1, nbytes=8)
+    case.idle(60)
+    case.control()
+    case.idle(40)
+    case.control(64)
+    case.idle(60)
+
+
+def run_ack_slot():
+    case = Case("ack_slot", 133, 60000)
+    setup(case, bring_up="load")
+    case.wait_up_quiet()
+    case.ack_bound(ACK_BOUND)
+
+    # no Ethernet slot while a frame waits on eth_up
+    case.mark(1)
+    case.ring_write(ref.REG_UP_SCHEDULE, SCHEDULE_CONTROL)
+    case.up_message(ref.KIND_ETHERNET, 300)
+    case.release()
+    case.idle(150)
+    owe_acknowledges(case)
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+    case.wait_up_quiet()
+
+    # no control slot while a message waits on ctl_up
+    case.mark(2)
+    case.ring_write(ref.REG_UP_SCHEDULE, SCHEDULE_ETHERNET)
+    case.up_message(ref.KIND_CONTROL, 150)
+    case.release()
+    case.idle(150)
+    owe_acknowledges(case)
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+    case.wait_up_quiet()
+
+    # every slot skipped while both streams wait, then skip slots between one Ethernet and
+    # one control slot while both flow
+    case.mark(3)
+    case.ring_write(ref.REG_UP_SCHEDULE, 0)
+    case.up_message(ref.KIND_ETHERNET, 200)
+    case.up_message(ref.KIND_CONTROL, 100)
+    case.release()
+    case.idle(150)
+    owe_acknowledges(case)
+    case.ring_write(ref.REG_UP_SCHEDULE, 2 << 2 * 5 | 1 << 2 * 11)
+    release_traffic(case, 8, 6)
+    owe_acknowledges(case, gap=False)
+    case.wait_up_quiet()
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+
+    # the PCS takes words at random while Ethernet waits without a slot
+    case.mark(4)
+    case.ready(pcs_tx=50)
+    case.ring_write(ref.REG_UP_SCHEDULE, SCHEDULE_CONTROL)
+    release_traffic(case, 3, 4)
+    case.idle(150)
+    owe_acknowledges(case)
+    case.ring_write(ref.REG_UP_SCHEDULE, ref.MASK32)
+    case.wait_up_quiet()
+    case.ready()
+
+    # traffic both ways under the default schedule, acknowledges mostly in data headers
+    case.mark(5)
+    release_traffic(case, 10, 10)
+    mixer = Mixer(case, {"vid0": 10, "vid1": 5, "eth": 15, "ctl": 40, "junk": 5}, idle_rate=0.3)
+    while mixer.words < 1500:
+        mixer.step()
+    finish_frames(case, mixer)
+    case.wait_drain()
+    case.wait_up_quiet()
+    case.counters()
+    return case
+
+
 RUNS = (run_workload, run_stress, run_latency, run_overflow, run_replay, run_registers,
         run_reset_core, run_reset_ring, run_frames, run_acknowledge, run_restart,
-        run_reset_control)
+        run_reset_control, run_ack_slot)
 
 
 def main():
