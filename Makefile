@@ -36,6 +36,7 @@ SETUP := flow/setup.tcl
 include scripts/signoff_checks.mk
 include scripts/checks.mk
 include scripts/eco.mk
+include scripts/eco2.mk
 .DEFAULT_GOAL := all
 
 .PHONY: ci all synth floorplan scan pdn place cts groute droute repair repair2 final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
@@ -264,21 +265,27 @@ model:
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 
-# Both revisions are signed off and checked even when the base's verdict is FAIL, since the ECO
-# starts from whatever routed base there is. A failed ECO build skips only the ECO's sign-off.
-# The base's sign-off runs beside the ECO's build and the hand-off views, which read only the
-# base's routed views, on 7 cores next to the flow's 8 threads; its output is logged and shown
-# once it ends, and the ECO's sign-off starts after it, so the two never record at once.
+# Every revision is signed off and checked even when the one below it fails, since each ECO
+# starts from whatever routed database there is. A failed build skips only the sign-off of the
+# revisions that it would have made. The base's sign-off runs beside the ECO builds and the
+# hand-off views, which read only routed views, on 7 cores next to the flow's 8 threads; its
+# output is logged and shown once it ends, and the ECOs' sign-off runs follow one after the
+# other, so that no two record at once.
 BASE_SIGNOFF_CORES ?= 7
 signoff: $(BUILD)/9_final.gds
 	status=0; mkdir -p $(LOGS); \
 	signoff run signoff/$(TOP).toml -j $(BASE_SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & base=$$!; \
-	$(MAKE) eco handoff; built=$$?; \
+	$(MAKE) eco; built=$$?; \
+	if [ $$built = 0 ]; then $(MAKE) eco2; built2=$$?; else built2=1; fi; \
+	$(MAKE) -k handoff || status=1; \
 	wait $$base || status=1; cat $(LOGS)/signoff.log; \
 	if [ $$built = 0 ]; then $(MAKE) signoff-eco || status=1; \
-	else echo "the ECO revision or the hand-off views were not built"; status=1; fi; \
+	else echo "the ECO revision was not built"; status=1; fi; \
+	if [ $$built2 = 0 ]; then $(MAKE) signoff-eco2 || status=1; \
+	else echo "the 1.1 ECO revision was not built"; status=1; fi; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -k check-eco || status=1; \
+	$(MAKE) -k check-eco2 || status=1; \
 	exit $$status
 
 # sign-off's feed points follow the TopMetal1 straps, so they are written again after an outline change

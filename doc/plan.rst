@@ -715,3 +715,38 @@ maximum transition, keeps the macros, the clock tree and every untouched
 cell, and touches at most 3% of the instances. It has its own configuration
 with the same limits and a frozen table. Both revisions are proved equal to
 the unchanged RTL.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 corrects the acknowledge-only rule (review finding RV-11). In
+release 1.0 the upstream scheduler sends an acknowledge-only container only
+while no control offer and no Ethernet container is ready in any slot. With
+``UP_SCHEDULE`` giving a ready stream no slot, an owed acknowledge is then
+held back for as long as that stream waits, and the far end's replay times
+out. The bench case ``ack_slot`` fails on the 1.0 RTL for that reason
+(runs/release_1.1.rst). In release 1.1 the condition looks at the current
+slot's streams, as the interface document states (Upstream, Schedule). This
+is an RTL change after freeze, one condition in ``pkt_up``, and it is
+carried to the production layout as a functional ECO, revision
+``palette_pkt_eco2``.
+
+The released RTL and bench stay in ``rtl/`` and ``tb/`` as release 1.0 left
+them. The 1.1 change is kept as patches in ``eco/``, one for the RTL and one
+for the bench, which make applies to a copy in
+``build/palette_pkt_eco2/src/``; ``eco/design.json`` names that copy. This
+way make rebuilds both 1.0 revisions from exactly the files that they were
+released with, so their stage keys, databases and sign-off runs repeat, and
+the change stays one diff against the release that can be read and reviewed
+as such. A second committed copy of the whole RTL would have to be kept in
+step by hand, with nothing to show which of its lines differ. A clean
+checkout and CI need nothing else, since ``make eco2-sources`` writes the
+copy from committed files.
+
+The ECO starts from the routed database of ``palette_pkt_eco`` as make
+rebuilds it. ``scripts/eco_patch.py`` derives the logic patch by simulating
+that database and the 1.1 RTL's synthesized netlist, and ``flow/eco2.tcl``
+places the new cells in free sites with every cell of the production layout
+held, routes only the changed nets again and repairs locally at the
+production targets. It stops above 0.1% of the production layout's
+instances.
