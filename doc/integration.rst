@@ -1,24 +1,32 @@
 Palette-PKT integration notes
 =============================
 
-``palette_pkt`` is delivered as one flat hardened block on IHP SG13G2 in two
-revisions with the same function, outline, pins and clock tree. Early samples
-use the base revision ``palette_pkt``. Production uses the ECO revision
-``palette_pkt_eco``, which is the routed base with cells added and resized to
-meet the tighter hold and transition figures below. The outline is 2,790 x
-1,395 um, with the core inset by 9.6 um east and west and 7.56 um north and
-south. Signals route on Metal1 to Metal5, and the supply grid uses Metal5 and
-TopMetal1. TopMetal2 is left entirely to the chip, which runs its own supply
-straps and signal routing over the block on that layer.
+``palette_pkt`` is delivered as one flat hardened block on IHP SG13G2 in three
+revisions with the same outline, pins and clock tree. Release 1.0 has two
+revisions with the same function: early samples use the base revision
+``palette_pkt``, and production uses the ECO revision ``palette_pkt_eco``,
+which is the routed base with cells added and resized to meet the tighter
+hold and transition figures below. Release 1.1 adds the production revision
+``palette_pkt_eco2``: the routed ``palette_pkt_eco`` with five instances
+changed so that the acknowledge-only rule follows the interface document
+(Upstream, Schedule; review finding RV-11), at the production targets. The
+outline is 2,790 x 1,395 um, with the core inset by 9.6 um east and west and
+7.56 um north and south. Signals route on Metal1 to Metal5, and the supply
+grid uses Metal5 and TopMetal1. TopMetal2 is left entirely to the chip,
+which runs its own supply straps and signal routing over the block on that
+layer.
 
-Every figure below names the run that produced it. Unless it says otherwise,
-it comes from the sign-off run of commit ``56b7a5d``
-(runs/signoff_56b7a5d.rst), whose flow is this commit's: one ``make signoff
-THREADS=8`` in a clean checkout, which built both revisions, their hand-off
-views, both sign-off runs and the own checks, RTL frozen at ``ca3ec40``.
-Both revisions are signed off at their own targets and every own check
-passes (the end of this note). Figures from earlier runs (``4362054``,
-``4fb4227``, ``c632876``, ``06fc5ba``, ``acf3bf9``) are named as such.
+Every figure below names the run that produced it. Figures of
+``palette_pkt_eco2`` come from the sign-off run of commit ``85eb0f4``
+(runs/release_1.1.rst): one ``make signoff THREADS=8`` in a clean checkout,
+which built all three revisions, their hand-off views, the three sign-off
+runs and the own checks. That run rebuilt the two 1.0 revisions with the
+figures below, which otherwise come from the sign-off run of commit
+``56b7a5d`` (runs/signoff_56b7a5d.rst), whose flow is release 1.0's,
+RTL frozen at ``ca3ec40``. Every revision is signed off at its own targets
+and every own check passes (the end of this note). Figures from earlier
+runs (``4362054``, ``4fb4227``, ``c632876``, ``06fc5ba``, ``acf3bf9``) are
+named as such.
 
 Revisions
 ---------
@@ -41,19 +49,28 @@ Revisions
      - 0.8 ns
      - ``constraints/palette_pkt_eco_{func,shift}.sdc``
      - ``signoff/palette_pkt_eco.toml``
+   * - ``palette_pkt_eco2``
+     - 0.06 ns
+     - 0.8 ns
+     - ``constraints/palette_pkt_eco_{func,shift}.sdc``, as they are
+     - ``signoff/palette_pkt_eco2.toml``
 
 Both revisions are timed at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.22 ns of setup uncertainty, and for hold at the fast corner too. The ECO's
 constraints read the base's files with the two figures set first, so every
-other constraint is shared.
+other constraint is shared. ``palette_pkt_eco2`` uses the ECO's constraints
+unchanged. The two 1.0 revisions implement the RTL in ``rtl/``; the 1.1
+revision implements that RTL with the patch ``eco/ack_slot_rtl.patch``
+applied, and is signed off against it and against the bench with
+``eco/ack_slot_bench.patch``.
 
 Views
 -----
 
 ``make handoff`` writes the views of each revision to its own folder,
-``build/handoff/palette_pkt/`` and ``build/handoff/palette_pkt_eco/`` (the
-``HANDOFF`` variable moves both). ``make signoff`` builds them after the
-base's sign-off run. Each file name starts with the revision's name.
+``build/handoff/palette_pkt/``, ``build/handoff/palette_pkt_eco/`` and
+``build/handoff/palette_pkt_eco2/`` (the ``HANDOFF`` variable moves all
+three). ``make signoff`` builds them beside the base's sign-off run. Each file name starts with the revision's name.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +273,11 @@ include. ``make power-sources`` writes them again from a database, and
      - 2.07 mV (0.17%)
      - 1.40 mV (0.12%)
      - 3%
+   * - ``palette_pkt_eco2``, run of ``85eb0f4``
+     - sign-off ``ir`` (workload power, typical)
+     - 2.07 mV (0.17%)
+     - 1.40 mV (0.12%)
+     - 3%
 
 The own estimate uses OpenSTA's default switching activity instead of the
 workload, so it shows the strength of the grid and does not replace the
@@ -265,8 +287,8 @@ sign-off figure. Its worst point on this grid lies at x = 2,368, y = 397 um
 at 75.6 um, up to the run of ``06fc5ba``) it read 36.5 mV (3.04%) at
 x = 2,384, y = 412 um, over the limit (runs/ir_estimate.rst).
 
-Differences between the revisions
----------------------------------
+Differences between the 1.0 revisions
+-------------------------------------
 
 The ECO starts from the base's routed database and its extracted parasitics.
 It keeps the macros, the clock tree, the ports and pins and every cell that
@@ -338,6 +360,97 @@ Liberty, netlist and SPEF, since the buffers on long nets and the hold delay
 cells change the delays inside the block. The ports' budgets and the pins
 are the same.
 
+Release 1.1: ``palette_pkt_eco2`` against ``palette_pkt_eco``
+----------------------------------------------------------------
+
+Function. In release 1.0 an acknowledge-only container goes out only while
+no control offer and no Ethernet container is ready in any slot, so an
+``UP_SCHEDULE`` that gives a waiting stream no slot holds an owed
+acknowledge back for as long as that stream waits (RV-11). In release 1.1
+it goes out whenever no container is ready for the current slot, and an
+owed acknowledge leaves within 31 core cycles while ``pcs_tx`` is not
+stalled (interface document, Upstream, Schedule). A chip that fills every
+slot of the schedule sees no difference; one that leaves a stream without
+a slot while it has traffic now gets its acknowledges. Ports, port timing,
+registers and their reset values are unchanged.
+
+Layout. The production layout is re-spun by an all-layer ECO, not by a new
+implementation. The base holds no spare cells, so no metal-only change is
+possible on it: every change needs new cells in the base layers. A base
+that is to take a later change on metal alone would need spare gates
+(inverters, NAND, NOR, AOI/OAI and multiplexers) and some spare flip-flops
+spread over the core after global placement, with their inputs tied, and
+room kept for them in the utilization. ``scripts/eco_patch.py`` derives the
+patch by simulating the production database against the synthesized 1.1
+RTL: one net of ``u_up`` takes a new driver. ``flow/eco2.tcl`` places the
+new cells in free sites beside the logic they join, with every cell of the
+production layout locked, routes only the changed nets again (incremental
+global route, detailed route, antenna rounds, fill) and repairs only where
+the production targets are missed; in the run of ``85eb0f4`` it needed no
+sizing and no repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO-touched instances
+     - sign-off's ``frozen`` figures (``make check-eco2``)
+   * - added
+     - 2 (an ``sg13g2_inv_1`` and an ``sg13g2_o21ai_1``)
+   * - removed
+     - 3 (an ``sg13g2_nor2b_1``, an ``sg13g2_a21oi_2`` and an
+       ``sg13g2_buf_1``, listed under ``frozen.except``)
+   * - resized
+     - 0
+   * - moved
+     - 0
+   * - in all, of 41,144 production instances (limit 41, 0.1%)
+     - 5 (0.01%)
+   * - nets routed again
+     - 12 by sign-off's figure; the script destroyed and routed 7 nets
+       again, and the other 5 were not traced
+
+``palette_pkt_eco2`` keeps the ports, pins, pin order, outline, clock tree
+and placement of ``palette_pkt_eco``, which sign-off's ``frozen`` check
+confirms against the production database. Its logic is not held to the
+production netlist, since the function changes; sign-off proves it
+equivalent to the 1.1 RTL instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run of ``85eb0f4``
+     - ``palette_pkt_eco``
+     - ``palette_pkt_eco2``
+   * - worst setup slack, ``func``, slow corner
+     - +0.278 ns
+     - +0.164 ns
+   * - worst hold slack, ``func``, slow and fast corner (0.06 ns uncertainty)
+     - +0.098 ns, +0.049 ns
+     - +0.098 ns, +0.049 ns
+   * - scan shift, setup and hold
+     - +2.112 ns, +0.049 ns
+     - +2.112 ns, +0.049 ns
+   * - transition (0.8 ns)
+     - met on every pin at every corner (worst 0.751 ns)
+     - the same (worst 0.751 ns, the same pin)
+   * - hold-buffer area
+     - 2.76% (1,379 cells)
+     - 2.76% (1,379 cells)
+   * - routed utilization
+     - 50.51% (41,129 cells)
+     - 50.51% (41,128 cells)
+   * - power at the workload, typical
+     - 58.72 mW
+     - 58.72 mW
+
+The worst setup path of ``palette_pkt_eco2`` runs through the new
+``sg13g2_o21ai_1``, from ``u_up.u_eth_ingress.desc_head_q[0]`` to
+``u_replay.send_q[4]``; the new cell takes 0.221 ns of a path of 29 cells after the
+launching register, from an Ethernet descriptor compare through the scheduler to the replay store's
+send pointer, which had at least +0.278 ns in ``palette_pkt_eco``. A chip that moves from
+``palette_pkt_eco`` to ``palette_pkt_eco2`` takes its Liberty, netlist,
+SPEF and GDS; the abstract, pins and port budgets are the same.
+
 What was run
 ------------
 
@@ -347,16 +460,20 @@ What was run
    * - run
      - revision
      - result
-   * - one ``make signoff THREADS=8`` in a clean checkout of ``56b7a5d``
-       (runs/signoff_56b7a5d.rst)
+   * - one ``make signoff THREADS=8`` in a clean checkout of ``85eb0f4``
+       with an empty build folder, 165 minutes (runs/release_1.1.rst)
      - ``palette_pkt``
-     - SIGNOFF PASS (29 checks)
-   * - the ECO revision in the same run, on that run's routed base
+     - SIGNOFF PASS (29 checks), the figures of the run of ``56b7a5d``
+   * - the same run
      - ``palette_pkt_eco``
      - SIGNOFF PASS (30 checks, ``frozen`` among them); ``make check-eco``
-       PASS
+       PASS; figures equal to the run of ``56b7a5d``
+   * - the same run
+     - ``palette_pkt_eco2``
+     - SIGNOFF PASS (31 checks, ``frozen`` and ``faults`` among them);
+       ``make check-eco2`` PASS (5 touched instances, limit 41)
    * - ``make handoff`` in the same run
-     - both
+     - all three
      - every view written (GDS, LEF, Liberty at three corners, netlist,
        SPEF at three corners, SDC for each mode and corner), with
        checksums in ``views.sha256``
@@ -364,17 +481,32 @@ What was run
      - ``palette_pkt``
      - PASS, every check (register spread 0.956 ns against the plan's
        1.0 ns)
+   * - ``signoff run --release`` on the same build, each revision in an
+       output folder of its own
+     - all three
+     - SIGNOFF PASS for each (30, 31 and 32 checks, ``record`` 20 of
+       20 in each); the kit's extra DRC rules left out by sign-off for a
+       design of over 10,000 cells
+   * - one ``make signoff THREADS=8`` in a clean checkout of ``56b7a5d``
+       (runs/signoff_56b7a5d.rst), and the second of ``5d9891f``
+       (runs/release_1.0.rst)
+     - ``palette_pkt``, ``palette_pkt_eco``
+     - SIGNOFF PASS for both, every own check passing, with the figures
+       of this note
 
 The typical Liberty views and SPEF were written but not compared with any
 other timing. No view was read back by a chip-level tool, and the abstract
-was not checked against the GDS. ``signoff run --release`` ran afterwards on
-the same build for each revision and passed (30 and 31 checks; the kit's
-extra DRC rules were left out by sign-off for a design of over 10,000
-cells).
+was not checked against the GDS. The abstract of ``palette_pkt_eco2`` was
+not compared with that of ``palette_pkt_eco``; sign-off's ``frozen`` check
+found the ports, pins, pin order and outline unchanged.
 
 Open items
 ----------
 
 None in ``signoff/pending``. The register spread meets the plan's 1.0 ns
 by 44 ps and the base's worst setup slack is +0.087 ns (README, Closed and
-open).
+open). For ``palette_pkt_eco2``: the bench does not time acknowledges owed
+by containers discarded after a core reset or after ``CONTROL.SEQ_LOAD``
+(RV-13), it rejects two behaviours that the interface document allows
+(RV-16, RV-17; doc/design_review.rst), and the change cost 0.114 ns of the
+production revision's setup margin (+0.278 to +0.164 ns).

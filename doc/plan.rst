@@ -750,3 +750,10 @@ places the new cells in free sites with every cell of the production layout
 held, routes only the changed nets again and repairs locally at the
 production targets. It stops above 0.1% of the production layout's
 instances.
+
+The RTL change after freeze is commit ``df29aa2`` (the patches of
+``eco/``), its layout flow is commit ``b575297``, and the commit that
+carries both as release 1.1 is ``85eb0f4``. One
+``make signoff THREADS=8`` of it in a clean checkout signed off all three
+revisions, and the logic patch needed 5 of the 41 instances that the limit
+allows (runs/release_1.1.rst).

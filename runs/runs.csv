@@ -45,4 +45,9 @@ run_43d57ff,2026-12-21,ca3ec40 (rtl) 43d57ff (flow of acf3bf9),droute (stopped),
 trial_light_taps,2026-12-21,ca3ec40 (rtl) 56b7a5d (flow; run by hand in a scratch folder with 6 threads),droute,,,,,0,,,tree stage global route and detailed route of the tree change on the placement of run_4ad7f93; register spread on a fresh global route of the tree stage's result 0.991 ns against 1.395 ns for the tree of acf3bf9 and latest port register +0.224 ns against +0.536 ns; on the detailed route's extraction register spread 0.940 ns (2.668 to 3.608 ns; mean 2.954 ns) against 1.301 ns and latest port register +0.274 ns against +0.497 ns; not repaired or signed off; runs/clock_spread.rst
 run_56b7a5d,2026-12-21,ca3ec40 (rtl) 56b7a5d (flow),signoff,0.087,0.0,0.050,0,0,808009,40788,one make signoff THREADS=8 on a clean checkout with an empty build folder; placement equal to run_4ad7f93; tree stage 29 express branches for 121 sinks with 165 buffers and trim buffers on 58 early groups; base SIGNOFF PASS (29 checks); latest port register +0.264 ns (u_egress.ctl_delivered_q); own checks all PASS: check-clock register spread 0.956 ns (2.677 to 3.633 ns; mean 2.965 ns) and SRAM lead 0.619 ns; ir-estimate 0.72%; hold +0.116 slow; setup worst u_rx.check_valid_q to u_reasm.g_video[1].desc_head_q[167] captured behind express branch 17; runs/signoff_56b7a5d.rst
 signoff_eco_56b7a5d,2026-12-21,ca3ec40 (rtl) 56b7a5d (eco on the base of the same run),signoff,0.278,0.0,0.049,0,0,814279,41129,ECO revision in the same make signoff; SIGNOFF PASS (30 checks) with 0.06 ns hold uncertainty and 0.8 ns transition; frozen 6/6; 563 instances touched by the frozen figures (1.38%); 540 by the script's count; no held delay cell let go; hold buffers 2.76%; utilization 50.51%; check-eco PASS; runs/signoff_56b7a5d.rst
-release_56b7a5d,2026-12-21,ca3ec40 (rtl) 56b7a5d (sign-off of the run_56b7a5d build),signoff --release,0.087,0.0,0.050,0,0,808009,40788,signoff run --release of both revisions on the build of run_56b7a5d with output folders of their own; base SIGNOFF PASS (30 checks; record found its 20 figures equal to runs/signoff.csv); ECO SIGNOFF PASS (31 checks); the kit's extra DRC rules left out by sign-off for a design of over 10,000 cells; runs/signoff_56b7a5d.rst
+release_56b7a5d,2026-12-21,ca3ec40 (rtl) 56b7a5d (sign-off of the run_56b7a5d build),signoff --release,0.087,0.0,0.050,0,0,808009,40788,signoff run --release of both revisions on the build of run_56b7a5d with output folders of their own; base SIGNOFF PASS (30 checks; record found its 20 figures equal to runs/signoff.csv); ECO SIGNOFF PASS (31 checks); the kit's extra DRC rules left out by sign-off for a design of over 10000 cells; runs/signoff_56b7a5d.rst
+run_5d9891f,2026-12-22,ca3ec40 (rtl) 5d9891f (flow of 56b7a5d),signoff,0.087,0.0,0.050,0,0,808009,40788,second clean make signoff THREADS=8 of release 1.0 in a fresh clone with an empty build folder on a faster machine; 96 minutes; base SIGNOFF PASS (29 checks) and ECO SIGNOFF PASS (30 checks; setup +0.278 ns; hold +0.049 ns; 281 added 204 resized 78 moved); every own check PASS with the release figures; runs/signoff.csv rewritten byte-equal; runs/release_1.0.rst
+eco2_trial,2026-12-22,eco/ack_slot_rtl.patch on ca3ec40 (rtl) b575297 (flow; eco2 on the ECO database of run_5d9891f),signoff (trial),0.164,0.0,0.049,0,0,,,palette_pkt_eco2 built by flow/eco2.tcl: 2 cells added and 3 removed by scripts/eco_patch.py (verified on 262144 patterns); no sizing or repair; 7 nets rerouted; 0 antenna violations; signoff 30 passed and 2 failed (frozen on the 3 removed cells which frozen.except now lists; record with no row yet); --only frozen then PASS 7/7; worst setup u_up.u_eth_ingress.desc_head_q[0] to u_replay.send_q[4] through the new o21ai; runs/release_1.1.rst
+run_85eb0f4,2026-12-22,ca3ec40 (rtl) 85eb0f4 (flow; release 1.1),signoff,0.087,0.0,0.050,0,0,808009,40788,one make signoff THREADS=8 on a fresh clone with an empty build folder; exit 0 after 165 minutes; base SIGNOFF PASS (29 checks) with the figures of run_56b7a5d; every own check PASS (register spread 0.956 ns; SRAM lead 0.619 ns; ir-estimate 0.72%); runs/signoff.csv rows of both 1.0 revisions byte-equal; runs/release_1.1.rst
+signoff_eco_85eb0f4,2026-12-22,ca3ec40 (rtl) 85eb0f4 (eco on the base of the same run),signoff,0.278,0.0,0.049,0,0,814279,41129,ECO revision in the same make signoff; SIGNOFF PASS (30 checks); 281 added 204 resized 78 moved (1.38%); check-eco PASS; figures equal to signoff_eco_56b7a5d; runs/release_1.1.rst
+signoff_eco2_85eb0f4,2026-12-22,eco/ack_slot_rtl.patch on ca3ec40 (rtl) 85eb0f4 (eco2 on the ECO database of the same run),signoff,0.164,0.0,0.049,0,0,814263,41128,release 1.1 revision in the same make signoff; patch of 2 added and 3 removed cells derived by scripts/eco_patch.py (34 changed compare points; verified on 262144 patterns); flow/eco2.tcl 264 s with no sizing or repair; 7 nets routed again; 0 antenna; SIGNOFF PASS (31 checks; frozen 7/7 with 3 listed removals; faults 2/2; bench 16/16 with ack_slot); check-eco2 5 touched of 41144 (limit 41); worst setup u_up.u_eth_ingress.desc_head_q[0] to u_replay.send_q[4] through eco2_g2; runs/release_1.1.rst

@@ -35,3 +35,21 @@ palette_pkt_eco,setup_slack_ns,0.277945
 palette_pkt_eco,synth_cells,36779
 palette_pkt_eco,timed_endpoints,49467
 palette_pkt_eco,wire_length_um,3.17507e+06
+palette_pkt_eco2,bench_cycles,5619
+palette_pkt_eco2,bench_downstream_gbps,8.767
+palette_pkt_eco2,bench_replay_window,16
+palette_pkt_eco2,bench_video_latency_cycles,8
+palette_pkt_eco2,cell_area_um2,814263
+palette_pkt_eco2,core_area_um2,3.82254e+06
+palette_pkt_eco2,die_area_um2,3.89205e+06
+palette_pkt_eco2,die_aspect_ratio,2
+palette_pkt_eco2,excepted_endpoints,11730
+palette_pkt_eco2,exceptions,15
+palette_pkt_eco2,hold_slack_ns,0.049393
+palette_pkt_eco2,max_delays_ns,7.3
+palette_pkt_eco2,period_ns,7.3
+palette_pkt_eco2,power_mw,58.72
+palette_pkt_eco2,setup_slack_ns,0.163862
+palette_pkt_eco2,synth_cells,41307
+palette_pkt_eco2,timed_endpoints,49467
+palette_pkt_eco2,wire_length_um,3.17509e+06

@@ -8,7 +8,7 @@ ECO2_PATCHES := eco/ack_slot_rtl.patch eco/ack_slot_bench.patch
 ECO2_SIGNOFF_OUT ?= build/signoff/$(ECO2)
 ECO2_SHARE := 0.001
 
-.PHONY: eco2 eco2-sources eco2-synth signoff-eco2 check-eco2 check-eco2-touched check-eco2-routed test-check-eco2 test-eco-patch test-eco2-limit
+.PHONY: eco2 eco2-sources eco2-synth signoff-eco2 check-eco2 check-eco2-touched check-eco2-routed test-check-eco2 test-eco-patch test-eco2-limit picture-eco2
 
 eco2: $(ECO2_BUILD)/9_final.gds $(ECO2_BUILD)/reports/eco2_timing.txt
 
@@ -140,3 +140,14 @@ test-eco2-limit: $(ECO2_BUILD)/patch.json
 	  || { tail -5 $(ECO2_BUILD)/limit/eco2.log; echo "eco2.tcl failed for another reason"; exit 1; }
 	@test ! -e $(ECO2_BUILD)/limit/limit.odb || { echo "eco2.tcl wrote a database past its limit"; exit 1; }
 	@echo "eco2.tcl stopped at its limit, as it must"
+
+# Picture of the release 1.1 patch on the routed layout (runs/release_1.1_patch.png): Metal1 to
+# Metal5 and their vias in a 40 x 80 um window, the two new cells and the three moved loads outlined.
+ECO2_PICTURE ?= runs/release_1.1_patch.png
+ECO2_PICTURE_LAYERS := 8/0 19/0 10/0 29/0 30/0 49/0 50/0 66/0 67/0
+picture-eco2: $(ECO2_BUILD)/9_final.gds $(ECO2_BUILD)/9_final.odb
+	$(PYTHON_EXE) scripts/patch_picture.py $(ECO2_BUILD)/9_final.gds $(ECO2_BUILD)/9_final.def $(ECO2_PICTURE) \
+	  --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --window 2040 485 2080 565 --width 1000 $(addprefix --show ,$(ECO2_PICTURE_LAYERS)) \
+	  $(addprefix --mark ,eco2_g1 eco2_g2 _29240_ _49416_ _50855_)
