@@ -445,11 +445,13 @@ equivalent to the 1.1 RTL instead.
 
 The worst setup path of ``palette_pkt_eco2`` runs through the new
 ``sg13g2_o21ai_1``, from ``u_up.u_eth_ingress.desc_head_q[0]`` to
-``u_replay.send_q[4]``; the new cell takes 0.221 ns of a path of 29 cells after the
-launching register, from an Ethernet descriptor compare through the scheduler to the replay store's
-send pointer, which had at least +0.278 ns in ``palette_pkt_eco``. A chip that moves from
+``u_replay.send_q[4]``; the new cell takes 0.221 ns of a path of 29 cells
+after the launching register, from an Ethernet descriptor compare through
+the scheduler to the replay store's send pointer, which had at least
++0.278 ns in ``palette_pkt_eco``. A chip that moves from
 ``palette_pkt_eco`` to ``palette_pkt_eco2`` takes its Liberty, netlist,
-SPEF and GDS; the abstract, pins and port budgets are the same.
+SPEF and GDS; the abstract (apart from its name), pins and port budgets are
+the same.
 
 What was run
 ------------
@@ -496,9 +498,10 @@ What was run
 
 The typical Liberty views and SPEF were written but not compared with any
 other timing. No view was read back by a chip-level tool, and the abstract
-was not checked against the GDS. The abstract of ``palette_pkt_eco2`` was
-not compared with that of ``palette_pkt_eco``; sign-off's ``frozen`` check
-found the ports, pins, pin order and outline unchanged.
+was not checked against the GDS. The abstracts of ``palette_pkt_eco2`` and
+``palette_pkt_eco`` from the run of ``85eb0f4`` are equal once the
+revision's name is replaced in both (``diff``), and sign-off's ``frozen``
+check found the ports, pins, pin order and outline unchanged.
 
 Open items
 ----------
