@@ -25,18 +25,20 @@ RTL_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 
 export OUT := $(BUILD)
 export TOP THREADS CLOCK_PERIOD_NS SDC_FUNC SDC_SHIFT RTL_FILES RTL_DEFINES DIE_WIDTH DIE_HEIGHT REPLAY_WINDOW
-export FLOW_DIR := flow
+FLOW ?= flow
+export FLOW_DIR := $(FLOW)
 
 KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-SETUP := flow/setup.tcl
+SETUP := $(FLOW)/setup.tcl
 
 # the project's own checks on the tree, the hold repair and the routed database
 include scripts/signoff_checks.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/eco2.mk
+include scripts/grade150.mk
 .DEFAULT_GOAL := all
 
 .PHONY: ci all synth floorplan scan pdn place cts groute droute repair repair2 final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE
@@ -59,21 +61,21 @@ report: $(REPORTS)/timing.txt
 
 # a stage reruns when the content of its inputs changes: each key holds a hash of them and is
 # rewritten only when that hash differs, so its date moves only then.
-KEY_synth := $(RTL_FILES) flow/synth.tcl
+KEY_synth := $(RTL_FILES) $(FLOW)/synth.tcl
 VARS_synth := $(TOP) $(CLOCK_PERIOD_NS) $(RTL_DEFINES) $(RTL_FILES) $(REPLAY_WINDOW)
-KEY_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_floorplan := $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(SETUP) $(SDC_FUNC)
 VARS_floorplan := $(DIE_WIDTH) $(DIE_HEIGHT)
-KEY_scan := $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETUP) $(SDC_FUNC)
-KEY_pdn := $(BUILD)/3_scan.odb flow/pdn.tcl $(SETUP) $(SDC_FUNC)
-KEY_place := $(BUILD)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl $(SETUP) $(SDC_FUNC)
-KEY_cts := $(BUILD)/5_place.odb flow/cts.tcl flow/sram_clock.tcl $(SETUP) $(SDC_FUNC)
-KEY_groute := $(BUILD)/6_cts.odb flow/groute.tcl flow/sram_clock.tcl flow/groute_fast.tcl $(SETUP) $(SDC_FUNC)
-KEY_droute := $(BUILD)/7_groute.odb flow/droute.tcl $(SETUP) $(SDC_FUNC)
-KEY_repair := $(BUILD)/8_route.odb flow/extract.tcl flow/repair.tcl $(SETUP) $(SDC_FUNC)
-KEY_repair2 := $(BUILD)/8_repair.odb flow/extract.tcl flow/eco.tcl $(SETUP) $(SDC_FUNC)
-KEY_final := $(BUILD)/8_repair2.odb flow/final.tcl $(SETUP) $(SDC_FUNC)
+KEY_scan := $(BUILD)/2_floorplan.odb $(FLOW)/scan.tcl $(SETUP) $(SDC_FUNC)
+KEY_pdn := $(BUILD)/3_scan.odb $(FLOW)/pdn.tcl $(SETUP) $(SDC_FUNC)
+KEY_place := $(BUILD)/4_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_cts := $(BUILD)/5_place.odb $(FLOW)/cts.tcl $(FLOW)/sram_clock.tcl $(SETUP) $(SDC_FUNC)
+KEY_groute := $(BUILD)/6_cts.odb $(FLOW)/groute.tcl $(FLOW)/sram_clock.tcl $(FLOW)/groute_fast.tcl $(SETUP) $(SDC_FUNC)
+KEY_droute := $(BUILD)/7_groute.odb $(FLOW)/droute.tcl $(SETUP) $(SDC_FUNC)
+KEY_repair := $(BUILD)/8_route.odb $(FLOW)/extract.tcl $(FLOW)/repair.tcl $(SETUP) $(SDC_FUNC)
+KEY_repair2 := $(BUILD)/8_repair.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(SETUP) $(SDC_FUNC)
+KEY_final := $(BUILD)/8_repair2.odb $(FLOW)/final.tcl $(SETUP) $(SDC_FUNC)
 KEY_gds := $(BUILD)/9_final.odb
-KEY_report := $(BUILD)/5_place.odb flow/report.tcl $(SETUP) $(SDC_FUNC) $(SDC_SHIFT)
+KEY_report := $(BUILD)/5_place.odb $(FLOW)/report.tcl $(SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 
 $(KEYS)/floorplan.key: $(BUILD)/1_synth.v
 $(KEYS)/scan.key: $(BUILD)/2_floorplan.odb
@@ -103,34 +105,34 @@ define stage
 endef
 
 $(BUILD)/1_synth.v: $(KEYS)/synth.key
-	$(call stage,synth,$(YOSYS) -c flow/synth.tcl)
+	$(call stage,synth,$(YOSYS) -c $(FLOW)/synth.tcl)
 
 $(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key
-	$(call stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+	$(call stage,floorplan,$(OPENROAD) -no_init -exit $(FLOW)/floorplan.tcl)
 
 $(BUILD)/3_scan.odb: $(KEYS)/scan.key
-	$(call stage,scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
+	$(call stage,scan,$(OPENROAD) -no_init -exit $(FLOW)/scan.tcl)
 
 $(BUILD)/4_pdn.odb: $(KEYS)/pdn.key
-	$(call stage,pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
+	$(call stage,pdn,$(OPENROAD) -no_init -exit $(FLOW)/pdn.tcl)
 
 $(BUILD)/5_place.odb: $(KEYS)/place.key
-	$(call stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	$(call stage,place,$(OPENROAD) -no_init -exit $(FLOW)/place.tcl)
 
 $(BUILD)/6_cts.odb: $(KEYS)/cts.key
-	$(call stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call stage,cts,$(OPENROAD) -no_init -exit $(FLOW)/cts.tcl)
 
 $(BUILD)/7_groute.odb: $(KEYS)/groute.key
-	$(call stage,groute,$(OPENROAD) -no_init -exit flow/groute.tcl)
-	$(call stage,groute_fast,$(OPENROAD) -no_init -exit flow/groute_fast.tcl)
+	$(call stage,groute,$(OPENROAD) -no_init -exit $(FLOW)/groute.tcl)
+	$(call stage,groute_fast,$(OPENROAD) -no_init -exit $(FLOW)/groute_fast.tcl)
 
 $(BUILD)/8_route.odb: $(KEYS)/droute.key
-	$(call stage,droute,$(OPENROAD) -no_init -exit flow/droute.tcl)
+	$(call stage,droute,$(OPENROAD) -no_init -exit $(FLOW)/droute.tcl)
 
 # repair on extracted wires; extraction runs in a session of its own
 $(BUILD)/8_repair.odb: $(KEYS)/repair.key
-	$(call stage,extract_route,env STAGE=8_route $(OPENROAD) -no_init -exit flow/extract.tcl)
-	$(call stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
+	$(call stage,extract_route,env STAGE=8_route $(OPENROAD) -no_init -exit $(FLOW)/extract.tcl)
+	$(call stage,repair,$(OPENROAD) -no_init -exit $(FLOW)/repair.tcl)
 
 # A second repair round on the repair stage's extracted wires. The repair stage buffers a net for
 # a wire estimated from its pins, and the nets that it routes again can detour around the macros:
@@ -141,12 +143,12 @@ $(BUILD)/8_repair.odb: $(KEYS)/repair.key
 # against the repair stage's database (REFERENCE). In a trial on the base of 4362054 it cleared
 # all 26 pins and touched 35 cells (runs/closure_trials.rst).
 $(BUILD)/8_repair2.odb: $(KEYS)/repair2.key
-	$(call stage,extract_repair,env STAGE=8_repair $(OPENROAD) -no_init -exit flow/extract.tcl)
+	$(call stage,extract_repair,env STAGE=8_repair $(OPENROAD) -no_init -exit $(FLOW)/extract.tcl)
 	$(call stage,repair2,env BASE=$(BUILD) START=$(BUILD)/8_repair RESULT=8_repair2 REFERENCE=$(BUILD)/8_repair.odb \
-	  SDC_ECO_FUNC=$(SDC_FUNC) $(OPENROAD) -no_init -exit flow/eco.tcl)
+	  SDC_ECO_FUNC=$(SDC_FUNC) $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
 $(BUILD)/9_final.odb: $(KEYS)/final.key
-	$(call stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
+	$(call stage,final,$(OPENROAD) -no_init -exit $(FLOW)/final.tcl)
 
 # GDS from the routed DEF and the kit's cell and macro layouts; the layout tool's technology
 # names its LEF files by absolute path, so the DEF can be streamed from any folder. The SRAM LEF
@@ -168,10 +170,10 @@ $(BUILD)/9_final.gds: $(KEYS)/gds.key
 REPORT_RUNS := func_slow func_fast shift_slow shift_fast
 
 $(REPORTS)/timing.txt: $(KEYS)/report.key
-	$(call stage,report_func_slow,env STAGE=5_place MODE=func CORNER=slow $(OPENROAD) -no_init -exit flow/report.tcl)
-	$(call stage,report_func_fast,env STAGE=5_place MODE=func CORNER=fast $(OPENROAD) -no_init -exit flow/report.tcl)
-	$(call stage,report_shift_slow,env STAGE=5_place MODE=shift CORNER=slow $(OPENROAD) -no_init -exit flow/report.tcl)
-	$(call stage,report_shift_fast,env STAGE=5_place MODE=shift CORNER=fast $(OPENROAD) -no_init -exit flow/report.tcl)
+	$(call stage,report_func_slow,env STAGE=5_place MODE=func CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/report.tcl)
+	$(call stage,report_func_fast,env STAGE=5_place MODE=func CORNER=fast $(OPENROAD) -no_init -exit $(FLOW)/report.tcl)
+	$(call stage,report_shift_slow,env STAGE=5_place MODE=shift CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/report.tcl)
+	$(call stage,report_shift_fast,env STAGE=5_place MODE=shift CORNER=fast $(OPENROAD) -no_init -exit $(FLOW)/report.tcl)
 	@for run in $(REPORT_RUNS); do echo "== $$run"; cat $(REPORTS)/$${run}_summary.txt; done > $@
 	@grep -E '^(== |setup_wns|setup_tns|hold_wns|hold_tns|unconstrained|unmatched)' $@
 

@@ -1,0 +1,1 @@
+../../flow/eco2.tcl

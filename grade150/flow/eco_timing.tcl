@@ -1,0 +1,1 @@
+../../flow/eco_timing.tcl

@@ -1,0 +1,1 @@
+../../flow/groute_fast.tcl

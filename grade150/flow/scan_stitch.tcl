@@ -1,0 +1,1 @@
+../../flow/scan_stitch.tcl

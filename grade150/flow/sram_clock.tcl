@@ -1,0 +1,1 @@
+../../flow/sram_clock.tcl

@@ -1,0 +1,674 @@
+module pkt_reasm
+  import pkt_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             rx_hdr_valid,
+  input  logic             rx_hdr_mapped,
+  input  logic [1:0]       rx_hdr_stream,
+  input  logic [5:0]       rx_hdr_count,
+  input  logic             rx_hdr_first,
+  input  logic             rx_hdr_last,
+  input  logic [7:0]       rx_hdr_seq,
+  input  logic             rx_word_valid,
+  input  logic [2:0]       rx_word_index,
+  input  logic             rx_word_end,
+  input  logic [63:0]      rx_word_data,
+  input  logic             rx_check_valid,
+  input  logic             rx_check_ok,
+  input  logic             rx_check_truncated,
+
+  output logic             ctl_rx_done,
+  output logic [7:0]       ctl_rx_seq,
+  output logic             ctl_rx_first,
+  output logic             ctl_rx_good,
+  input  logic             ctl_rx_accept,
+
+  input  logic [3:0]       buf_rd_en,
+  input  logic [3:0][7:0]  buf_rd_addr,
+  output logic [3:0][63:0] buf_rd_data,
+  input  logic [3:0][5:0]  buf_release,
+
+  output logic [1:0][5:0]  vid_wr_slot,
+  output logic [1:0][2:0]  vid_wr_word,
+  output logic [5:0]       eth_commit,
+  output logic [5:0]       ctl_commit,
+
+  input  logic [3:0][4:0]  desc_rd_slot,
+  output desc_t [3:0]      desc_rd_data,
+
+  output logic [4:0]       count_event
+);
+
+  typedef enum logic [1:0] {
+    ETH_IDLE,
+    ETH_OPEN,
+    ETH_BAD
+  } eth_state_t;
+
+  logic [3:0][5:0]  release_q;
+  logic [3:0]       hdr_for;
+  logic [3:0]       stream_room;
+  logic [3:0][4:0]  stream_slot;
+  logic             hdr_accept;
+  logic [4:0]       hdr_slot;
+
+  logic [1:0]       cont_stream_q;
+  logic             cont_mapped_q;
+  logic             cont_write_q;
+  logic [4:0]       cont_slot_q;
+  logic             cont_first_q;
+  logic             cont_last_q;
+  logic [7:0]       cont_seq_q;
+  logic             cont_ctl_q;
+  logic             cont_continues_q;
+  logic [2:0]       cont_words_q;
+  logic             cont_ended_q;
+  logic             check_written;
+  logic             check_failed;
+
+  logic             word_write;
+  logic [1:0]       word_stream;
+  logic [4:0]       word_slot;
+
+  logic [1:0]       launch_west_q;
+  logic [1:0]       launch_east_q;
+  logic [1:0][7:0]  launch_addr_q;
+  logic [1:0]       launch_end_q;
+  logic [1:0][63:0] launch_data_q;
+
+  logic [3:0]       pair_en_q;
+  logic [3:0][7:0]  pair_addr_q;
+  logic [1:0]       pair_end_q;
+  logic [3:0][63:0] pair_data_q;
+
+  logic [1:0]       video_overflow;
+  logic [1:0]       video_open;
+
+  eth_state_t       eth_state_q;
+  logic [5:0]       eth_alloc_q;
+  logic [5:0]       eth_commit_q;
+  logic [5:0]       eth_start_q;
+  logic [4:0]       eth_containers_q;
+  logic             eth_hdr;
+  logic             eth_in_frame;
+  logic             eth_too_long;
+  logic             eth_wants;
+  logic [5:0]       eth_rollback;
+  logic [5:0]       eth_base;
+  logic [5:0]       eth_used;
+  logic             eth_accept;
+  logic             eth_overflow;
+  logic             eth_check;
+  logic             eth_fail;
+  logic             eth_orphan;
+  logic             eth_drop;
+  logic [6:0]       eth_desc_q [32];
+  desc_t            eth_desc_read;
+  logic             eth_desc_clock;
+
+  logic [5:0]       ctl_commit_q;
+  logic [5:0]       ctl_used;
+  logic             ctl_accept;
+  logic             ctl_overflow;
+  logic [6:0]       ctl_desc_q [32];
+  desc_t            ctl_desc_read;
+  logic             ctl_desc_clock;
+
+  logic [4:0]       count_event_q;
+  logic             gate_reset;
+
+  // the descriptor gates are held open in reset, so that a simulation that starts
+  // with the reset already low still clears the descriptors on a clock edge
+  assign gate_reset = ~rst_n;
+
+  // release pointers from the egress, one cycle behind
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= '0;
+    end else begin
+      release_q <= buf_release;
+    end
+  end
+
+  // header decision
+  for (genvar stream = 0; stream < 4; stream++) begin : g_hdr_for
+    assign hdr_for[stream] = rx_hdr_valid & rx_hdr_mapped & (rx_hdr_stream == stream[1:0]);
+  end
+
+  assign hdr_accept = rx_hdr_mapped & stream_room[rx_hdr_stream];
+  assign hdr_slot = stream_slot[rx_hdr_stream];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cont_stream_q <= 2'd0;
+      cont_mapped_q <= 1'b0;
+      cont_write_q <= 1'b0;
+      cont_slot_q <= 5'd0;
+      cont_first_q <= 1'b0;
+      cont_last_q <= 1'b0;
+      cont_seq_q <= 8'd0;
+      cont_ctl_q <= 1'b0;
+      cont_continues_q <= 1'b0;
+    end else if (rx_hdr_valid) begin
+      cont_stream_q <= rx_hdr_stream;
+      cont_mapped_q <= rx_hdr_mapped;
+      cont_write_q <= hdr_accept;
+      cont_slot_q <= hdr_slot;
+      cont_first_q <= rx_hdr_first;
+      cont_last_q <= rx_hdr_last;
+      cont_seq_q <= rx_hdr_seq;
+      cont_ctl_q <= rx_hdr_mapped & (rx_hdr_stream == STREAM_CTL);
+      cont_continues_q <= video_open[rx_hdr_stream[0]] & ~rx_hdr_first;
+    end
+  end
+
+  // words that arrived, for a container that a superframe start cuts short
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cont_words_q <= 3'd0;
+      cont_ended_q <= 1'b0;
+    end else if (rx_word_valid) begin
+      cont_words_q <= rx_word_index + 3'd1;
+      cont_ended_q <= rx_word_end;
+    end else if (rx_hdr_valid) begin
+      cont_words_q <= 3'd0;
+      cont_ended_q <= 1'b0;
+    end
+  end
+
+  // a check never falls in the cycle of a header decision, since the trailer or
+  // sof word is always between them
+  assign check_written = rx_check_valid & cont_write_q;
+  assign check_failed = rx_check_valid & ~rx_check_ok;
+
+  // write steering
+  // the first payload word can arrive in the cycle of its own header decision
+  assign word_write = rx_word_valid & (rx_hdr_valid ? hdr_accept : cont_write_q);
+  assign word_stream = rx_hdr_valid ? rx_hdr_stream : cont_stream_q;
+  assign word_slot = rx_hdr_valid ? hdr_slot : cont_slot_q;
+
+  // corridor launch registers (corridor 0 video 0 and Ethernet, corridor 1 video 1 and control)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_west_q <= 2'b00;
+      launch_east_q <= 2'b00;
+    end else begin
+      for (int corridor = 0; corridor < 2; corridor++) begin
+        launch_west_q[corridor] <= word_write & (word_stream == {1'b0, corridor[0]});
+        launch_east_q[corridor] <= word_write & (word_stream == {1'b1, corridor[0]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int corridor = 0; corridor < 2; corridor++) begin
+      launch_addr_q[corridor] <= {word_slot, rx_word_index};
+      launch_end_q[corridor] <= rx_word_end;
+      launch_data_q[corridor] <= rx_word_data;
+    end
+  end
+
+  // pair write registers at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_en_q <= 4'b0000;
+    end else begin
+      for (int stream = 0; stream < 4; stream++) begin
+        pair_en_q[stream] <= stream[1] ? launch_east_q[stream[0]] : launch_west_q[stream[0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      pair_addr_q[stream] <= launch_addr_q[stream[0]];
+      pair_data_q[stream] <= launch_data_q[stream[0]];
+    end
+    for (int video = 0; video < 2; video++) begin
+      pair_end_q[video] <= launch_end_q[video];
+    end
+  end
+
+  // buffer pairs
+  pkt_sram_2p u_vid0_lo (
+    .clk     (clk),
+    .wr_en   (pair_en_q[0]),
+    .wr_addr (pair_addr_q[0]),
+    .wr_data (pair_data_q[0][31:0]),
+    .rd_en   (buf_rd_en[0]),
+    .rd_addr (buf_rd_addr[0]),
+    .rd_data (buf_rd_data[0][31:0])
+  );
+
+  pkt_sram_2p u_vid0_hi (
+    .clk     (clk),
+    .wr_en   (pair_en_q[0]),
+    .wr_addr (pair_addr_q[0]),
+    .wr_data (pair_data_q[0][63:32]),
+    .rd_en   (buf_rd_en[0]),
+    .rd_addr (buf_rd_addr[0]),
+    .rd_data (buf_rd_data[0][63:32])
+  );
+
+  pkt_sram_2p u_vid1_lo (
+    .clk     (clk),
+    .wr_en   (pair_en_q[1]),
+    .wr_addr (pair_addr_q[1]),
+    .wr_data (pair_data_q[1][31:0]),
+    .rd_en   (buf_rd_en[1]),
+    .rd_addr (buf_rd_addr[1]),
+    .rd_data (buf_rd_data[1][31:0])
+  );
+
+  pkt_sram_2p u_vid1_hi (
+    .clk     (clk),
+    .wr_en   (pair_en_q[1]),
+    .wr_addr (pair_addr_q[1]),
+    .wr_data (pair_data_q[1][63:32]),
+    .rd_en   (buf_rd_en[1]),
+    .rd_addr (buf_rd_addr[1]),
+    .rd_data (buf_rd_data[1][63:32])
+  );
+
+  pkt_sram_2p u_eth_lo (
+    .clk     (clk),
+    .wr_en   (pair_en_q[2]),
+    .wr_addr (pair_addr_q[2]),
+    .wr_data (pair_data_q[2][31:0]),
+    .rd_en   (buf_rd_en[2]),
+    .rd_addr (buf_rd_addr[2]),
+    .rd_data (buf_rd_data[2][31:0])
+  );
+
+  pkt_sram_2p u_eth_hi (
+    .clk     (clk),
+    .wr_en   (pair_en_q[2]),
+    .wr_addr (pair_addr_q[2]),
+    .wr_data (pair_data_q[2][63:32]),
+    .rd_en   (buf_rd_en[2]),
+    .rd_addr (buf_rd_addr[2]),
+    .rd_data (buf_rd_data[2][63:32])
+  );
+
+  pkt_sram_2p u_ctl_lo (
+    .clk     (clk),
+    .wr_en   (pair_en_q[3]),
+    .wr_addr (pair_addr_q[3]),
+    .wr_data (pair_data_q[3][31:0]),
+    .rd_en   (buf_rd_en[3]),
+    .rd_addr (buf_rd_addr[3]),
+    .rd_data (buf_rd_data[3][31:0])
+  );
+
+  pkt_sram_2p u_ctl_hi (
+    .clk     (clk),
+    .wr_en   (pair_en_q[3]),
+    .wr_addr (pair_addr_q[3]),
+    .wr_data (pair_data_q[3][63:32]),
+    .rd_en   (buf_rd_en[3]),
+    .rd_addr (buf_rd_addr[3]),
+    .rd_data (buf_rd_data[3][63:32])
+  );
+
+  // video streams
+  // a video buffer takes a container while fewer than 31 entries are in use. an open
+  // frame has taken at most 31, so the null beat that closes it always finds an entry
+  for (genvar video = 0; video < 2; video++) begin : g_video
+    logic [5:0] alloc_q;
+    logic [5:0] pub_slot_q;
+    logic [2:0] pub_word_q;
+    logic       frame_open_q;
+    logic       damaged_q;
+    logic [5:0] used;
+    logic       room;
+    logic       accept;
+    logic       overflow;
+    logic       null_write;
+    logic       truncated;
+    logic       truncated_null;
+    logic       desc_write;
+    logic       crc_write;
+    logic       cut;
+    logic       cut_publish;
+    logic       close_after;
+    logic       pub_end;
+    logic [1:0] pub_step;
+    logic [4:0] write_slot;
+    logic       write_check;
+    logic       write_count;
+    desc_t      new_desc;
+    desc_t      write_desc;
+    desc_t      read_desc;
+    logic [7:0] desc_head_q [32];
+    logic [2:0] desc_count_q [32];
+    logic [31:0] crc_known_q;
+    logic [31:0] crc_bad_q;
+    logic [31:0] close_after_q;
+    logic [31:0] cut_q;
+    logic [4:0] read_slot;
+    logic       desc_clock;
+
+    assign used = alloc_q - release_q[video];
+    assign room = (used < 6'd31);
+    assign accept = hdr_for[video] & room;
+    assign overflow = hdr_for[video] & ~room;
+    assign null_write = overflow & (rx_hdr_first | rx_hdr_last) & frame_open_q;
+    assign truncated = rx_check_valid & rx_check_truncated & cont_mapped_q & (cont_stream_q == video[1:0]);
+    assign truncated_null = truncated & ~cont_write_q & frame_open_q;
+    assign desc_write = accept | null_write | truncated_null;
+    assign crc_write = check_written & (cont_stream_q == video[1:0]);
+    assign pub_end = pair_en_q[video] & pair_end_q[video];
+
+    // a container cut before its last word ends where its words stop, closed by a
+    // null beat unless its frame has delivered nothing
+    assign cut = ~cont_ended_q;
+    assign cut_publish = crc_write & rx_check_truncated & cut;
+    assign close_after = rx_check_truncated & (cut ? ((cont_words_q != 3'd0) | cont_continues_q) : ~cont_last_q);
+
+    assign stream_room[video] = room;
+    assign stream_slot[video] = alloc_q[4:0];
+    assign video_overflow[video] = overflow;
+    assign video_open[video] = frame_open_q;
+
+    always_comb begin
+      new_desc = '0;
+      if (accept) begin
+        new_desc.close_before = rx_hdr_first & frame_open_q;
+        new_desc.damaged = ~rx_hdr_first & damaged_q;
+        new_desc.first = rx_hdr_first;
+        new_desc.last = rx_hdr_last;
+        new_desc.count = rx_hdr_count;
+      end else begin
+        new_desc.null_beat = 1'b1;
+      end
+    end
+
+    // frame state
+    // damaged_q flags the next container without first. it is also set while no
+    // frame is open, so that a container without its first starts a flagged frame
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alloc_q <= 6'd0;
+        frame_open_q <= 1'b0;
+        damaged_q <= 1'b1;
+      end else begin
+        if (desc_write) begin
+          alloc_q <= alloc_q + 6'd1;
+        end
+        if (accept) begin
+          frame_open_q <= ~rx_hdr_last;
+          damaged_q <= rx_hdr_last;
+        end else if (overflow) begin
+          frame_open_q <= frame_open_q & ~rx_hdr_first & ~rx_hdr_last;
+          damaged_q <= 1'b1;
+        end else if (check_failed) begin
+          damaged_q <= 1'b1;
+          if (truncated) begin
+            frame_open_q <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // write progress seen by the egress
+    assign pub_step = {1'b0, pub_end} + {1'b0, null_write | truncated_null | cut_publish};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pub_slot_q <= 6'd0;
+        pub_word_q <= 3'd0;
+      end else begin
+        pub_slot_q <= pub_slot_q + {4'd0, pub_step};
+        if (cut_publish) begin
+          pub_word_q <= 3'd0;
+        end else if (pair_en_q[video]) begin
+          pub_word_q <= pair_end_q[video] ? 3'd0 : pair_addr_q[video][2:0] + 3'd1;
+        end
+      end
+    end
+
+    // one descriptor write port. a header or null entry writes every field at alloc_q,
+    // a check writes its result fields at the container's slot, never in the same cycle
+    assign write_slot = crc_write ? cont_slot_q : alloc_q[4:0];
+    assign write_check = desc_write | crc_write;
+    assign write_count = desc_write | cut_publish;
+
+    always_comb begin
+      write_desc = new_desc;
+      if (crc_write) begin
+        write_desc.crc_known = 1'b1;
+        write_desc.crc_bad = ~rx_check_ok;
+        write_desc.close_after = close_after;
+        write_desc.cut = rx_check_truncated & cut;
+        write_desc.count[5:3] = cont_words_q;
+      end
+    end
+
+    pkt_clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (write_check | gate_reset),
+      .test_enable (scan_en),
+      .gclk        (desc_clock)
+    );
+
+    always_ff @(posedge desc_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int entry = 0; entry < 32; entry++) begin
+          desc_head_q[entry] <= 8'd0;
+          desc_count_q[entry] <= 3'd0;
+        end
+        crc_known_q <= 32'd0;
+        crc_bad_q <= 32'd0;
+        close_after_q <= 32'd0;
+        cut_q <= 32'd0;
+      end else begin
+        for (int entry = 0; entry < 32; entry++) begin
+          if (write_slot == entry[4:0]) begin
+            if (desc_write) begin
+              desc_head_q[entry] <= {write_desc.close_before, write_desc.damaged, write_desc.null_beat,
+                                     write_desc.first, write_desc.last, write_desc.count[2:0]};
+            end
+            if (write_check) begin
+              crc_known_q[entry] <= write_desc.crc_known;
+              crc_bad_q[entry] <= write_desc.crc_bad;
+              close_after_q[entry] <= write_desc.close_after;
+              cut_q[entry] <= write_desc.cut;
+            end
+            if (write_count) begin
+              desc_count_q[entry] <= write_desc.count[5:3];
+            end
+          end
+        end
+      end
+    end
+
+    assign read_slot = desc_rd_slot[video];
+
+    always_comb begin
+      read_desc.crc_bad = crc_bad_q[read_slot];
+      read_desc.crc_known = crc_known_q[read_slot];
+      read_desc.close_after = close_after_q[read_slot];
+      read_desc.cut = cut_q[read_slot];
+      {read_desc.close_before, read_desc.damaged, read_desc.null_beat,
+       read_desc.first, read_desc.last, read_desc.count[2:0]} = desc_head_q[read_slot];
+      read_desc.count[5:3] = desc_count_q[read_slot];
+    end
+
+    assign desc_rd_data[video] = read_desc;
+    assign vid_wr_slot[video] = pub_slot_q;
+    assign vid_wr_word[video] = pub_word_q;
+  end
+
+  // ethernet writer, committed per frame
+  assign eth_hdr = hdr_for[STREAM_ETH];
+  assign eth_in_frame = (eth_state_q == ETH_OPEN) & ~rx_hdr_first;
+  assign eth_too_long = eth_in_frame & (eth_containers_q == 5'd30);
+  assign eth_wants = rx_hdr_first | (eth_in_frame & ~eth_too_long);
+  assign eth_rollback = (eth_state_q == ETH_OPEN) ? eth_start_q : eth_alloc_q;
+  assign eth_base = rx_hdr_first ? eth_rollback : eth_alloc_q;
+  assign eth_used = eth_base - release_q[STREAM_ETH];
+  assign eth_accept = eth_hdr & eth_wants & ~eth_used[5];
+  assign eth_overflow = eth_hdr & eth_wants & eth_used[5];
+  assign eth_check = check_written & (cont_stream_q == STREAM_ETH);
+  assign eth_orphan = eth_hdr & ~rx_hdr_first & (eth_state_q == ETH_IDLE);
+
+  // every failed check fails the open frame, whatever the failed container's slot
+  assign eth_fail = check_failed & (eth_state_q == ETH_OPEN);
+
+  assign stream_room[STREAM_ETH] = eth_wants & ~eth_used[5];
+  assign stream_slot[STREAM_ETH] = eth_base[4:0];
+
+  // frames and orphan containers discarded in this cycle
+  // a first container that discards an open frame cannot overflow itself: it reuses
+  // the open frame's entries, which fitted, so at most one count falls in a cycle
+  always_comb begin
+    eth_drop = 1'b0;
+    if (eth_hdr) begin
+      if (rx_hdr_first) begin
+        eth_drop = (eth_state_q == ETH_OPEN) | eth_overflow;
+      end else if (eth_state_q != ETH_BAD) begin
+        eth_drop = ~eth_accept;
+      end
+    end else begin
+      eth_drop = eth_fail;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eth_state_q <= ETH_IDLE;
+      eth_alloc_q <= 6'd0;
+      eth_commit_q <= 6'd0;
+      eth_start_q <= 6'd0;
+      eth_containers_q <= 5'd0;
+    end else if (eth_hdr) begin
+      if (eth_accept) begin
+        eth_alloc_q <= eth_base + 6'd1;
+        if (rx_hdr_first) begin
+          eth_state_q <= ETH_OPEN;
+          eth_start_q <= eth_base;
+          eth_containers_q <= 5'd1;
+        end else begin
+          eth_containers_q <= eth_containers_q + 5'd1;
+        end
+      end else begin
+        eth_alloc_q <= eth_rollback;
+        if (rx_hdr_last || eth_orphan) begin
+          eth_state_q <= ETH_IDLE;
+        end else begin
+          eth_state_q <= ETH_BAD;
+        end
+      end
+    end else if (eth_fail) begin
+      eth_alloc_q <= eth_start_q;
+      if (eth_check && cont_last_q) begin
+        eth_state_q <= ETH_IDLE;
+      end else begin
+        eth_state_q <= ETH_BAD;
+      end
+    end else if (eth_check && cont_last_q) begin
+      eth_commit_q <= eth_alloc_q;
+      eth_state_q <= ETH_IDLE;
+    end
+  end
+
+  pkt_clock_gate u_eth_desc_gate (
+    .clk         (clk),
+    .enable      (eth_accept | gate_reset),
+    .test_enable (scan_en),
+    .gclk        (eth_desc_clock)
+  );
+
+  always_ff @(posedge eth_desc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        eth_desc_q[entry] <= 7'd0;
+      end
+    end else begin
+      for (int entry = 0; entry < 32; entry++) begin
+        if (eth_accept && eth_base[4:0] == entry[4:0]) begin
+          eth_desc_q[entry] <= {rx_hdr_last, rx_hdr_count};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    eth_desc_read = '0;
+    eth_desc_read.last = eth_desc_q[desc_rd_slot[STREAM_ETH]][6];
+    eth_desc_read.count = eth_desc_q[desc_rd_slot[STREAM_ETH]][5:0];
+  end
+
+  assign desc_rd_data[STREAM_ETH] = eth_desc_read;
+  assign eth_commit = eth_commit_q;
+
+  // control writer, committed when pkt_replay accepts the checked container
+  assign ctl_used = ctl_commit_q - release_q[STREAM_CTL];
+  assign ctl_accept = hdr_for[STREAM_CTL] & ~ctl_used[5];
+  assign ctl_overflow = hdr_for[STREAM_CTL] & ctl_used[5];
+
+  assign stream_room[STREAM_CTL] = ~ctl_used[5];
+  assign stream_slot[STREAM_CTL] = ctl_commit_q[4:0];
+
+  assign ctl_rx_done = rx_check_valid & cont_ctl_q;
+  assign ctl_rx_good = rx_check_ok & cont_write_q;
+  assign ctl_rx_seq = cont_seq_q;
+  assign ctl_rx_first = cont_first_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_commit_q <= 6'd0;
+    end else if (ctl_rx_done && ctl_rx_good && ctl_rx_accept) begin
+      ctl_commit_q <= ctl_commit_q + 6'd1;
+    end
+  end
+
+  pkt_clock_gate u_ctl_desc_gate (
+    .clk         (clk),
+    .enable      (ctl_accept | gate_reset),
+    .test_enable (scan_en),
+    .gclk        (ctl_desc_clock)
+  );
+
+  always_ff @(posedge ctl_desc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        ctl_desc_q[entry] <= 7'd0;
+      end
+    end else begin
+      for (int entry = 0; entry < 32; entry++) begin
+        if (ctl_accept && ctl_commit_q[4:0] == entry[4:0]) begin
+          ctl_desc_q[entry] <= {rx_hdr_last, rx_hdr_count};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    ctl_desc_read = '0;
+    ctl_desc_read.last = ctl_desc_q[desc_rd_slot[STREAM_CTL]][6];
+    ctl_desc_read.count = ctl_desc_q[desc_rd_slot[STREAM_CTL]][5:0];
+  end
+
+  assign desc_rd_data[STREAM_CTL] = ctl_desc_read;
+  assign ctl_commit = ctl_commit_q;
+
+  // counter events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_event_q <= 5'd0;
+    end else begin
+      count_event_q[0] <= video_overflow[0];
+      count_event_q[1] <= video_overflow[1];
+      count_event_q[2] <= eth_overflow;
+      count_event_q[3] <= ctl_overflow;
+      count_event_q[4] <= eth_drop;
+    end
+  end
+
+  assign count_event = count_event_q;
+
+endmodule

@@ -1,0 +1,21 @@
+# speed grade palette_pkt_150: the production block closed at 150 MHz, built from its own RTL and
+# flow in a build folder of its own
+
+GRADE := $(TOP)_150
+GRADE_BUILD := build/$(GRADE)
+GRADE_DESIGN := grade150/design.json
+GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
+GRADE_THREADS := 8
+GRADE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+
+GRADE_VARS = BUILD=$(GRADE_BUILD) FLOW=grade150/flow THREADS=$(GRADE_THREADS) CLOCK_PERIOD_NS=6.66 \
+  SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
+  RTL_FILES="$(GRADE_RTL)" RTL_DEFINES= REPLAY_WINDOW=
+
+.PHONY: grade150 signoff-grade150
+
+# any stage of the main flow on the grade, such as make grade150-place
+grade150-%:
+	$(MAKE) $* $(GRADE_VARS)
+
+grade150: grade150-gds
