@@ -406,8 +406,9 @@ sizing and no repair.
    * - in all, of 41,144 production instances (limit 41, 0.1%)
      - 5 (0.01%)
    * - nets routed again
-     - 12 by sign-off's figure; the script destroyed and routed 7 nets
-       again, and the other 5 were not traced
+     - 12 by sign-off's figure, which adds to the 7 that the script routed
+       again the 3 nets of the removed cells and 2 neighbouring nets that
+       the detailed router moved (runs/eco2_reroute_count.rst)
 
 ``palette_pkt_eco2`` keeps the ports, pins, pin order, outline, clock tree
 and placement of ``palette_pkt_eco``, which sign-off's ``frozen`` check
