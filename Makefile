@@ -63,11 +63,11 @@ report: $(REPORTS)/timing.txt
 # rewritten only when that hash differs, so its date moves only then.
 KEY_synth := $(RTL_FILES) $(FLOW)/synth.tcl
 VARS_synth := $(TOP) $(CLOCK_PERIOD_NS) $(RTL_DEFINES) $(RTL_FILES) $(REPLAY_WINDOW)
-KEY_floorplan := $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_floorplan := $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(wildcard $(FLOW)/pins.tcl) $(SETUP) $(SDC_FUNC) $(FLOORPLAN_INPUTS)
 VARS_floorplan := $(DIE_WIDTH) $(DIE_HEIGHT)
 KEY_scan := $(BUILD)/2_floorplan.odb $(FLOW)/scan.tcl $(SETUP) $(SDC_FUNC)
 KEY_pdn := $(BUILD)/3_scan.odb $(FLOW)/pdn.tcl $(SETUP) $(SDC_FUNC)
-KEY_place := $(BUILD)/4_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/pins.tcl $(SETUP) $(SDC_FUNC)
+KEY_place := $(BUILD)/4_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(wildcard $(FLOW)/pins.tcl $(FLOW)/spares.tcl) $(SETUP) $(SDC_FUNC)
 KEY_cts := $(BUILD)/5_place.odb $(FLOW)/cts.tcl $(FLOW)/sram_clock.tcl $(SETUP) $(SDC_FUNC)
 KEY_groute := $(BUILD)/6_cts.odb $(FLOW)/groute.tcl $(FLOW)/sram_clock.tcl $(FLOW)/groute_fast.tcl $(SETUP) $(SDC_FUNC)
 KEY_droute := $(BUILD)/7_groute.odb $(FLOW)/droute.tcl $(SETUP) $(SDC_FUNC)

@@ -10,7 +10,7 @@ GRADE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 
 GRADE_VARS = BUILD=$(GRADE_BUILD) FLOW=grade150/flow THREADS=$(GRADE_THREADS) CLOCK_PERIOD_NS=6.66 \
   SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
-  RTL_FILES="$(GRADE_RTL)" RTL_DEFINES= REPLAY_WINDOW=
+  RTL_FILES="$(GRADE_RTL)" RTL_DEFINES= REPLAY_WINDOW= FLOORPLAN_INPUTS=grade150/production_pins.txt
 
 .PHONY: grade150 signoff-grade150
 
@@ -19,3 +19,7 @@ grade150-%:
 	$(MAKE) $* $(GRADE_VARS)
 
 grade150: grade150-gds
+
+# the production layout's signal pins, which the grade keeps
+grade150-pins: $(ECO2_BUILD)/9_final.odb
+	$(OPENROAD) -python scripts/production_pins.py $< grade150/production_pins.txt
