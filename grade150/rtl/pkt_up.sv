@@ -208,6 +208,10 @@ module pkt_up (
 
   logic        credit;
   logic [1:0]  slot_use;
+  logic        header_open;
+  logic        ctl_ready;
+  logic        eth_ready;
+  logic        ack_ready;
   logic        send_link;
   logic        send_ctl;
   logic        send_eth;
@@ -232,12 +236,16 @@ module pkt_up (
   // its way carries the acknowledge instead
   assign credit = credits_used_q < CREDITS;
   assign slot_use = up_schedule[2 * slot_q +: 2];
+  assign header_open = (state_q == STATE_IDLE) & credit;
+  assign ctl_ready = slot_use[0] & offer_valid;
+  assign eth_ready = slot_use[1] & eth_head_valid;
+  assign ack_ready = ack_owed & (headers_pending_q == 4'd0);
   assign send_link = link_request | link_answer;
-  assign send_ctl = slot_use[0] & offer_valid & ~send_link;
-  assign send_eth = slot_use[1] & eth_head_valid & ~send_ctl & ~send_link;
-  assign send_ack = ack_owed & (headers_pending_q == 4'd0) & ~send_ctl & ~send_eth & ~send_link;
-  assign send_any = send_link | send_ctl | send_eth | send_ack;
-  assign header_issue = (state_q == STATE_IDLE) & credit & send_any;
+  assign send_ctl = ctl_ready & ~send_link;
+  assign send_eth = eth_ready & ~ctl_ready & ~send_link;
+  assign send_ack = ack_ready & ~ctl_ready & ~eth_ready & ~send_link;
+  assign send_any = send_link | ctl_ready | eth_ready | send_ack;
+  assign header_issue = header_open & send_any;
   assign issue = credit & (header_issue | (state_q == STATE_PAYLOAD) | (state_q == STATE_CRC));
 
   // a link header has request in bit 8 and answer in bit 9
@@ -289,9 +297,11 @@ module pkt_up (
   assign issue_end = payload_word_q == payload_last_word_q;
   assign issue_release = (state_q == STATE_CRC) & payload_eth_q;
 
-  assign tx_start = header_issue & send_ctl;
-  assign eth_head_pop = header_issue & send_eth;
-  assign link_taken = header_issue & send_link;
+  // tx_start closes the loop through send_q in pkt_replay, so it sees neither
+  // the Ethernet nor the acknowledge-only choice
+  assign tx_start = header_open & send_ctl;
+  assign eth_head_pop = header_open & send_eth;
+  assign link_taken = header_open & send_link;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
