@@ -89,7 +89,9 @@ module pkt_replay #(
   logic        request_owed_q;
   logic        answer_owed_q;
   logic [7:0]  base_q;
+  logic [7:0]  link_base_q;
   logic [7:0]  next_q;
+  logic [7:0]  outstanding_q;
   logic [7:0]  send_q;
   logic [7:0]  fill_q;
   logic [7:0]  copy_seq_q;
@@ -151,11 +153,14 @@ module pkt_replay #(
 
   logic [4:0] count_event_q;
 
-  // acknowledge field
+  // acknowledge field. its distance from base is taken in link numbers,
+  // against link_base_q, and compared with outstanding_q (next_q - base_q), so
+  // that neither the offset nor the window needs an adder ahead of the compare
   logic       ack_usable;
-  logic [7:0] ack_number;
   logic [7:0] ack_base;
   logic [7:0] ack_last;
+  logic [7:0] ack_distance;
+  logic [7:0] send_distance;
   logic [7:0] release_last;
   logic       ack_in_range;
   logic       ack_apply;
@@ -164,14 +169,15 @@ module pkt_replay #(
   logic       nak_retransmit;
 
   assign ack_usable = ack_event & ~seq_load & known_q;
-  assign ack_number = ack_seq + number_offset_q;
-  assign ack_base = ack_is_nak ? ack_number : ack_number + 8'd1;
-  assign ack_last = ack_is_nak ? ack_number - 8'd1 : ack_number;
-  assign ack_in_range = (ack_base - base_q) <= (next_q - base_q);
+  assign ack_base = ack_seq + number_offset_q + {7'd0, ~ack_is_nak};
+  assign ack_last = ack_seq + number_offset_q - {7'd0, ack_is_nak};
+  assign ack_distance = ack_seq + {7'd0, ~ack_is_nak} - link_base_q;
+  assign send_distance = send_q - base_q;
+  assign ack_in_range = ack_distance <= outstanding_q;
   assign ack_apply = ack_usable & ack_in_range;
   assign ack_ignored = ack_usable & ~ack_in_range;
-  assign base_moves = ack_apply & (ack_base != base_q);
-  assign nak_retransmit = ack_apply & ack_is_nak & (ack_base != next_q);
+  assign base_moves = ack_apply & (ack_distance != 8'd0);
+  assign nak_retransmit = ack_apply & ack_is_nak & (ack_distance != outstanding_q);
 
   // a load releases the outstanding containers through the same compare
   assign release_last = seq_load ? next_q - 8'd1 : ack_last;
@@ -198,7 +204,7 @@ module pkt_replay #(
   logic request_due;
 
   assign timer_expired = timer_q >= (replay_timeout - 16'd1);
-  assign outstanding_any = known_q & (next_q != base_q);
+  assign outstanding_any = known_q & (outstanding_q != 8'd0);
   assign timeout_fire = outstanding_any & timer_expired & ~base_moves & ~nak_retransmit & ~seq_load;
   assign quiet_end = quiet_q & timer_expired;
   assign request_due = ~known_q & timer_expired;
@@ -212,16 +218,75 @@ module pkt_replay #(
   assign request_take = rx_link_request & ~quiet_q;
   assign request_commit = request_take & ~known_q & ~answer_take;
 
-  // start of a transmission
-  logic       first_transmission;
-  logic [7:0] send_started;
-  logic [7:0] next_started;
-  logic       send_behind;
+  // start of a transmission. tx_start comes late from pkt_up, so send_q,
+  // next_q and outstanding_q are formed for both of its values and it picks
+  // one at the end
+  logic       send_is_next;
+  logic       behind_hold;
+  logic       behind_start;
+  logic [7:0] send_hold;
+  logic [7:0] send_start;
+  logic [7:0] next_hold;
+  logic [7:0] next_start;
+  logic [7:0] outstanding_hold;
+  logic [7:0] outstanding_start;
 
-  assign first_transmission = tx_start & (send_q == next_q);
-  assign send_started = tx_start ? send_q + 8'd1 : send_q;
-  assign next_started = first_transmission ? next_q + 8'd1 : next_q;
-  assign send_behind = (send_started - base_q) < (ack_base - base_q);
+  assign send_is_next = send_q == next_q;
+  assign behind_hold = send_distance < ack_distance;
+  assign behind_start = (send_distance + 8'd1) < ack_distance;
+
+  always_comb begin
+    if (seq_load) begin
+      send_hold = next_q;
+      send_start = next_q;
+    end else if (answer_take) begin
+      send_hold = ack_seq;
+      send_start = ack_seq;
+    end else begin
+      if (ack_apply & (ack_is_nak | behind_hold)) begin
+        send_hold = ack_base;
+      end else if (timeout_fire) begin
+        send_hold = base_q;
+      end else begin
+        send_hold = send_q;
+      end
+      if (ack_apply & (ack_is_nak | behind_start)) begin
+        send_start = ack_base;
+      end else if (timeout_fire) begin
+        send_start = base_q;
+      end else begin
+        send_start = send_q + 8'd1;
+      end
+    end
+  end
+
+  assign next_hold = answer_take ? ack_seq : next_q;
+  assign next_start = answer_take ? ack_seq : (send_is_next & ~seq_load) ? next_q + 8'd1 : next_q;
+
+  always_comb begin
+    if (seq_load | answer_take) begin
+      outstanding_hold = 8'd0;
+      outstanding_start = 8'd0;
+    end else if (ack_apply) begin
+      outstanding_hold = outstanding_q - ack_distance;
+      outstanding_start = outstanding_q + {7'd0, send_is_next} - ack_distance;
+    end else begin
+      outstanding_hold = outstanding_q;
+      outstanding_start = outstanding_q + {7'd0, send_is_next};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_q <= 8'd0;
+      next_q <= 8'd0;
+      outstanding_q <= 8'd0;
+    end else begin
+      send_q <= tx_start ? send_start : send_hold;
+      next_q <= tx_start ? next_start : next_hold;
+      outstanding_q <= tx_start ? outstanding_start : outstanding_hold;
+    end
+  end
 
   // copy: one word a cycle of the ingress head container. a transmission read
   // on the copy's macro wins, and the copy waits while its slot is still being
@@ -266,8 +331,7 @@ module pkt_replay #(
       known_q <= 1'b0;
       quiet_q <= 1'b1;
       base_q <= 8'd0;
-      next_q <= 8'd0;
-      send_q <= 8'd0;
+      link_base_q <= 8'd0;
       fill_q <= 8'd0;
       copy_seq_q <= 8'd0;
       copy_word_q <= 4'd0;
@@ -277,7 +341,7 @@ module pkt_replay #(
       quiet_q <= 1'b0;
       number_offset_q <= next_q - seq_init_next;
       base_q <= next_q;
-      send_q <= next_q;
+      link_base_q <= seq_init_next;
       if (copy_complete) begin
         fill_q <= fill_q + 8'd1;
       end
@@ -297,12 +361,10 @@ module pkt_replay #(
       // nothing is copied or sent while unknown, so the answer sets every number
       if (answer_take) begin
         base_q <= ack_seq;
-        next_q <= ack_seq;
-        send_q <= ack_seq;
+        link_base_q <= ack_seq - number_offset_q;
         fill_q <= ack_seq;
         copy_seq_q <= ack_seq;
       end else begin
-        next_q <= next_started;
         if (copy_complete) begin
           fill_q <= fill_q + 8'd1;
         end
@@ -314,15 +376,7 @@ module pkt_replay #(
         end
         if (ack_apply) begin
           base_q <= ack_base;
-        end
-        if (ack_apply & ack_is_nak) begin
-          send_q <= ack_base;
-        end else if (ack_apply & send_behind) begin
-          send_q <= ack_base;
-        end else if (timeout_fire) begin
-          send_q <= base_q;
-        end else begin
-          send_q <= send_started;
+          link_base_q <= ack_seq + {7'd0, ~ack_is_nak};
         end
       end
     end
@@ -536,7 +590,7 @@ module pkt_replay #(
     end
   end
 
-  assign offer_valid = known_q & (send_q != fill_q) & ((send_q - base_q) < WINDOW_SIZE) & ~seq_load;
+  assign offer_valid = known_q & (send_q != fill_q) & (send_distance < WINDOW_SIZE) & ~seq_load;
   assign offer_seq = send_q - number_offset_q;
   assign offer_count = match_count;
   assign offer_first = match_first;
@@ -617,7 +671,7 @@ module pkt_replay #(
       count_event_q[0] <= rx_duplicate;
       count_event_q[1] <= rx_nak;
       count_event_q[2] <= ack_ignored;
-      count_event_q[3] <= tx_start & ~first_transmission;
+      count_event_q[3] <= tx_start & ~send_is_next;
       count_event_q[4] <= timeout_fire;
     end
   end
@@ -640,12 +694,12 @@ module pkt_replay #(
 
   assign link_request = request_owed_q;
   assign link_answer = answer_owed_q & none_held_q;
-  assign link_base = base_q - number_offset_q;
+  assign link_base = link_base_q;
   assign link_expect = expect_q;
 
   assign tx_known = known_q;
   assign rx_known = known_q;
-  assign outstanding = 7'(next_q - base_q);
+  assign outstanding = 7'(outstanding_q);
   assign next_seq = next_q - number_offset_q;
   assign expect_seq = expect_q;
   assign count_event = count_event_q;
