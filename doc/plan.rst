@@ -757,3 +757,83 @@ carries both as release 1.1 is ``85eb0f4``. One
 ``make signoff THREADS=8`` of it in a clean checkout signed off all three
 revisions, and the logic patch needed 5 of the 41 instances that the limit
 allows (runs/release_1.1.rst).
+
+Upstream loop at 150 MHz
+------------------------
+
+In release 1.1 at 7.30 ns the worst setup path of the placed design ran from
+``u_up.u_eth_ingress.desc_head_q[0]`` through the acknowledge-only term of
+the upstream scheduler (``send_ack``, ``send_any``, ``header_issue``) and
+``tx_start`` into ``u_replay.send_q[4]``. It had +0.164 ns of slack, about
+-0.48 ns at the 6.66 ns of ``palette_pkt_150``. ``send_q`` is written in the
+cycle of the acknowledge compare and closes a loop through ``offer_valid``,
+``send_ctl`` and ``tx_start``, so a register stage in it would start a
+container twice or delay the window update. The loop is therefore
+restructured in ``grade150/rtl/`` and every register keeps its cycle.
+
+``tx_start`` is formed in ``pkt_up`` from the idle state, the credit and
+``send_ctl`` alone. The Ethernet head and the acknowledge-only choice still
+decide ``header_issue`` but no longer reach ``pkt_replay``. In ``pkt_replay``
+the next values of ``send_q``, ``next_q`` and ``outstanding_q`` are formed for
+both values of ``tx_start``, each with its own compares, and ``tx_start``
+selects one at the end. ``outstanding_q`` holds ``next_q - base_q`` and
+``link_base_q`` holds ``base_q`` in link numbers. The acknowledge is compared
+against these two registers, so neither the offset adder nor the window
+subtraction lies ahead of the range, behind and move compares, and
+``link_base`` is now a register output.
+
+The figures below come from the two units synthesized together by the
+flow's Yosys and ABC script on the slow Liberty and timed by OpenSTA with
+ideal clocks, no wires and 5% derates, so they are estimates. Placed timing
+of the loop has not been run yet.
+
+.. list-table:: Paths into ``u_replay.send_q``
+   :header-rows: 1
+
+   * - from
+     - release 1.1
+     - restructured
+   * - worst (the acknowledge field or ``number_offset_q``)
+     - 4.07 ns, 36 cells
+     - 3.44 ns, 33 cells
+   * - ``u_up.u_eth_ingress.desc_head_q``
+     - 3.72 ns, 34 cells
+     - no path
+   * - ``u_up.slot_q``
+     - 3.96 ns, 35 cells
+     - 2.95 ns, 23 cells
+   * - ``u_replay.send_q`` through ``offer_valid``
+     - 4.07 ns, 36 cells
+     - 3.33 ns, 24 cells
+
+The enables of the single-port macros in ``pkt_up`` and ``pkt_replay`` come
+from registers. ``A_MEN`` is the register output itself, and ``A_WEN`` and
+``A_REN`` are the wrapper's AND of the enable and write registers (one or
+two cells), at most 0.40 ns after the clock against the budget of 5.2 ns.
+
+The release 1.1 and restructured ``pkt_up`` and ``pkt_replay`` were
+simulated side by side (Verilator) for four runs of one million cycles from
+random inputs, with resets, loads, restart answers, ACK and NAK fields in and
+out of range and timeouts. Every output and the window registers agreed in
+every cycle.
+The locked bench gives the same logs as before the change, and each fault
+of ``tests/cases/faults/grade150_*`` is caught. The Murphi replay models hold
+unchanged, since the pipeline keeps its cycles.
+
+.. list-table:: Runs on the restructured RTL
+   :header-rows: 1
+
+   * - run
+     - result
+   * - locked bench, 12 runs at 6.66 ns
+     - 11 pass, 9.61 Gb/s, latency 8 cycles. ``reset_core`` fails exactly
+       as before the change (a ring read of register 0x2E), for a cause in
+       the bench
+   * - 1.0 acknowledge-only rule planted
+     - ``acknowledge`` with ``ack_slot`` fails (an ACK not carried within 31
+       cycles)
+   * - acknowledge-only condition without its Ethernet term
+     - 6 runs fail (upstream CRC words and a lost Ethernet container)
+   * - ``make model``
+     - no error in the four runs, with the state counts of the replay
+       document
