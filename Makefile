@@ -272,22 +272,27 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # revisions that it would have made. The base's sign-off runs beside the ECO builds and the
 # hand-off views, which read only routed views, on 7 cores next to the flow's 8 threads; its
 # output is logged and shown once it ends, and the ECOs' sign-off runs follow one after the
-# other, so that no two record at once.
+# other, so that no two record at once. The 150 MHz grade is built from its own synthesis after
+# the ECOs, on its own pinned thread count, and signed off last against the production layout.
 BASE_SIGNOFF_CORES ?= 7
 signoff: $(BUILD)/9_final.gds
 	status=0; mkdir -p $(LOGS); \
 	signoff run signoff/$(TOP).toml -j $(BASE_SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	$(MAKE) eco; built=$$?; \
 	if [ $$built = 0 ]; then $(MAKE) eco2; built2=$$?; else built2=1; fi; \
+	$(MAKE) grade150; built150=$$?; \
 	$(MAKE) -k handoff || status=1; \
 	wait $$base || status=1; cat $(LOGS)/signoff.log; \
 	if [ $$built = 0 ]; then $(MAKE) signoff-eco || status=1; \
 	else echo "the ECO revision was not built"; status=1; fi; \
 	if [ $$built2 = 0 ]; then $(MAKE) signoff-eco2 || status=1; \
 	else echo "the 1.1 ECO revision was not built"; status=1; fi; \
+	if [ $$built150 = 0 ]; then $(MAKE) signoff-grade150 || status=1; \
+	else echo "the 150 MHz grade was not built"; status=1; fi; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -k check-eco || status=1; \
 	$(MAKE) -k check-eco2 || status=1; \
+	$(MAKE) grade150-own-checks || status=1; \
 	exit $$status
 
 # sign-off's feed points follow the TopMetal1 straps, so they are written again after an outline change

@@ -12,13 +12,27 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) FLOW=grade150/flow THREADS=$(GRADE_THREADS) CL
   SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
   RTL_FILES="$(GRADE_RTL)" RTL_DEFINES= REPLAY_WINDOW= FLOORPLAN_INPUTS=grade150/production_pins.txt
 
-.PHONY: grade150 signoff-grade150
+.PHONY: grade150 signoff-grade150 grade150-own-checks
 
 # any stage of the main flow on the grade, such as make grade150-place
 grade150-%:
 	$(MAKE) $* $(GRADE_VARS)
 
 grade150: grade150-gds
+
+# the bench is the 1.1 bench, which eco2-sources patches
+signoff-grade150: $(ECO2_SOURCES)/stamp
+	signoff run signoff/$(GRADE).toml -D grade=$(GRADE_BUILD) -D production=$(ECO2_BUILD) -j $(SIGNOFF_CORES) \
+	  --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RECORD)
+
+# the project's own checks on the grade's final database, at its own constraints
+grade150-own-checks:
+	$(MAKE) own-checks $(GRADE_VARS)
+
+handoff: $(HANDOFF)/$(GRADE)/views.sha256
+
+$(HANDOFF)/$(GRADE)/views.sha256: $(GRADE_BUILD)/9_final.gds flow/handoff.tcl constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc
+	$(call handoff_views,$(GRADE),$(GRADE_BUILD),constraints/$(GRADE)_func.sdc,constraints/$(GRADE)_shift.sdc)
 
 # the production layout's signal pins, which the grade keeps
 grade150-pins: $(ECO2_BUILD)/9_final.odb
