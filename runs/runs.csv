@@ -51,3 +51,6 @@ eco2_trial,2026-12-22,eco/ack_slot_rtl.patch on ca3ec40 (rtl) b575297 (flow; eco
 run_85eb0f4,2026-12-22,ca3ec40 (rtl) 85eb0f4 (flow; release 1.1),signoff,0.087,0.0,0.050,0,0,808009,40788,one make signoff THREADS=8 on a fresh clone with an empty build folder; exit 0 after 165 minutes; base SIGNOFF PASS (29 checks) with the figures of run_56b7a5d; every own check PASS (register spread 0.956 ns; SRAM lead 0.619 ns; ir-estimate 0.72%); runs/signoff.csv rows of both 1.0 revisions byte-equal; runs/release_1.1.rst
 signoff_eco_85eb0f4,2026-12-22,ca3ec40 (rtl) 85eb0f4 (eco on the base of the same run),signoff,0.278,0.0,0.049,0,0,814279,41129,ECO revision in the same make signoff; SIGNOFF PASS (30 checks); 281 added 204 resized 78 moved (1.38%); check-eco PASS; figures equal to signoff_eco_56b7a5d; runs/release_1.1.rst
 signoff_eco2_85eb0f4,2026-12-22,eco/ack_slot_rtl.patch on ca3ec40 (rtl) 85eb0f4 (eco2 on the ECO database of the same run),signoff,0.164,0.0,0.049,0,0,814263,41128,release 1.1 revision in the same make signoff; patch of 2 added and 3 removed cells derived by scripts/eco_patch.py (34 changed compare points; verified on 262144 patterns); flow/eco2.tcl 264 s with no sizing or repair; 7 nets routed again; 0 antenna; SIGNOFF PASS (31 checks; frozen 7/7 with 3 listed removals; faults 2/2; bench 16/16 with ack_slot); check-eco2 5 touched of 41144 (limit 41); worst setup u_up.u_eth_ingress.desc_head_q[0] to u_replay.send_q[4] through eco2_g2; runs/release_1.1.rst
+synth_buffers_1.1_base,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.67,not read,not run,712522,35457,released flow at 7.30 ns on 1 thread; 7778 synthesis buffers removed at floorplan; 6425 placed buffers against 6436 for the 1.0 rtl; setup worst slack +0.30 ns; runs/synth_buffers.rst
+synth_buffers_grade_flow,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.69,not read,not run,723494,36259,speed grade at 6.66 ns with flow/synth.tcl on 1 thread; 7778 synthesis buffers; placed counts equal to the main build's grade run on 8 threads; setup worst slack +0.03 ns; runs/synth_buffers.rst
+synth_buffers_grade_no_wire_loads,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.69,not read,not run,720819,36197,speed grade at 6.66 ns with grade150/flow/synth.tcl (abc without wire loads) on 1 thread; 1850 synthesis buffers; 7148 placed buffers; setup worst slack +0.24 ns; runs/synth_buffers.rst
