@@ -297,6 +297,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
