@@ -454,6 +454,55 @@ the scheduler to the replay store's send pointer, which had at least
 SPEF and GDS; the abstract (apart from its name), pins and port budgets are
 the same.
 
+Spare cells of ``palette_pkt_150``
+----------------------------------
+
+The 150 MHz grade holds 416 spare cells in 32 groups, one in each tile of an
+8 x 4 grid over the core (tiles of 346.3 x 344.9 um), the corridors of the
+buffer array included. Each group is the same mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - count
+   * - inverters
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 64, 32
+   * - buffers
+     - ``sg13g2_buf_2``
+     - 32
+   * - NAND gates
+     - ``sg13g2_nand2_1``
+     - 64
+   * - NOR gates
+     - ``sg13g2_nor2_1``
+     - 64
+   * - AOI gates
+     - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 32, 32
+   * - multiplexers
+     - ``sg13g2_mux2_1``
+     - 32
+   * - scan flip-flops
+     - ``sg13g2_sdfrbpq_1``
+     - 64
+
+Their names start with ``spare_COLUMN_ROW_``, counted from the south-west
+tile. Gate inputs are tied low through the group's own tie cells and gate
+outputs are open. The flip-flops run on ``clk_core`` with data tied low and
+reset tied high, and they lengthen the ``clk_core`` scan chains (0 to 6) by
+64 flip-flops in all, so the tester's chain lengths are those of the
+grade's ``scan_chains.txt``. They add no port, pin or path that the chip
+sees.
+
+Later changes on this grade can be made in metal alone, by wiring spares
+into the logic. Such a revision keeps every cell of the base layers in its
+place, which sign-off's ``frozen`` check proves with
+``keep = ["base_layers"]`` against the grade's routed database, and the
+chip then takes new metal and via masks only.
+
 What was run
 ------------
 
