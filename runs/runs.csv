@@ -54,3 +54,4 @@ signoff_eco2_85eb0f4,2026-12-22,eco/ack_slot_rtl.patch on ca3ec40 (rtl) 85eb0f4 
 synth_buffers_1.1_base,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.67,not read,not run,712522,35457,released flow at 7.30 ns on 1 thread; 7778 synthesis buffers removed at floorplan; 6425 placed buffers against 6436 for the 1.0 rtl; setup worst slack +0.30 ns; runs/synth_buffers.rst
 synth_buffers_grade_flow,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.69,not read,not run,723494,36259,speed grade at 6.66 ns with flow/synth.tcl on 1 thread; 7778 synthesis buffers; placed counts equal to the main build's grade run on 8 threads; setup worst slack +0.03 ns; runs/synth_buffers.rst
 synth_buffers_grade_no_wire_loads,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.69,not read,not run,720819,36197,speed grade at 6.66 ns with grade150/flow/synth.tcl (abc without wire loads) on 1 thread; 1850 synthesis buffers; 7148 placed buffers; setup worst slack +0.24 ns; runs/synth_buffers.rst
+grade150_spares_place,2026-12-22,ee8b01f (from the 4_pdn.odb of 8fd4690),place,0.000,0.000,-0.689,not read,not run,731619,36813,palette_pkt_150 with 416 spare cells in 32 groups; setup worst slack +0.032 ns func slow as without spares; utilization 0.483 against 0.481
