@@ -39,6 +39,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 include scripts/eco2.mk
 include scripts/grade150.mk
+include scripts/spares.mk
 .DEFAULT_GOAL := all
 
 .PHONY: ci all synth floorplan scan pdn place cts groute droute repair repair2 final gds report ci-flow early check-floorplan test-check-floorplan test-report-checks picture model clean-flow check-reset-domains test-check-reset-domains signoff own-checks signoff-power routed-picture FORCE

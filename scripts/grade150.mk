@@ -25,9 +25,12 @@ signoff-grade150: $(ECO2_SOURCES)/stamp
 	signoff run signoff/$(GRADE).toml -D grade=$(GRADE_BUILD) -D production=$(ECO2_BUILD) -j $(SIGNOFF_CORES) \
 	  --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
-# the project's own checks on the grade's final database, at its own constraints
+# the project's own checks on the grade's final database, at its own constraints, and its spares
 grade150-own-checks:
-	$(MAKE) own-checks $(GRADE_VARS)
+	status=0; \
+	$(MAKE) own-checks $(GRADE_VARS) || status=1; \
+	$(MAKE) check-spares SPARES_DB=$(GRADE_BUILD)/9_final.odb $(GRADE_VARS) || status=1; \
+	exit $$status
 
 handoff: $(HANDOFF)/$(GRADE)/views.sha256
 
