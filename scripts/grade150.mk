@@ -2,7 +2,7 @@
 # flow in a build folder of its own
 
 GRADE := $(TOP)_150
-GRADE_BUILD := build/$(GRADE)
+GRADE_BUILD ?= build/$(GRADE)
 GRADE_DESIGN := grade150/design.json
 GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
 GRADE_THREADS := 8
