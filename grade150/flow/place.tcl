@@ -311,6 +311,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source $::env(FLOW_DIR)/reset_tree.tcl
+
 # a buffer at every port; buffer_ports skips inputs under case analysis
 buffer_ports
 foreach name {scan_en test_mode} {
