@@ -837,3 +837,75 @@ unchanged, since the pipeline keeps its cycles.
    * - ``make model``
      - no error in the four runs, with the state counts of the replay
        document
+
+Speed grade 150 MHz
+-------------------
+
+The speed grade ``palette_pkt_150`` runs the 1.1 function at 6.66 ns. Its RTL
+in ``grade150/rtl/`` differs from the 1.1 RTL only where a path called for
+it, and the ports see the same values in the same cycles. Each change below
+was checked with the locked bench at 6.66 ns, whose 12 run logs were
+compared with those of the unchanged grade RTL line by line (simulator
+timing lines aside), and with a random co-simulation (Verilator) of the old
+and new ``pkt_reasm`` and ``pkt_egress`` side by side, with the kit's macro
+model, which compares every port of both units and the macro read enables
+and addresses in every cycle. Depths are from the grade's own synthesis
+script and OpenSTA without wires at the slow corner.
+
+Registered read enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A two-port macro's ``B_MEN`` has a setup of 0.4 to 0.65 ns, and the macro
+clock leads the registers by 0.6 to 0.9 ns, so an enable has 5.2 ns from its
+launching register at 6.66 ns. The read enable of each pair was
+``step & data_beat`` of the egress read engine, through the descriptor read,
+the write progress compare and the queue room. The path from
+``u_egress.g_read[1].rd_slot_q[0]`` to ``B_MEN`` of ``u_vid1_lo`` had
++0.255 ns at 7.30 ns in a base run, about -0.39 ns at 6.66 ns.
+
+Each read engine now has a register, ``read_enable_q``, that drives only the
+``B_MEN`` and ``B_REN`` pins of its pair. Its input is the enable that the
+engine would compute in the next cycle. It is worked out for each outcome
+of the current cycle (no step, a beat inside the slot, the step to the next
+slot) and picked late by ``step``, ``slot_done`` and the output register's
+load. The reassembly supplies what the next cycle will see: the write
+progress (``vid_wr_slot_next``, ``vid_wr_word_next``), the commit pointers
+(``eth_commit_next``, ``ctl_commit_next``) and the video descriptors at the
+read slot and the one after it, with the current cycle's descriptor write
+applied (``desc_next_same``, ``desc_next_ahead``). The queue room is computed
+for both outcomes of the output register (it loads or holds), and the sink's
+tready picks one, so the macro sees exactly the enable it saw before, in the
+same cycle, and reads nothing that is not used. A superset enable (a read
+whenever the sink might take a word) was not chosen, because it would change
+the macro output between reads and therefore tdata on null beats and while
+tvalid is low, and because it reads the macros while idle.
+
+The write enables were already registers at the pins: ``pair_en_q`` drives
+``A_MEN`` and ``A_WEN`` of its pair with no logic in front.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - before
+     - after
+   * - read engine to ``B_MEN``, video pairs
+     - 12 gates and 12 buffers, +2.78 ns without the clock lead
+     - the register alone, +5.60 ns
+   * - read engine to ``B_MEN``, Ethernet and control pairs
+     - 4 gates and 7 to 8 buffers, +3.81 ns
+     - the register alone, +5.60 ns
+   * - ``pair_en_q`` to ``A_MEN`` and ``A_WEN``
+     - the register alone
+     - unchanged
+   * - into ``read_enable_q``, video
+     -
+     - 24 to 26 gates from ``u_reasm.g_video[*].alloc_q``, +2.18 ns
+   * - into ``read_enable_q``, Ethernet and control
+     -
+     - 12 and 17 gates, +3.40 and +2.83 ns
+
+The input of ``read_enable_q`` is a full-period register path. For the video
+streams it starts at the allocation pointer, whose overflow decision can
+publish a null entry in the same cycle, so it is one of the longer paths of
+the reassembly and is watched at placement.

@@ -171,8 +171,14 @@ module palette_pkt
   logic [1:0][2:0]  vid_wr_word;
   logic [5:0]       eth_commit;
   logic [5:0]       ctl_commit;
+  logic [1:0][5:0]  vid_wr_slot_next;
+  logic [1:0][2:0]  vid_wr_word_next;
+  logic [5:0]       eth_commit_next;
+  logic [5:0]       ctl_commit_next;
   logic [3:0][4:0]  desc_rd_slot;
   desc_t [3:0]      desc_rd_data;
+  desc_t [1:0]      desc_next_same;
+  desc_t [1:0]      desc_next_ahead;
 
   // configuration and status
   logic        seq_load;
@@ -297,48 +303,60 @@ module palette_pkt
     .vid_wr_word        (vid_wr_word),
     .eth_commit         (eth_commit),
     .ctl_commit         (ctl_commit),
+    .vid_wr_slot_next   (vid_wr_slot_next),
+    .vid_wr_word_next   (vid_wr_word_next),
+    .eth_commit_next    (eth_commit_next),
+    .ctl_commit_next    (ctl_commit_next),
     .desc_rd_slot       (desc_rd_slot),
     .desc_rd_data       (desc_rd_data),
+    .desc_next_same     (desc_next_same),
+    .desc_next_ahead    (desc_next_ahead),
     .count_event        (count_event[8:4])
   );
 
   pkt_egress u_egress (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .vid0_tdata    (vid0_tdata),
-    .vid0_tkeep    (vid0_tkeep),
-    .vid0_tvalid   (vid0_tvalid),
-    .vid0_tlast    (vid0_tlast),
-    .vid0_tuser    (vid0_tuser),
-    .vid0_tready   (vid0_tready),
-    .vid1_tdata    (vid1_tdata),
-    .vid1_tkeep    (vid1_tkeep),
-    .vid1_tvalid   (vid1_tvalid),
-    .vid1_tlast    (vid1_tlast),
-    .vid1_tuser    (vid1_tuser),
-    .vid1_tready   (vid1_tready),
-    .eth_dn_tdata  (eth_dn_tdata),
-    .eth_dn_tkeep  (eth_dn_tkeep),
-    .eth_dn_tvalid (eth_dn_tvalid),
-    .eth_dn_tlast  (eth_dn_tlast),
-    .eth_dn_tready (eth_dn_tready),
-    .ctl_dn_tdata  (ctl_dn_tdata),
-    .ctl_dn_tkeep  (ctl_dn_tkeep),
-    .ctl_dn_tvalid (ctl_dn_tvalid),
-    .ctl_dn_tlast  (ctl_dn_tlast),
-    .ctl_dn_tready (ctl_dn_tready),
-    .ctl_delivered (ctl_delivered),
-    .buf_rd_en     (buf_rd_en),
-    .buf_rd_addr   (buf_rd_addr),
-    .buf_rd_data   (buf_rd_data),
-    .buf_release   (buf_release),
-    .vid_wr_slot   (vid_wr_slot),
-    .vid_wr_word   (vid_wr_word),
-    .eth_commit    (eth_commit),
-    .ctl_commit    (ctl_commit),
-    .desc_rd_slot  (desc_rd_slot),
-    .desc_rd_data  (desc_rd_data)
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .vid0_tdata       (vid0_tdata),
+    .vid0_tkeep       (vid0_tkeep),
+    .vid0_tvalid      (vid0_tvalid),
+    .vid0_tlast       (vid0_tlast),
+    .vid0_tuser       (vid0_tuser),
+    .vid0_tready      (vid0_tready),
+    .vid1_tdata       (vid1_tdata),
+    .vid1_tkeep       (vid1_tkeep),
+    .vid1_tvalid      (vid1_tvalid),
+    .vid1_tlast       (vid1_tlast),
+    .vid1_tuser       (vid1_tuser),
+    .vid1_tready      (vid1_tready),
+    .eth_dn_tdata     (eth_dn_tdata),
+    .eth_dn_tkeep     (eth_dn_tkeep),
+    .eth_dn_tvalid    (eth_dn_tvalid),
+    .eth_dn_tlast     (eth_dn_tlast),
+    .eth_dn_tready    (eth_dn_tready),
+    .ctl_dn_tdata     (ctl_dn_tdata),
+    .ctl_dn_tkeep     (ctl_dn_tkeep),
+    .ctl_dn_tvalid    (ctl_dn_tvalid),
+    .ctl_dn_tlast     (ctl_dn_tlast),
+    .ctl_dn_tready    (ctl_dn_tready),
+    .ctl_delivered    (ctl_delivered),
+    .buf_rd_en        (buf_rd_en),
+    .buf_rd_addr      (buf_rd_addr),
+    .buf_rd_data      (buf_rd_data),
+    .buf_release      (buf_release),
+    .vid_wr_slot      (vid_wr_slot),
+    .vid_wr_word      (vid_wr_word),
+    .eth_commit       (eth_commit),
+    .ctl_commit       (ctl_commit),
+    .vid_wr_slot_next (vid_wr_slot_next),
+    .vid_wr_word_next (vid_wr_word_next),
+    .eth_commit_next  (eth_commit_next),
+    .ctl_commit_next  (ctl_commit_next),
+    .desc_rd_slot     (desc_rd_slot),
+    .desc_rd_data     (desc_rd_data),
+    .desc_next_same   (desc_next_same),
+    .desc_next_ahead  (desc_next_ahead)
   );
 
   // upstream

@@ -41,9 +41,15 @@ module pkt_egress
   input  logic [1:0][2:0]  vid_wr_word,
   input  logic [5:0]       eth_commit,
   input  logic [5:0]       ctl_commit,
+  input  logic [1:0][5:0]  vid_wr_slot_next,
+  input  logic [1:0][2:0]  vid_wr_word_next,
+  input  logic [5:0]       eth_commit_next,
+  input  logic [5:0]       ctl_commit_next,
 
   output logic [3:0][4:0]  desc_rd_slot,
-  input  desc_t [3:0]      desc_rd_data
+  input  desc_t [3:0]      desc_rd_data,
+  input  desc_t [1:0]      desc_next_same,
+  input  desc_t [1:0]      desc_next_ahead
 );
 
   // places at each master for queued words and reads in flight
@@ -51,6 +57,9 @@ module pkt_egress
 
   logic [2:0]       tready;
   logic [3:0][2:0]  occupancy;
+  logic [3:0]       queue_free;
+  logic [3:0][2:0]  occupancy_free;
+  logic [3:0][2:0]  occupancy_held;
   logic [3:0]       push_valid;
   logic [3:0][63:0] push_data;
   logic [3:0][7:0]  push_keep;
@@ -65,6 +74,17 @@ module pkt_egress
   logic [2:0]       out_user;
 
   assign tready = {eth_dn_tready, vid1_tready, vid0_tready};
+
+  // whether a video read engine in the given state issues a read, queue room aside
+  function automatic logic video_read_ready(input logic [5:0] slot, input logic [2:0] word, input logic opened,
+                                            input logic closing, input desc_t entry, input logic [5:0] written_slot,
+                                            input logic [2:0] written_word);
+    logic count_end;
+    logic data_beat;
+    count_end = (word == entry.count[5:3]);
+    data_beat = ~(entry.close_before & ~opened) & ~entry.null_beat & ~closing & ~(entry.cut & count_end);
+    return data_beat & ~(count_end & ~entry.crc_known) & ((slot != written_slot) | (word < written_word));
+  endfunction
 
   // read engines, one per buffer pair
   // a video slot can give a null beat ahead of its words (close_before) and one after
@@ -99,6 +119,12 @@ module pkt_egress
     logic        stage_b_user_q;
     logic        stage_b_end_q;
     logic [63:0] read_capture_q;
+    logic        room_hold;
+    logic        room_beat;
+    logic        ready_hold;
+    logic        ready_beat;
+    logic        ready_advance;
+    logic        read_enable_q;
 
     assign desc = desc_rd_data[stream];
 
@@ -125,7 +151,6 @@ module pkt_egress
     assign beat = step & (null_beat | data_beat);
     assign frame_bad = (~desc.first & frame_bad_q) | desc.damaged | desc.crc_bad;
 
-    assign buf_rd_en[stream] = step & data_beat;
     assign buf_rd_addr[stream] = {rd_slot_q[4:0], rd_word_q};
     assign buf_release[stream] = rd_slot_q;
     assign desc_rd_slot[stream] = rd_slot_q[4:0];
@@ -162,6 +187,45 @@ module pkt_egress
       assign opened_q = 1'b0;
       assign closing_q = 1'b0;
     end
+
+    // read enable at the pair's pins
+    // the register takes the enable that the next cycle would compute, from the next write
+    // progress and the descriptors after this cycle's write. it is worked out for each
+    // outcome of this cycle (hold, a beat inside the slot, the move to the next slot) and
+    // picked late by step, slot_done and the sink's tready, to keep the path short
+    assign room_hold = queue_free[stream] ? (occupancy_free[stream] + {2'd0, stage_a_valid_q} < QUEUE_PLACES)
+                                          : (occupancy_held[stream] + {2'd0, stage_a_valid_q} < QUEUE_PLACES);
+    assign room_beat = queue_free[stream] ? (occupancy_free[stream] + {2'd0, null_beat | data_beat} + {2'd0, stage_a_valid_q} < QUEUE_PLACES)
+                                          : (occupancy_held[stream] + {2'd0, null_beat | data_beat} + {2'd0, stage_a_valid_q} < QUEUE_PLACES);
+
+    if (stream < 2) begin : g_video_next
+      assign ready_hold = video_read_ready(rd_slot_q, rd_word_q, opened_q, closing_q, desc_next_same[stream],
+                                           vid_wr_slot_next[stream], vid_wr_word_next[stream]);
+      assign ready_beat = video_read_ready(rd_slot_q, (data_beat & ~count_end) ? rd_word_q + 3'd1 : rd_word_q,
+                                           opened_q | open_beat, closing_q | (data_beat & count_end),
+                                           desc_next_same[stream], vid_wr_slot_next[stream], vid_wr_word_next[stream]);
+      assign ready_advance = video_read_ready(rd_slot_q + 6'd1, 3'd0, 1'b0, 1'b0, desc_next_ahead[stream],
+                                              vid_wr_slot_next[stream], vid_wr_word_next[stream]);
+    end else begin : g_buffered_next
+      logic [5:0] commit_next;
+
+      assign commit_next = (stream == 2) ? eth_commit_next : ctl_commit_next;
+      assign ready_hold = (rd_slot_q != commit_next);
+      assign ready_beat = ready_hold;
+      assign ready_advance = (rd_slot_q + 6'd1 != commit_next);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_enable_q <= 1'b0;
+      end else if (step) begin
+        read_enable_q <= (slot_done ? ready_advance : ready_beat) & room_beat;
+      end else begin
+        read_enable_q <= ready_hold & room_hold;
+      end
+    end
+
+    assign buf_rd_en[stream] = read_enable_q;
 
     // beat attributes beside the read
     always_ff @(posedge clk or negedge rst_n) begin
@@ -229,12 +293,18 @@ module pkt_egress
     logic        take;
     logic        bypass;
     logic        enqueue;
+    logic [1:0]  count_free;
+    logic [1:0]  count_held;
 
     assign out_free = ~out_valid_q | tready[master];
     assign queued = (count_q != 2'd0);
     assign take = out_free & queued;
     assign bypass = out_free & ~queued & push_valid[master];
     assign enqueue = push_valid[master] & ~bypass;
+
+    // next count with the output register loading or holding
+    assign count_free = count_q + {1'b0, push_valid[master] & queued} - {1'b0, queued};
+    assign count_held = count_q + {1'b0, push_valid[master]};
 
     // tready reaches the output register only as its enable. the word that it
     // loads is picked one-hot from the queue state alone, the head entry or the
@@ -319,6 +389,9 @@ module pkt_egress
     end
 
     assign occupancy[master] = {1'b0, count_q} + {2'd0, out_valid_q};
+    assign occupancy_free[master] = {1'b0, count_free} + {2'd0, queued | push_valid[master]};
+    assign occupancy_held[master] = {1'b0, count_held} + {2'd0, out_valid_q};
+    assign queue_free[master] = out_free;
     assign out_data[master] = out_data_q;
     assign out_keep[master] = out_keep_q;
     assign out_valid[master] = out_valid_q;
@@ -362,6 +435,9 @@ module pkt_egress
   logic        ctl_send;
   logic        ctl_two_beats;
   logic        ctl_dequeue;
+  logic        ctl_dequeue_free;
+  logic [2:0]  ctl_count_free;
+  logic [2:0]  ctl_count_held;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_ctl_entry
     logic        entry_clock;
@@ -394,6 +470,11 @@ module pkt_egress
   assign ctl_send = ctl_out_free & (ctl_count_q != 3'd0);
   assign ctl_two_beats = |ctl_entry_keep[ctl_head_q][7:4];
   assign ctl_dequeue = ctl_send & (ctl_upper_q | ~ctl_two_beats);
+
+  // next count with the output register loading or holding
+  assign ctl_dequeue_free = (ctl_count_q != 3'd0) & (ctl_upper_q | ~ctl_two_beats);
+  assign ctl_count_free = ctl_count_q + {2'd0, push_valid[STREAM_CTL]} - {2'd0, ctl_dequeue_free};
+  assign ctl_count_held = ctl_count_q + {2'd0, push_valid[STREAM_CTL]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,6 +524,9 @@ module pkt_egress
   end
 
   assign occupancy[STREAM_CTL] = ctl_count_q;
+  assign occupancy_free[STREAM_CTL] = ctl_count_free;
+  assign occupancy_held[STREAM_CTL] = ctl_count_held;
+  assign queue_free[STREAM_CTL] = ctl_out_free;
 
   assign ctl_dn_tdata = ctl_out_data_q;
   assign ctl_dn_tkeep = ctl_out_keep_q;

@@ -35,9 +35,15 @@ module pkt_reasm
   output logic [1:0][2:0]  vid_wr_word,
   output logic [5:0]       eth_commit,
   output logic [5:0]       ctl_commit,
+  output logic [1:0][5:0]  vid_wr_slot_next,
+  output logic [1:0][2:0]  vid_wr_word_next,
+  output logic [5:0]       eth_commit_next,
+  output logic [5:0]       ctl_commit_next,
 
   input  logic [3:0][4:0]  desc_rd_slot,
   output desc_t [3:0]      desc_rd_data,
+  output desc_t [1:0]      desc_next_same,
+  output desc_t [1:0]      desc_next_ahead,
 
   output logic [4:0]       count_event
 );
@@ -336,6 +342,8 @@ module pkt_reasm
     logic       close_after;
     logic       pub_end;
     logic [1:0] pub_step;
+    logic [5:0] pub_slot_next;
+    logic [2:0] pub_word_next;
     logic [4:0] write_slot;
     logic       write_check;
     logic       write_count;
@@ -415,18 +423,24 @@ module pkt_reasm
 
     // write progress seen by the egress
     assign pub_step = {1'b0, pub_end} + {1'b0, null_write | truncated_null | cut_publish};
+    assign pub_slot_next = pub_slot_q + {4'd0, pub_step};
+
+    always_comb begin
+      pub_word_next = pub_word_q;
+      if (cut_publish) begin
+        pub_word_next = 3'd0;
+      end else if (pair_en_q[video]) begin
+        pub_word_next = pair_end_q[video] ? 3'd0 : pair_addr_q[video][2:0] + 3'd1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pub_slot_q <= 6'd0;
         pub_word_q <= 3'd0;
       end else begin
-        pub_slot_q <= pub_slot_q + {4'd0, pub_step};
-        if (cut_publish) begin
-          pub_word_q <= 3'd0;
-        end else if (pair_en_q[video]) begin
-          pub_word_q <= pair_end_q[video] ? 3'd0 : pair_addr_q[video][2:0] + 3'd1;
-        end
+        pub_slot_q <= pub_slot_next;
+        pub_word_q <= pub_word_next;
       end
     end
 
@@ -497,9 +511,51 @@ module pkt_reasm
       read_desc.count[5:3] = desc_count_q[read_slot];
     end
 
+    // the entries at the read slot and the one after it as they stand after this
+    // cycle's write, for the egress read enable register
+    for (genvar ahead = 0; ahead < 2; ahead++) begin : g_next
+      logic [4:0] slot;
+      desc_t      entry;
+
+      assign slot = read_slot + ahead[4:0];
+
+      always_comb begin
+        entry.crc_bad = crc_bad_q[slot];
+        entry.crc_known = crc_known_q[slot];
+        entry.close_after = close_after_q[slot];
+        entry.cut = cut_q[slot];
+        {entry.close_before, entry.damaged, entry.null_beat,
+         entry.first, entry.last, entry.count[2:0]} = desc_head_q[slot];
+        entry.count[5:3] = desc_count_q[slot];
+        if (write_slot == slot) begin
+          if (desc_write) begin
+            entry.close_before = write_desc.close_before;
+            entry.damaged = write_desc.damaged;
+            entry.null_beat = write_desc.null_beat;
+            entry.first = write_desc.first;
+            entry.last = write_desc.last;
+            entry.count[2:0] = write_desc.count[2:0];
+          end
+          if (write_check) begin
+            entry.crc_known = write_desc.crc_known;
+            entry.crc_bad = write_desc.crc_bad;
+            entry.close_after = write_desc.close_after;
+            entry.cut = write_desc.cut;
+          end
+          if (write_count) begin
+            entry.count[5:3] = write_desc.count[5:3];
+          end
+        end
+      end
+    end
+
     assign desc_rd_data[video] = read_desc;
+    assign desc_next_same[video] = g_next[0].entry;
+    assign desc_next_ahead[video] = g_next[1].entry;
     assign vid_wr_slot[video] = pub_slot_q;
     assign vid_wr_word[video] = pub_word_q;
+    assign vid_wr_slot_next[video] = pub_slot_next;
+    assign vid_wr_word_next[video] = pub_word_next;
   end
 
   // ethernet writer, committed per frame
@@ -541,7 +597,6 @@ module pkt_reasm
     if (!rst_n) begin
       eth_state_q <= ETH_IDLE;
       eth_alloc_q <= 6'd0;
-      eth_commit_q <= 6'd0;
       eth_start_q <= 6'd0;
       eth_containers_q <= 5'd0;
     end else if (eth_hdr) begin
@@ -570,8 +625,18 @@ module pkt_reasm
         eth_state_q <= ETH_BAD;
       end
     end else if (eth_check && cont_last_q) begin
-      eth_commit_q <= eth_alloc_q;
       eth_state_q <= ETH_IDLE;
+    end
+  end
+
+  // a frame is committed by the check of its last container
+  assign eth_commit_next = (!eth_hdr && !eth_fail && eth_check && cont_last_q) ? eth_alloc_q : eth_commit_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eth_commit_q <= 6'd0;
+    end else begin
+      eth_commit_q <= eth_commit_next;
     end
   end
 
@@ -618,11 +683,13 @@ module pkt_reasm
   assign ctl_rx_seq = cont_seq_q;
   assign ctl_rx_first = cont_first_q;
 
+  assign ctl_commit_next = (ctl_rx_done && ctl_rx_good && ctl_rx_accept) ? ctl_commit_q + 6'd1 : ctl_commit_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_commit_q <= 6'd0;
-    end else if (ctl_rx_done && ctl_rx_good && ctl_rx_accept) begin
-      ctl_commit_q <= ctl_commit_q + 6'd1;
+    end else begin
+      ctl_commit_q <= ctl_commit_next;
     end
   end
 
