@@ -909,3 +909,49 @@ The input of ``read_enable_q`` is a full-period register path. For the video
 streams it starts at the allocation pointer, whose overflow decision can
 publish a null entry in the same cycle, so it is one of the longer paths of
 the reassembly and is watched at placement.
+
+tready and the queue counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A master's tready arrives 3.3 ns (video) or 3.6 ns (Ethernet and control)
+into the cycle, which leaves 3.14 or 2.84 ns at 6.66 ns. It loads the
+output register, as the handshake requires, and it also reached the queue
+count and tail pointer through an adder (``ctl_dn_tready`` through
+``ctl_dequeue`` into ``ctl_count_q``). In the place trial at 7.30 ns these
+paths read +0.37 to +0.39 ns, about -0.26 ns at 6.66 ns.
+
+The count and tail pointer of each master are now computed for both outcomes
+of the output register, and the register's load (``out_free``,
+``ctl_out_free``) picks one in front of the flip-flop. The control master's
+output valid takes the queue state alone under that load, as the data word
+already did. The read enable registers of the previous change use the same
+two outcomes. The head pointer keeps its enable, two gates from tready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from tready to
+     - before
+     - after
+   * - ``count_q`` of the 64-bit masters
+     - 6 gates, +1.64 to +1.94 ns
+     - 3 gates, +1.66 to +1.97 ns
+   * - ``ctl_count_q``
+     - 6 gates and 6 buffers, +1.15 ns
+     - 3 gates and 3 buffers, +1.82 ns
+   * - ``ctl_out_valid_q``
+     - 2 gates and 9 buffers, +1.15 ns
+     - 2 gates and 4 buffers, +1.98 ns
+   * - ``head_q``, ``tail_q``, ``ctl_head_q``
+     - 4 gates
+     - 4 gates
+   * - ``read_enable_q``
+     -
+     - 3 gates and 2 buffers, +1.84 ns
+   * - output registers (data, keep, last)
+     - 2 to 4 gates and 3 to 9 buffers
+     - 2 to 3 gates and 3 to 8 buffers
+
+The slack figures include the input budget and no wires. What remains on
+each tready is the enable tree of its output register, 32 or 64 data bits,
+which the handshake needs and placement buffers.

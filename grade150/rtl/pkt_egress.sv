@@ -291,20 +291,23 @@ module pkt_egress
     logic        out_free;
     logic        queued;
     logic        take;
-    logic        bypass;
-    logic        enqueue;
     logic [1:0]  count_free;
     logic [1:0]  count_held;
+    logic [1:0]  tail_step;
+    logic [1:0]  tail_free;
+    logic [1:0]  tail_held;
 
     assign out_free = ~out_valid_q | tready[master];
     assign queued = (count_q != 2'd0);
     assign take = out_free & queued;
-    assign bypass = out_free & ~queued & push_valid[master];
-    assign enqueue = push_valid[master] & ~bypass;
 
-    // next count with the output register loading or holding
+    // queue state for both outcomes of the output register, so that tready only
+    // picks one at the end
     assign count_free = count_q + {1'b0, push_valid[master] & queued} - {1'b0, queued};
     assign count_held = count_q + {1'b0, push_valid[master]};
+    assign tail_step = (tail_q == 2'd2) ? 2'd0 : tail_q + 2'd1;
+    assign tail_free = (push_valid[master] & queued) ? tail_step : tail_q;
+    assign tail_held = push_valid[master] ? tail_step : tail_q;
 
     // tready reaches the output register only as its enable. the word that it
     // loads is picked one-hot from the queue state alone, the head entry or the
@@ -358,10 +361,8 @@ module pkt_egress
         tail_q <= 2'd0;
         count_q <= 2'd0;
       end else begin
-        count_q <= count_q + {1'b0, enqueue} - {1'b0, take};
-        if (enqueue) begin
-          tail_q <= (tail_q == 2'd2) ? 2'd0 : tail_q + 2'd1;
-        end
+        count_q <= out_free ? count_free : count_held;
+        tail_q <= out_free ? tail_free : tail_held;
         if (take) begin
           head_q <= (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
         end
@@ -471,7 +472,7 @@ module pkt_egress
   assign ctl_two_beats = |ctl_entry_keep[ctl_head_q][7:4];
   assign ctl_dequeue = ctl_send & (ctl_upper_q | ~ctl_two_beats);
 
-  // next count with the output register loading or holding
+  // count for both outcomes of the output register, picked by tready at the end
   assign ctl_dequeue_free = (ctl_count_q != 3'd0) & (ctl_upper_q | ~ctl_two_beats);
   assign ctl_count_free = ctl_count_q + {2'd0, push_valid[STREAM_CTL]} - {2'd0, ctl_dequeue_free};
   assign ctl_count_held = ctl_count_q + {2'd0, push_valid[STREAM_CTL]};
@@ -487,7 +488,7 @@ module pkt_egress
       ctl_out_last_q <= 1'b0;
       ctl_out_end_q <= 1'b0;
     end else begin
-      ctl_count_q <= ctl_count_q + {2'd0, push_valid[STREAM_CTL]} - {2'd0, ctl_dequeue};
+      ctl_count_q <= ctl_out_free ? ctl_count_free : ctl_count_held;
       if (push_valid[STREAM_CTL]) begin
         ctl_tail_q <= ctl_tail_q + 2'd1;
       end
@@ -498,7 +499,7 @@ module pkt_egress
         ctl_upper_q <= ~ctl_upper_q & ctl_two_beats;
       end
       if (ctl_out_free) begin
-        ctl_out_valid_q <= ctl_send;
+        ctl_out_valid_q <= (ctl_count_q != 3'd0);
       end
       if (ctl_send) begin
         ctl_out_keep_q <= ctl_upper_q ? ctl_entry_keep[ctl_head_q][7:4] : ctl_entry_keep[ctl_head_q][3:0];
