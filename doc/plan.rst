@@ -955,3 +955,83 @@ two outcomes. The head pointer keeps its enable, two gates from tready.
 The slack figures include the input budget and no wires. What remains on
 each tready is the enable tree of its output register, 32 or 64 data bits,
 which the handshake needs and placement buffers.
+
+Copies of high-fanout control registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of the 1.0 base ran from ``u_rx.check_valid_q`` to the
+reassembly descriptors and spent about 1.2 ns in fanout buffers. The
+header and check registers of the receiver and the container registers of
+the reassembly each reached about 1,000 to 1,500 flip-flops in one cycle,
+mostly the descriptors of both video streams, so every one of them drove a
+buffer tree across the block. They now have copies beside each load group,
+one for each video stream's descriptors, and the read pointers have copies
+for their multiplexers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - copies
+     - flip-flops reached (leaf loads) before
+     - after, each copy
+   * - ``u_rx.hdr_valid_q``, ``hdr_mapped_q``, ``hdr_stream_q``
+     - ``u_rx.hdr_for_q[3:0]``, the header decision for each stream
+     - 1,478 to 1,509
+     - 500, 500, 253, 226; the originals 7 to 52 (steering)
+   * - ``u_rx.hdr_first_q``, ``hdr_last_q``
+     - ``u_rx.g_video_copy[*].first_q``, ``last_q``
+     - 1,257 (27), 1,057 (74)
+     - 497 and 498 for each video stream, 269 and 67 for the rest
+   * - ``u_rx.check_valid_q``, ``check_ok_q``, ``check_truncated_q``
+     - ``u_rx.g_video_copy[*].check_valid_q`` and alike
+     - 1,046, 120, 994
+     - 500, 34, 499 for each video stream; the originals 52 and 54
+   * - ``u_reasm.cont_write_q``, ``cont_stream_q``, ``cont_mapped_q``,
+       ``cont_slot_q``
+     - ``u_reasm.g_video[*].container_written_q``, ``container_mapped_q``,
+       ``container_slot_q``
+     - 963 to 1,040
+     - 482 to 499; the originals 3 to 50 (steering, Ethernet, control)
+   * - ``u_rx.in_data_q[5:0]`` (slot field)
+     - ``u_rx.g_lookup[*].index_q``, one for each slot-table bank
+     - 496 leaf loads on bit 0
+     - 256 and 192; the original 6
+   * - ``u_egress.g_read[*].rd_slot_q[4:0]``
+     - ``desc_slot_q``, for the descriptor reads
+     - 118 to 229 leaf loads on bit 0
+     - 6 to 114; the pointer 6 to 8
+   * - ``u_egress.ctl_head_q``
+     - ``ctl_word_head_q``, for the data word
+     - 298 leaf loads on bit 0
+     - 258; the original 42
+   * - ``u_reasm.pair_en_q``, ``pair_addr_q`` of the video pairs
+     - ``pair_written_q``, ``pair_word_q``, for the write progress
+     - 8 leaf loads, logic among them
+     - 4, the macro pins alone
+
+The counts are from the grade's synthesis of the whole block. The copies of
+the video pairs' write enable and word index let the placement script fix
+``pair_en_q`` and ``pair_addr_q`` of all four pairs beside the macro pins,
+since it fixes only registers that drive the pins alone. The receiver's
+``check_truncated_q`` had loads in the video streams only and is replaced by
+its two copies.
+
+The header decision, container and pointer copies differ from their
+originals in their inputs, so synthesis keeps them. The copies in
+``g_video_copy`` and ``g_lookup`` load the same value as the original and
+carry a ``keep`` attribute. The synthesis script keeps apart only the
+registers named in its ``setattr`` (the launch and pair registers), and with
+it alone Yosys merges these copies back into one register each. They stay
+apart once the script also marks every register whose wire has the
+attribute, as the second line below does, which gave the figures above:
+
+.. code-block:: tcl
+
+   setattr -set keep 1 w:u_reasm.launch_*_q w:u_reasm.pair_*_q %u %ci1 {t:$*dff} %i
+   setattr -set keep 1 w:* a:keep %i %ci1 {t:$*dff} %i
+
+The read enable of the video engines compares the read slot with the next
+write slot, which is one more when a null entry, a truncation or a cut
+publishes a slot. That decision comes from the overflow test, so both
+compares are made and ``vid_wr_slot_extra`` picks one.

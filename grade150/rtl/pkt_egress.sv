@@ -41,7 +41,8 @@ module pkt_egress
   input  logic [1:0][2:0]  vid_wr_word,
   input  logic [5:0]       eth_commit,
   input  logic [5:0]       ctl_commit,
-  input  logic [1:0][5:0]  vid_wr_slot_next,
+  input  logic [1:0][5:0]  vid_wr_slot_ended,
+  input  logic [1:0]       vid_wr_slot_extra,
   input  logic [1:0][2:0]  vid_wr_word_next,
   input  logic [5:0]       eth_commit_next,
   input  logic [5:0]       ctl_commit_next,
@@ -75,15 +76,19 @@ module pkt_egress
 
   assign tready = {eth_dn_tready, vid1_tready, vid0_tready};
 
-  // whether a video read engine in the given state issues a read, queue room aside
+  // whether a video read engine in the given state issues a read, queue room aside.
+  // the write slot of the next cycle is the ended count plus one when a null entry,
+  // a truncation or a cut publishes a slot, which is known late, so both compares are made
   function automatic logic video_read_ready(input logic [5:0] slot, input logic [2:0] word, input logic opened,
-                                            input logic closing, input desc_t entry, input logic [5:0] written_slot,
-                                            input logic [2:0] written_word);
+                                            input logic closing, input desc_t entry, input logic [5:0] ended_slot,
+                                            input logic extra_slot, input logic [2:0] written_word);
     logic count_end;
     logic data_beat;
+    logic other_slot;
     count_end = (word == entry.count[5:3]);
     data_beat = ~(entry.close_before & ~opened) & ~entry.null_beat & ~closing & ~(entry.cut & count_end);
-    return data_beat & ~(count_end & ~entry.crc_known) & ((slot != written_slot) | (word < written_word));
+    other_slot = extra_slot ? (slot != ended_slot + 6'd1) : (slot != ended_slot);
+    return data_beat & ~(count_end & ~entry.crc_known) & (other_slot | (word < written_word));
   endfunction
 
   // read engines, one per buffer pair
@@ -92,6 +97,7 @@ module pkt_egress
   for (genvar stream = 0; stream < 4; stream++) begin : g_read
     desc_t       desc;
     logic [5:0]  rd_slot_q;
+    logic [4:0]  desc_slot_q;
     logic [2:0]  rd_word_q;
     logic        frame_bad_q;
     logic        opened_q;
@@ -153,17 +159,19 @@ module pkt_egress
 
     assign buf_rd_addr[stream] = {rd_slot_q[4:0], rd_word_q};
     assign buf_release[stream] = rd_slot_q;
-    assign desc_rd_slot[stream] = rd_slot_q[4:0];
+    assign desc_rd_slot[stream] = desc_slot_q;
 
-    // read pointer
+    // read pointer, with a copy of the slot for the descriptor reads
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rd_slot_q <= 6'd0;
+        desc_slot_q <= 5'd0;
         rd_word_q <= 3'd0;
         frame_bad_q <= 1'b0;
       end else if (step) begin
         if (slot_done) begin
           rd_slot_q <= rd_slot_q + 6'd1;
+          desc_slot_q <= desc_slot_q + 5'd1;
           rd_word_q <= 3'd0;
           frame_bad_q <= ~desc.last & frame_bad;
         end else if (data_beat && !count_end) begin
@@ -200,12 +208,15 @@ module pkt_egress
 
     if (stream < 2) begin : g_video_next
       assign ready_hold = video_read_ready(rd_slot_q, rd_word_q, opened_q, closing_q, desc_next_same[stream],
-                                           vid_wr_slot_next[stream], vid_wr_word_next[stream]);
+                                           vid_wr_slot_ended[stream], vid_wr_slot_extra[stream],
+                                           vid_wr_word_next[stream]);
       assign ready_beat = video_read_ready(rd_slot_q, (data_beat & ~count_end) ? rd_word_q + 3'd1 : rd_word_q,
                                            opened_q | open_beat, closing_q | (data_beat & count_end),
-                                           desc_next_same[stream], vid_wr_slot_next[stream], vid_wr_word_next[stream]);
+                                           desc_next_same[stream], vid_wr_slot_ended[stream], vid_wr_slot_extra[stream],
+                                           vid_wr_word_next[stream]);
       assign ready_advance = video_read_ready(rd_slot_q + 6'd1, 3'd0, 1'b0, 1'b0, desc_next_ahead[stream],
-                                              vid_wr_slot_next[stream], vid_wr_word_next[stream]);
+                                              vid_wr_slot_ended[stream], vid_wr_slot_extra[stream],
+                                              vid_wr_word_next[stream]);
     end else begin : g_buffered_next
       logic [5:0] commit_next;
 
@@ -423,6 +434,7 @@ module pkt_egress
   logic [3:0]  ctl_entry_last;
   logic [3:0]  ctl_entry_end;
   logic [1:0]  ctl_head_q;
+  logic [1:0]  ctl_word_head_q;
   logic [1:0]  ctl_tail_q;
   logic [2:0]  ctl_count_q;
   logic        ctl_upper_q;
@@ -480,6 +492,7 @@ module pkt_egress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_head_q <= 2'd0;
+      ctl_word_head_q <= 2'd0;
       ctl_tail_q <= 2'd0;
       ctl_count_q <= 3'd0;
       ctl_upper_q <= 1'b0;
@@ -494,6 +507,7 @@ module pkt_egress
       end
       if (ctl_dequeue) begin
         ctl_head_q <= ctl_head_q + 2'd1;
+        ctl_word_head_q <= ctl_word_head_q + 2'd1;
       end
       if (ctl_send) begin
         ctl_upper_q <= ~ctl_upper_q & ctl_two_beats;
@@ -518,9 +532,10 @@ module pkt_egress
     end
   end
 
+  // a copy of the head pointer picks the data word
   always_ff @(posedge clk) begin
     if (ctl_send) begin
-      ctl_out_data_q <= ctl_upper_q ? ctl_entry_data[ctl_head_q][63:32] : ctl_entry_data[ctl_head_q][31:0];
+      ctl_out_data_q <= ctl_upper_q ? ctl_entry_data[ctl_word_head_q][63:32] : ctl_entry_data[ctl_word_head_q][31:0];
     end
   end
 

@@ -12,13 +12,18 @@ module pkt_reasm
   input  logic             rx_hdr_first,
   input  logic             rx_hdr_last,
   input  logic [7:0]       rx_hdr_seq,
+  input  logic [3:0]       rx_hdr_for,
+  input  logic [1:0]       rx_video_first,
+  input  logic [1:0]       rx_video_last,
   input  logic             rx_word_valid,
   input  logic [2:0]       rx_word_index,
   input  logic             rx_word_end,
   input  logic [63:0]      rx_word_data,
   input  logic             rx_check_valid,
   input  logic             rx_check_ok,
-  input  logic             rx_check_truncated,
+  input  logic [1:0]       rx_video_check_valid,
+  input  logic [1:0]       rx_video_check_ok,
+  input  logic [1:0]       rx_video_check_truncated,
 
   output logic             ctl_rx_done,
   output logic [7:0]       ctl_rx_seq,
@@ -35,7 +40,8 @@ module pkt_reasm
   output logic [1:0][2:0]  vid_wr_word,
   output logic [5:0]       eth_commit,
   output logic [5:0]       ctl_commit,
-  output logic [1:0][5:0]  vid_wr_slot_next,
+  output logic [1:0][5:0]  vid_wr_slot_ended,
+  output logic [1:0]       vid_wr_slot_extra,
   output logic [1:0][2:0]  vid_wr_word_next,
   output logic [5:0]       eth_commit_next,
   output logic [5:0]       ctl_commit_next,
@@ -62,7 +68,6 @@ module pkt_reasm
   logic [4:0]       hdr_slot;
 
   logic [1:0]       cont_stream_q;
-  logic             cont_mapped_q;
   logic             cont_write_q;
   logic [4:0]       cont_slot_q;
   logic             cont_first_q;
@@ -88,6 +93,8 @@ module pkt_reasm
   logic [3:0]       pair_en_q;
   logic [3:0][7:0]  pair_addr_q;
   logic [1:0]       pair_end_q;
+  logic [1:0]       pair_written_q;
+  logic [1:0][2:0]  pair_word_q;
   logic [3:0][63:0] pair_data_q;
 
   logic [1:0]       video_overflow;
@@ -139,10 +146,8 @@ module pkt_reasm
     end
   end
 
-  // header decision
-  for (genvar stream = 0; stream < 4; stream++) begin : g_hdr_for
-    assign hdr_for[stream] = rx_hdr_valid & rx_hdr_mapped & (rx_hdr_stream == stream[1:0]);
-  end
+  // header decision, registered once for each stream
+  assign hdr_for = rx_hdr_for;
 
   assign hdr_accept = rx_hdr_mapped & stream_room[rx_hdr_stream];
   assign hdr_slot = stream_slot[rx_hdr_stream];
@@ -150,7 +155,6 @@ module pkt_reasm
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cont_stream_q <= 2'd0;
-      cont_mapped_q <= 1'b0;
       cont_write_q <= 1'b0;
       cont_slot_q <= 5'd0;
       cont_first_q <= 1'b0;
@@ -160,7 +164,6 @@ module pkt_reasm
       cont_continues_q <= 1'b0;
     end else if (rx_hdr_valid) begin
       cont_stream_q <= rx_hdr_stream;
-      cont_mapped_q <= rx_hdr_mapped;
       cont_write_q <= hdr_accept;
       cont_slot_q <= hdr_slot;
       cont_first_q <= rx_hdr_first;
@@ -235,6 +238,19 @@ module pkt_reasm
     end
     for (int video = 0; video < 2; video++) begin
       pair_end_q[video] <= launch_end_q[video];
+      pair_word_q[video] <= launch_addr_q[video][2:0];
+    end
+  end
+
+  // the video write progress reads its own copies of the enable and word index,
+  // so that the registers at the pins drive the macros alone and stand beside them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_written_q <= 2'b00;
+    end else begin
+      for (int video = 0; video < 2; video++) begin
+        pair_written_q[video] <= launch_west_q[video];
+      end
     end
   end
 
@@ -342,7 +358,6 @@ module pkt_reasm
     logic       close_after;
     logic       pub_end;
     logic [1:0] pub_step;
-    logic [5:0] pub_slot_next;
     logic [2:0] pub_word_next;
     logic [4:0] write_slot;
     logic       write_check;
@@ -358,23 +373,52 @@ module pkt_reasm
     logic [31:0] cut_q;
     logic [4:0] read_slot;
     logic       desc_clock;
+    logic       first;
+    logic       last;
+    logic       check_valid;
+    logic       check_ok;
+    logic       check_truncated;
+    logic       failed;
+    logic       container_written_q;
+    logic       container_mapped_q;
+    logic [4:0] container_slot_q;
+
+    // this stream's copies of the header and check registers
+    assign first = rx_video_first[video];
+    assign last = rx_video_last[video];
+    assign check_valid = rx_video_check_valid[video];
+    assign check_ok = rx_video_check_ok[video];
+    assign check_truncated = rx_video_check_truncated[video];
+    assign failed = check_valid & ~check_ok;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        container_written_q <= 1'b0;
+        container_mapped_q <= 1'b0;
+        container_slot_q <= 5'd0;
+      end else if (rx_hdr_valid) begin
+        container_written_q <= accept;
+        container_mapped_q <= hdr_for[video];
+        container_slot_q <= alloc_q[4:0];
+      end
+    end
 
     assign used = alloc_q - release_q[video];
     assign room = (used < 6'd31);
     assign accept = hdr_for[video] & room;
     assign overflow = hdr_for[video] & ~room;
-    assign null_write = overflow & (rx_hdr_first | rx_hdr_last) & frame_open_q;
-    assign truncated = rx_check_valid & rx_check_truncated & cont_mapped_q & (cont_stream_q == video[1:0]);
-    assign truncated_null = truncated & ~cont_write_q & frame_open_q;
+    assign null_write = overflow & (first | last) & frame_open_q;
+    assign truncated = check_valid & check_truncated & container_mapped_q;
+    assign truncated_null = truncated & ~container_written_q & frame_open_q;
     assign desc_write = accept | null_write | truncated_null;
-    assign crc_write = check_written & (cont_stream_q == video[1:0]);
-    assign pub_end = pair_en_q[video] & pair_end_q[video];
+    assign crc_write = check_valid & container_written_q;
+    assign pub_end = pair_written_q[video] & pair_end_q[video];
 
     // a container cut before its last word ends where its words stop, closed by a
     // null beat unless its frame has delivered nothing
     assign cut = ~cont_ended_q;
-    assign cut_publish = crc_write & rx_check_truncated & cut;
-    assign close_after = rx_check_truncated & (cut ? ((cont_words_q != 3'd0) | cont_continues_q) : ~cont_last_q);
+    assign cut_publish = crc_write & check_truncated & cut;
+    assign close_after = check_truncated & (cut ? ((cont_words_q != 3'd0) | cont_continues_q) : ~cont_last_q);
 
     assign stream_room[video] = room;
     assign stream_slot[video] = alloc_q[4:0];
@@ -384,10 +428,10 @@ module pkt_reasm
     always_comb begin
       new_desc = '0;
       if (accept) begin
-        new_desc.close_before = rx_hdr_first & frame_open_q;
-        new_desc.damaged = ~rx_hdr_first & damaged_q;
-        new_desc.first = rx_hdr_first;
-        new_desc.last = rx_hdr_last;
+        new_desc.close_before = first & frame_open_q;
+        new_desc.damaged = ~first & damaged_q;
+        new_desc.first = first;
+        new_desc.last = last;
         new_desc.count = rx_hdr_count;
       end else begin
         new_desc.null_beat = 1'b1;
@@ -407,12 +451,12 @@ module pkt_reasm
           alloc_q <= alloc_q + 6'd1;
         end
         if (accept) begin
-          frame_open_q <= ~rx_hdr_last;
-          damaged_q <= rx_hdr_last;
+          frame_open_q <= ~last;
+          damaged_q <= last;
         end else if (overflow) begin
-          frame_open_q <= frame_open_q & ~rx_hdr_first & ~rx_hdr_last;
+          frame_open_q <= frame_open_q & ~first & ~last;
           damaged_q <= 1'b1;
-        end else if (check_failed) begin
+        end else if (failed) begin
           damaged_q <= 1'b1;
           if (truncated) begin
             frame_open_q <= 1'b0;
@@ -423,14 +467,13 @@ module pkt_reasm
 
     // write progress seen by the egress
     assign pub_step = {1'b0, pub_end} + {1'b0, null_write | truncated_null | cut_publish};
-    assign pub_slot_next = pub_slot_q + {4'd0, pub_step};
 
     always_comb begin
       pub_word_next = pub_word_q;
       if (cut_publish) begin
         pub_word_next = 3'd0;
-      end else if (pair_en_q[video]) begin
-        pub_word_next = pair_end_q[video] ? 3'd0 : pair_addr_q[video][2:0] + 3'd1;
+      end else if (pair_written_q[video]) begin
+        pub_word_next = pair_end_q[video] ? 3'd0 : pair_word_q[video] + 3'd1;
       end
     end
 
@@ -439,14 +482,14 @@ module pkt_reasm
         pub_slot_q <= 6'd0;
         pub_word_q <= 3'd0;
       end else begin
-        pub_slot_q <= pub_slot_next;
+        pub_slot_q <= pub_slot_q + {4'd0, pub_step};
         pub_word_q <= pub_word_next;
       end
     end
 
     // one descriptor write port. a header or null entry writes every field at alloc_q,
     // a check writes its result fields at the container's slot, never in the same cycle
-    assign write_slot = crc_write ? cont_slot_q : alloc_q[4:0];
+    assign write_slot = crc_write ? container_slot_q : alloc_q[4:0];
     assign write_check = desc_write | crc_write;
     assign write_count = desc_write | cut_publish;
 
@@ -454,9 +497,9 @@ module pkt_reasm
       write_desc = new_desc;
       if (crc_write) begin
         write_desc.crc_known = 1'b1;
-        write_desc.crc_bad = ~rx_check_ok;
+        write_desc.crc_bad = ~check_ok;
         write_desc.close_after = close_after;
-        write_desc.cut = rx_check_truncated & cut;
+        write_desc.cut = check_truncated & cut;
         write_desc.count[5:3] = cont_words_q;
       end
     end
@@ -554,7 +597,8 @@ module pkt_reasm
     assign desc_next_ahead[video] = g_next[1].entry;
     assign vid_wr_slot[video] = pub_slot_q;
     assign vid_wr_word[video] = pub_word_q;
-    assign vid_wr_slot_next[video] = pub_slot_next;
+    assign vid_wr_slot_ended[video] = pub_slot_q + {5'd0, pub_end};
+    assign vid_wr_slot_extra[video] = null_write | truncated_null | cut_publish;
     assign vid_wr_word_next[video] = pub_word_next;
   end
 

@@ -33,6 +33,9 @@ module pkt_rx
   output logic        rx_hdr_first,
   output logic        rx_hdr_last,
   output logic [7:0]  rx_hdr_seq,
+  output logic [3:0]  rx_hdr_for,
+  output logic [1:0]  rx_video_first,
+  output logic [1:0]  rx_video_last,
 
   output logic        rx_word_valid,
   output logic [2:0]  rx_word_index,
@@ -41,7 +44,9 @@ module pkt_rx
 
   output logic        rx_check_valid,
   output logic        rx_check_ok,
-  output logic        rx_check_truncated,
+  output logic [1:0]  rx_video_check_valid,
+  output logic [1:0]  rx_video_check_ok,
+  output logic [1:0]  rx_video_check_truncated,
 
   output logic [3:0]  count_event
 );
@@ -54,7 +59,7 @@ module pkt_rx
 
   logic        in_valid_q;
   logic        in_sof_q;
-  logic [63:0] in_data_q;
+  (* keep *) logic [63:0] in_data_q;
 
   logic        synced_q;
   phase_t      phase_q;
@@ -83,8 +88,8 @@ module pkt_rx
   logic        hdr_mapped_q;
   logic [1:0]  hdr_stream_q;
   logic [5:0]  hdr_count_q;
-  logic        hdr_first_q;
-  logic        hdr_last_q;
+  (* keep *) logic        hdr_first_q;
+  (* keep *) logic        hdr_last_q;
   logic [7:0]  hdr_seq_q;
   logic        hdr_ack_q;
   logic        hdr_nak_q;
@@ -93,14 +98,15 @@ module pkt_rx
   logic        hdr_link_answer_q;
   logic        unmapped_event_q;
   logic        slot_drop_event_q;
+  logic        header_mapped;
+  logic [3:0]  hdr_for_q;
 
   logic [31:0] crc_q;
   logic [31:0] crc_start;
   logic [31:0] crc_next;
   logic        check_match;
-  logic        check_valid_q;
-  logic        check_ok_q;
-  logic        check_truncated_q;
+  (* keep *) logic        check_valid_q;
+  (* keep *) logic        check_ok_q;
   logic        error_event_q;
   logic        ack_event_q;
   logic        ack_is_nak_q;
@@ -123,6 +129,16 @@ module pkt_rx
 
   always_ff @(posedge clk) begin
     in_data_q <= pcs_rx_data;
+  end
+
+  // the slot field once more for each bank's lookup, which would otherwise load
+  // these bits of the input register with both 64-entry multiplexers
+  for (genvar bank = 0; bank < 2; bank++) begin : g_lookup
+    (* keep *) logic [5:0] index_q;
+
+    always_ff @(posedge clk) begin
+      index_q <= pcs_rx_data[5:0];
+    end
   end
 
   // word classification
@@ -226,8 +242,9 @@ module pkt_rx
   assign slot_rd_shadow = active_bank_q ? bank0_q[slot_rd_index] : bank1_q[slot_rd_index];
 
   // slot lookup and header decode; a link container reaches no stream
-  assign lookup_entry = active_bank_q ? bank1_q[in_data_q[5:0]] : bank0_q[in_data_q[5:0]];
+  assign lookup_entry = active_bank_q ? bank1_q[g_lookup[1].index_q] : bank0_q[g_lookup[0].index_q];
   assign header_is_link = in_data_q[14] | in_data_q[15];
+  assign header_mapped = ~header_is_link & lookup_entry[0] & ~lookup_entry[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +267,7 @@ module pkt_rx
       unmapped_event_q <= word_is_header & ~header_is_link & ~lookup_entry[0];
       slot_drop_event_q <= word_is_header & ~header_is_link & lookup_entry[0] & lookup_entry[3];
       if (word_is_header) begin
-        hdr_mapped_q <= ~header_is_link & lookup_entry[0] & ~lookup_entry[3];
+        hdr_mapped_q <= header_mapped;
         hdr_stream_q <= lookup_entry[2:1];
         hdr_count_q <= in_data_q[11:6];
         hdr_first_q <= in_data_q[12];
@@ -263,6 +280,51 @@ module pkt_rx
         hdr_link_answer_q <= in_data_q[15];
       end
     end
+  end
+
+  // the header decision once for each stream, beside that stream's descriptors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_for_q <= 4'd0;
+    end else begin
+      for (int stream = 0; stream < 4; stream++) begin
+        hdr_for_q[stream] <= word_is_header & header_mapped & (lookup_entry[2:1] == stream[1:0]);
+      end
+    end
+  end
+
+  // copies of the fragment flags and the check result for each video stream's
+  // descriptors, which would otherwise hang on one register each
+  for (genvar video = 0; video < 2; video++) begin : g_video_copy
+    (* keep *) logic first_q;
+    (* keep *) logic last_q;
+    (* keep *) logic check_valid_q;
+    (* keep *) logic check_ok_q;
+    (* keep *) logic check_truncated_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_q <= 1'b0;
+        last_q <= 1'b0;
+        check_valid_q <= 1'b0;
+        check_ok_q <= 1'b0;
+        check_truncated_q <= 1'b0;
+      end else begin
+        if (word_is_header) begin
+          first_q <= in_data_q[12];
+          last_q <= in_data_q[13];
+        end
+        check_valid_q <= word_is_trailer | word_truncates;
+        check_ok_q <= word_is_trailer & check_match;
+        check_truncated_q <= word_truncates;
+      end
+    end
+
+    assign rx_video_first[video] = first_q;
+    assign rx_video_last[video] = last_q;
+    assign rx_video_check_valid[video] = check_valid_q;
+    assign rx_video_check_ok[video] = check_ok_q;
+    assign rx_video_check_truncated[video] = check_truncated_q;
   end
 
   // crc over the header and payload words, checked against the trailer
@@ -287,7 +349,6 @@ module pkt_rx
     if (!rst_n) begin
       check_valid_q <= 1'b0;
       check_ok_q <= 1'b0;
-      check_truncated_q <= 1'b0;
       error_event_q <= 1'b0;
       ack_event_q <= 1'b0;
       ack_is_nak_q <= 1'b0;
@@ -298,7 +359,6 @@ module pkt_rx
     end else begin
       check_valid_q <= word_is_trailer | word_truncates;
       check_ok_q <= word_is_trailer & check_match;
-      check_truncated_q <= word_truncates;
       error_event_q <= (word_is_trailer & ~check_match) | word_truncates;
       ack_event_q <= word_is_trailer & check_match & ~hdr_link_request_q & ~hdr_link_answer_q & (hdr_ack_q | hdr_nak_q);
       link_request_q <= word_is_trailer & check_match & hdr_link_request_q;
@@ -329,6 +389,7 @@ module pkt_rx
   assign rx_hdr_first = hdr_first_q;
   assign rx_hdr_last = hdr_last_q;
   assign rx_hdr_seq = hdr_seq_q;
+  assign rx_hdr_for = hdr_for_q;
 
   assign rx_word_valid = word_is_payload;
   assign rx_word_index = word_index_q;
@@ -337,7 +398,6 @@ module pkt_rx
 
   assign rx_check_valid = check_valid_q;
   assign rx_check_ok = check_ok_q;
-  assign rx_check_truncated = check_truncated_q;
 
   assign count_event = {slot_drop_event_q, unmapped_event_q, error_event_q, check_ok_q};
 
