@@ -905,10 +905,14 @@ The write enables were already registers at the pins: ``pair_en_q`` drives
      -
      - 12 and 17 gates, +3.40 and +2.83 ns
 
-The input of ``read_enable_q`` is a full-period register path. For the video
-streams it starts at the allocation pointer, whose overflow decision can
-publish a null entry in the same cycle, so it is one of the longer paths of
-the reassembly and is watched at placement.
+The input of ``read_enable_q`` is a full-period register path. In its first
+form the video enable started at the allocation pointer, whose overflow
+decision can publish a null entry and write a descriptor in the same cycle,
+and had 26 gates and +1.79 ns without wires. The placement of the unchanged
+grade RTL (estimated wires, after repair) showed that such paths lose about
+2.2 ns to wires and buffers (``u_egress.g_read[0].rd_slot_q`` +0.39 ns from
+about +2.5 ns without wires), so the path was shortened, see the room
+decision below.
 
 tready and the queue counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1035,3 +1039,47 @@ The read enable of the video engines compares the read slot with the next
 write slot, which is one more when a null entry, a truncation or a cut
 publishes a slot. That decision comes from the overflow test, so both
 compares are made and ``vid_wr_slot_extra`` picks one.
+
+Room decision
+~~~~~~~~~~~~~
+
+A video buffer takes a container while fewer than 31 entries are in use,
+the allocation pointer less the release pointer. That subtraction and
+compare stood at the start of the header decision, the descriptor writes,
+the write progress and the read enable. The room is now a register,
+``room_q``, loaded with the same compare on the pointers' next values (the
+allocation pointer plus this cycle's descriptor write, and the release
+pointer that ``release_q`` takes next), so the decision is still made in
+the header's own cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 1.1 RTL
+     - with the read enable register
+     - with ``room_q``
+   * - into the video descriptors (``desc_head_q``)
+     - 16 gates, +2.56 ns
+     - 16 gates, +2.17 ns
+     - 7 gates, +3.64 ns
+   * - into the allocation pointer
+     - 17 gates, +2.61 ns
+     - 19 gates, +2.31 ns
+     - 8 gates, +4.10 ns
+   * - into ``read_enable_q``, video
+     -
+     - 26 gates, +1.79 ns
+     - 17 to 18 gates, +2.66 ns
+   * - worst register input of the receiver, reassembly and egress, the
+       read capture aside
+     - ``rd_slot_q``, +2.43 ns
+     - ``read_enable_q``, +1.79 ns
+     - ``stage_a_keep_q``, +2.35 ns
+
+The figures are without wires, and the middle column is the state before
+this change with the copies above in place. The co-simulation cannot reach
+every ordering of a descriptor write and a header in consecutive cycles,
+since the receiver spaces headers by at least two cycles, so the register's
+equality with the compare rests on its input being that compare on the
+values that the two pointers load.

@@ -344,8 +344,8 @@ module pkt_reasm
     logic [2:0] pub_word_q;
     logic       frame_open_q;
     logic       damaged_q;
-    logic [5:0] used;
     logic       room;
+    logic       room_q;
     logic       accept;
     logic       overflow;
     logic       null_write;
@@ -403,8 +403,18 @@ module pkt_reasm
       end
     end
 
-    assign used = alloc_q - release_q[video];
-    assign room = (used < 6'd31);
+    // room for a container, registered from the next allocation pointer and the
+    // release pointer that release_q takes next, so that the header decision starts
+    // from a flip-flop
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        room_q <= 1'b1;
+      end else begin
+        room_q <= (alloc_q + {5'd0, desc_write} - buf_release[video] < 6'd31);
+      end
+    end
+
+    assign room = room_q;
     assign accept = hdr_for[video] & room;
     assign overflow = hdr_for[video] & ~room;
     assign null_write = overflow & (first | last) & frame_open_q;
