@@ -846,11 +846,16 @@ in ``grade150/rtl/`` differs from the 1.1 RTL only where a path called for
 it, and the ports see the same values in the same cycles. Each change below
 was checked with the locked bench at 6.66 ns, whose 12 run logs were
 compared with those of the unchanged grade RTL line by line (simulator
-timing lines aside), and with a random co-simulation (Verilator) of the old
-and new ``pkt_reasm`` and ``pkt_egress`` side by side, with the kit's macro
-model, which compares every port of both units and the macro read enables
-and addresses in every cycle. Depths are from the grade's own synthesis
-script and OpenSTA without wires at the slow corner.
+timing lines aside), and with two random co-simulations (Verilator) of the
+old and new units side by side with the kit's macro model: ``pkt_reasm`` and
+``pkt_egress`` driven at their inputs, and ``pkt_rx``, ``pkt_reasm`` and
+``pkt_egress`` driven by PCS words with correct and failed CRCs, superframe
+cuts and sinks that stall for up to 800 cycles. Each compares every output
+of the units, the macro write pins and read addresses in every cycle, and
+checks that every read of the old units is also made by the new ones. Both
+ran 2 to 6 seeds of 300,000 to 400,000 cycles with no difference. Depths
+are from the grade's own synthesis script and OpenSTA without wires at the
+slow corner.
 
 Registered read enables
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -861,24 +866,37 @@ launching register at 6.66 ns. The read enable of each pair was
 ``step & data_beat`` of the egress read engine, through the descriptor read,
 the write progress compare and the queue room. The path from
 ``u_egress.g_read[1].rd_slot_q[0]`` to ``B_MEN`` of ``u_vid1_lo`` had
-+0.255 ns at 7.30 ns in a base run, about -0.39 ns at 6.66 ns.
++0.255 ns at 7.30 ns in a base run, about -0.39 ns at 6.66 ns. In the
+placement of the unchanged grade RTL at 6.66 ns it read +0.85 ns with ideal
+clocks, which the clock tree's SRAM lead of 0.80 ns brings to about
++0.05 ns.
 
 Each read engine now has a register, ``read_enable_q``, that drives only the
 ``B_MEN`` and ``B_REN`` pins of its pair. Its input is the enable that the
 engine would compute in the next cycle. It is worked out for each outcome
 of the current cycle (no step, a beat inside the slot, the step to the next
-slot) and picked late by ``step``, ``slot_done`` and the output register's
-load. The reassembly supplies what the next cycle will see: the write
-progress (``vid_wr_slot_next``, ``vid_wr_word_next``), the commit pointers
+slot) and picked late by ``step`` and ``slot_done``. The reassembly supplies
+what the next cycle will see: the write progress (``vid_wr_slot_ended``,
+``vid_wr_slot_extra``, ``vid_wr_word_next``), the commit pointers
 (``eth_commit_next``, ``ctl_commit_next``) and the video descriptors at the
 read slot and the one after it, with the current cycle's descriptor write
-applied (``desc_next_same``, ``desc_next_ahead``). The queue room is computed
-for both outcomes of the output register (it loads or holds), and the sink's
-tready picks one, so the macro sees exactly the enable it saw before, in the
-same cycle, and reads nothing that is not used. A superset enable (a read
-whenever the sink might take a word) was not chosen, because it would change
-the macro output between reads and therefore tdata on null beats and while
-tvalid is low, and because it reads the macros while idle.
+applied (``desc_next_same``, ``desc_next_ahead``).
+
+The queue room of the next cycle depends on whether the sink takes the
+output word in this cycle. Picking that outcome by tready would carry the
+north tready inputs to registers in the east column's corridors within their
+2.84 ns, so the room is taken as if the output register loads. The enable
+is then the old enable or more: while a sink holds its word and the queue is
+full, the macro also reads the next published word, which the engine does
+not take and reads again later. Such a read never meets a write, since the
+word is already published. The read capture register is clocked through its
+own clock gate only in the cycle after a read that the engine took
+(``read_taken_q``, which has no reset so that a read taken just before a
+core reset is still captured), so it holds exactly the words it held before,
+and tdata is unchanged in every cycle, tvalid low and null beats included.
+The extra reads happen only while a sink stalls. With every sink ready, as in
+the workload run that gives the activity for power, the enable is exactly
+the old one.
 
 The write enables were already registers at the pins: ``pair_en_q`` drives
 ``A_MEN`` and ``A_WEN`` of its pair with no logic in front.
@@ -900,10 +918,14 @@ The write enables were already registers at the pins: ``pair_en_q`` drives
      - unchanged
    * - into ``read_enable_q``, video
      -
-     - 24 to 26 gates from ``u_reasm.g_video[*].alloc_q``, +2.18 ns
+     - 18 gates from ``desc_slot_q``, +2.53 to +2.64 ns (with the room
+       decision below)
    * - into ``read_enable_q``, Ethernet and control
      -
-     - 12 and 17 gates, +3.40 and +2.83 ns
+     - 11 and 18 gates, +3.53 and +2.75 ns
+   * - from a tready input to ``read_enable_q``
+     -
+     - none
 
 The input of ``read_enable_q`` is a full-period register path. In its first
 form the video enable started at the allocation pointer, whose overflow
@@ -922,14 +944,17 @@ into the cycle, which leaves 3.14 or 2.84 ns at 6.66 ns. It loads the
 output register, as the handshake requires, and it also reached the queue
 count and tail pointer through an adder (``ctl_dn_tready`` through
 ``ctl_dequeue`` into ``ctl_count_q``). In the place trial at 7.30 ns these
-paths read +0.37 to +0.39 ns, about -0.26 ns at 6.66 ns.
+paths read +0.37 to +0.39 ns, about -0.26 ns at 6.66 ns. The placement of
+the unchanged grade RTL at 6.66 ns repaired ``ctl_dn_tready`` to
+``ctl_count_q[2]`` to +0.33 ns through 8 cells, next to the output data
+enable at +0.33 ns.
 
 The count and tail pointer of each master are now computed for both outcomes
 of the output register, and the register's load (``out_free``,
 ``ctl_out_free``) picks one in front of the flip-flop. The control master's
 output valid takes the queue state alone under that load, as the data word
-already did. The read enable registers of the previous change use the same
-two outcomes. The head pointer keeps its enable, two gates from tready.
+already did. The head pointer keeps its enable, two gates from tready.
+The read enable registers of the previous change take no tready.
 
 .. list-table::
    :header-rows: 1
@@ -951,7 +976,7 @@ two outcomes. The head pointer keeps its enable, two gates from tready.
      - 4 gates
    * - ``read_enable_q``
      -
-     - 3 gates and 2 buffers, +1.84 ns
+     - not reached
    * - output registers (data, keep, last)
      - 2 to 4 gates and 3 to 9 buffers
      - 2 to 3 gates and 3 to 8 buffers

@@ -58,9 +58,7 @@ module pkt_egress
 
   logic [2:0]       tready;
   logic [3:0][2:0]  occupancy;
-  logic [3:0]       queue_free;
   logic [3:0][2:0]  occupancy_free;
-  logic [3:0][2:0]  occupancy_held;
   logic [3:0]       push_valid;
   logic [3:0][63:0] push_data;
   logic [3:0][7:0]  push_keep;
@@ -76,9 +74,8 @@ module pkt_egress
 
   assign tready = {eth_dn_tready, vid1_tready, vid0_tready};
 
-  // whether a video read engine in the given state issues a read, queue room aside.
-  // the write slot of the next cycle is the ended count plus one when a null entry,
-  // a truncation or a cut publishes a slot, which is known late, so both compares are made
+  // read decision of a video engine in a given state, queue room aside. the next write
+  // slot is one further when a null entry, truncation or cut publishes one, known late
   function automatic logic video_read_ready(input logic [5:0] slot, input logic [2:0] word, input logic opened,
                                             input logic closing, input desc_t entry, input logic [5:0] ended_slot,
                                             input logic extra_slot, input logic [2:0] written_word);
@@ -131,6 +128,8 @@ module pkt_egress
     logic        ready_beat;
     logic        ready_advance;
     logic        read_enable_q;
+    logic        read_taken_q;
+    logic        capture_clock;
 
     assign desc = desc_rd_data[stream];
 
@@ -197,14 +196,12 @@ module pkt_egress
     end
 
     // read enable at the pair's pins
-    // the register takes the enable that the next cycle would compute, from the next write
-    // progress and the descriptors after this cycle's write. it is worked out for each
-    // outcome of this cycle (hold, a beat inside the slot, the move to the next slot) and
-    // picked late by step, slot_done and the sink's tready, to keep the path short
-    assign room_hold = queue_free[stream] ? (occupancy_free[stream] + {2'd0, stage_a_valid_q} < QUEUE_PLACES)
-                                          : (occupancy_held[stream] + {2'd0, stage_a_valid_q} < QUEUE_PLACES);
-    assign room_beat = queue_free[stream] ? (occupancy_free[stream] + {2'd0, null_beat | data_beat} + {2'd0, stage_a_valid_q} < QUEUE_PLACES)
-                                          : (occupancy_held[stream] + {2'd0, null_beat | data_beat} + {2'd0, stage_a_valid_q} < QUEUE_PLACES);
+    // loaded with the next cycle's enable, worked out for each outcome of this cycle. the
+    // room is taken as if the output register loads, which keeps tready out: while a sink
+    // stalls the macro may read a published word that is not taken, and the capture
+    // register keeps the last word that was
+    assign room_hold = (occupancy_free[stream] + {2'd0, stage_a_valid_q} < QUEUE_PLACES);
+    assign room_beat = (occupancy_free[stream] + {2'd0, null_beat | data_beat} + {2'd0, stage_a_valid_q} < QUEUE_PLACES);
 
     if (stream < 2) begin : g_video_next
       assign ready_hold = video_read_ready(rd_slot_q, rd_word_q, opened_q, closing_q, desc_next_same[stream],
@@ -238,6 +235,11 @@ module pkt_egress
 
     assign buf_rd_en[stream] = read_enable_q;
 
+    // no reset, so that a read taken just before a core reset is still captured
+    always_ff @(posedge clk) begin
+      read_taken_q <= step & data_beat;
+    end
+
     // beat attributes beside the read
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -269,8 +271,15 @@ module pkt_egress
       end
     end
 
-    // read capture at the macro pins
-    always_ff @(posedge clk) begin
+    // read capture at the macro pins, clocked only after a read that was taken
+    pkt_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_taken_q),
+      .test_enable (scan_en),
+      .gclk        (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
       read_capture_q <= buf_rd_data[stream];
     end
 
@@ -402,8 +411,6 @@ module pkt_egress
 
     assign occupancy[master] = {1'b0, count_q} + {2'd0, out_valid_q};
     assign occupancy_free[master] = {1'b0, count_free} + {2'd0, queued | push_valid[master]};
-    assign occupancy_held[master] = {1'b0, count_held} + {2'd0, out_valid_q};
-    assign queue_free[master] = out_free;
     assign out_data[master] = out_data_q;
     assign out_keep[master] = out_keep_q;
     assign out_valid[master] = out_valid_q;
@@ -541,8 +548,6 @@ module pkt_egress
 
   assign occupancy[STREAM_CTL] = ctl_count_q;
   assign occupancy_free[STREAM_CTL] = ctl_count_free;
-  assign occupancy_held[STREAM_CTL] = ctl_count_held;
-  assign queue_free[STREAM_CTL] = ctl_out_free;
 
   assign ctl_dn_tdata = ctl_out_data_q;
   assign ctl_dn_tkeep = ctl_out_keep_q;
