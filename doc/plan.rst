@@ -918,11 +918,11 @@ The write enables were already registers at the pins: ``pair_en_q`` drives
      - unchanged
    * - into ``read_enable_q``, video
      -
-     - 18 gates from ``desc_slot_q``, +2.53 to +2.64 ns (with the room
+     - 17 gates from ``desc_slot_q``, +2.31 to +2.51 ns (with the room
        decision below)
    * - into ``read_enable_q``, Ethernet and control
      -
-     - 11 and 18 gates, +3.53 and +2.75 ns
+     - 10 and 15 gates, +3.59 and +3.01 ns
    * - from a tready input to ``read_enable_q``
      -
      - none
@@ -964,13 +964,13 @@ The read enable registers of the previous change take no tready.
      - after
    * - ``count_q`` of the 64-bit masters
      - 6 gates, +1.64 to +1.94 ns
-     - 3 gates, +1.66 to +1.97 ns
+     - 3 to 4 gates, +1.85 to +2.21 ns
    * - ``ctl_count_q``
      - 6 gates and 6 buffers, +1.15 ns
-     - 3 gates and 3 buffers, +1.82 ns
+     - 3 gates and 3 buffers, +1.81 ns
    * - ``ctl_out_valid_q``
      - 2 gates and 9 buffers, +1.15 ns
-     - 2 gates and 4 buffers, +1.98 ns
+     - 2 gates and 4 buffers, +2.04 ns
    * - ``head_q``, ``tail_q``, ``ctl_head_q``
      - 4 gates
      - 4 gates
@@ -978,8 +978,8 @@ The read enable registers of the previous change take no tready.
      -
      - not reached
    * - output registers (data, keep, last)
-     - 2 to 4 gates and 3 to 9 buffers
-     - 2 to 3 gates and 3 to 8 buffers
+     - 2 to 4 gates and 3 to 9 buffers, from +1.04 ns
+     - 2 to 3 gates and 4 to 8 buffers, from +1.07 ns
 
 The slack figures include the input budget and no wires. What remains on
 each tready is the enable tree of its output register, 32 or 64 data bits,
@@ -1087,23 +1087,30 @@ the header's own cycle.
    * - into the video descriptors (``desc_head_q``)
      - 16 gates, +2.56 ns
      - 16 gates, +2.17 ns
-     - 7 gates, +3.64 ns
+     - 6 gates, +3.50 ns
    * - into the allocation pointer
      - 17 gates, +2.61 ns
      - 19 gates, +2.31 ns
-     - 8 gates, +4.10 ns
+     - 8 gates, +3.74 ns
    * - into ``read_enable_q``, video
      -
      - 26 gates, +1.79 ns
-     - 17 to 18 gates, +2.66 ns
+     - 17 gates, +2.31 to +2.51 ns
    * - worst register input of the receiver, reassembly and egress, the
        read capture aside
      - ``rd_slot_q``, +2.43 ns
      - ``read_enable_q``, +1.79 ns
-     - ``stage_a_keep_q``, +2.35 ns
+     - ``read_enable_q``, +2.31 ns, then ``rd_slot_q`` and
+       ``stage_a_keep_q``, +2.53 ns
 
 The figures are without wires, and the middle column is the state before
-this change with the copies above in place. The co-simulation cannot reach
+this change with the copies above in place. The last column and the other
+tables' figures for the final RTL come from the grade's synthesis script as
+committed, in which the copies of ``g_video_copy`` and ``g_lookup`` merge.
+ABC maps the same logic 0.2 to 0.3 ns apart from one synthesis to the next
+when unrelated parts of the RTL change. The video read enable and the read
+pointer both start at the descriptor read of the current slot, a 32-entry
+multiplexer, as the read pointer did in the 1.1 RTL. The co-simulation cannot reach
 every ordering of a descriptor write and a header in consecutive cycles,
 since the receiver spaces headers by at least two cycles, so the register's
 equality with the compare rests on its input being that compare on the
