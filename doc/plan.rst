@@ -918,11 +918,11 @@ The write enables were already registers at the pins: ``pair_en_q`` drives
      - unchanged
    * - into ``read_enable_q``, video
      -
-     - 17 gates from ``desc_slot_q``, +2.31 to +2.51 ns (with the room
-       decision below)
+     - 13 to 14 gates, +2.98 to +3.00 ns (with the room decision and the
+       registered descriptor below)
    * - into ``read_enable_q``, Ethernet and control
      -
-     - 10 and 15 gates, +3.59 and +3.01 ns
+     - 12 and 19 gates, +3.35 and +2.68 ns
    * - from a tready input to ``read_enable_q``
      -
      - none
@@ -964,13 +964,13 @@ The read enable registers of the previous change take no tready.
      - after
    * - ``count_q`` of the 64-bit masters
      - 6 gates, +1.64 to +1.94 ns
-     - 3 to 4 gates, +1.85 to +2.21 ns
+     - 3 gates, +1.74 to +2.19 ns
    * - ``ctl_count_q``
      - 6 gates and 6 buffers, +1.15 ns
-     - 3 gates and 3 buffers, +1.81 ns
+     - 3 gates and 3 buffers, +1.80 ns
    * - ``ctl_out_valid_q``
      - 2 gates and 9 buffers, +1.15 ns
-     - 2 gates and 4 buffers, +2.04 ns
+     - 2 gates and 3 buffers, +2.13 ns
    * - ``head_q``, ``tail_q``, ``ctl_head_q``
      - 4 gates
      - 4 gates
@@ -979,7 +979,7 @@ The read enable registers of the previous change take no tready.
      - not reached
    * - output registers (data, keep, last)
      - 2 to 4 gates and 3 to 9 buffers, from +1.04 ns
-     - 2 to 3 gates and 4 to 8 buffers, from +1.07 ns
+     - 2 to 3 gates and 4 to 7 buffers, from +1.25 ns
 
 The slack figures include the input budget and no wires. What remains on
 each tready is the enable tree of its output register, 32 or 64 data bits,
@@ -1087,31 +1087,68 @@ the header's own cycle.
    * - into the video descriptors (``desc_head_q``)
      - 16 gates, +2.56 ns
      - 16 gates, +2.17 ns
-     - 6 gates, +3.50 ns
+     - 6 gates, +3.54 ns
    * - into the allocation pointer
      - 17 gates, +2.61 ns
      - 19 gates, +2.31 ns
-     - 8 gates, +3.74 ns
+     - 9 gates, +3.96 ns
    * - into ``read_enable_q``, video
      -
      - 26 gates, +1.79 ns
-     - 17 gates, +2.31 to +2.51 ns
+     - 13 to 14 gates, +2.98 to +3.00 ns
    * - worst register input of the receiver, reassembly and egress, the
        read capture aside
      - ``rd_slot_q``, +2.43 ns
      - ``read_enable_q``, +1.79 ns
-     - ``read_enable_q``, +2.31 ns, then ``rd_slot_q`` and
-       ``stage_a_keep_q``, +2.53 ns
+     - ``read_enable_q`` of the control engine, +2.68 ns
 
 The figures are without wires, and the middle column is the state before
 this change with the copies above in place. The last column and the other
-tables' figures for the final RTL come from the grade's synthesis script as
-committed, in which the copies of ``g_video_copy`` and ``g_lookup`` merge.
-ABC maps the same logic 0.2 to 0.3 ns apart from one synthesis to the next
-when unrelated parts of the RTL change. The video read enable and the read
-pointer both start at the descriptor read of the current slot, a 32-entry
-multiplexer, as the read pointer did in the 1.1 RTL. The co-simulation cannot reach
+tables' figures for the final RTL, the registered descriptor below
+included, come from the grade's synthesis script as committed, in which the
+copies of ``g_video_copy`` and ``g_lookup`` merge. ABC maps the same logic
+0.2 to 0.3 ns apart from one synthesis to the next when unrelated parts of
+the RTL change. The co-simulation cannot reach
 every ordering of a descriptor write and a header in consecutive cycles,
 since the receiver spaces headers by at least two cycles, so the register's
 equality with the compare rests on its input being that compare on the
 values that the two pointers load.
+
+Registered descriptor
+~~~~~~~~~~~~~~~~~~~~~
+
+Every read engine decided each beat from the descriptor of its read slot, a
+32-entry multiplexer in the reassembly indexed by the read pointer, and the
+read pointer, the beat attributes and the read enable all started there. In
+the placement of the unchanged grade RTL the worst setup path of the block,
++0.23 ns after repair, ran from ``u_egress.g_read[3].rd_slot_q[0]`` through
+that multiplexer to ``stage_a_last_q``.
+
+The entries at the read slot and the one after it, after the current
+cycle's write, are already computed for the read enable, so each engine now
+keeps its descriptor in a register, ``desc_q``, loaded with the entry at the
+slot it reads next. The reassembly's multiplexer of the current slot is
+gone, and the Ethernet and control queues gained the same pair of entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, without wires
+     - before this change
+     - after
+   * - into ``rd_slot_q``
+     - 14 gates, +2.53 ns
+     - 10 gates, +3.40 ns
+   * - ``u_egress.g_read[3]`` into ``stage_a_last_q``
+     - through the descriptor read
+     - 8 gates, +4.32 ns
+   * - into ``desc_q``
+     -
+     - 14 gates, +3.05 ns
+   * - cells of the synthesized block
+     - 42,460
+     - 44,031
+
+The block grew by 1,571 cells (41,307 in the 1.1 RTL), mostly the
+descriptor multiplexers and their write bypass, which now carry every field
+for both entries and serve all four engines.

@@ -182,9 +182,8 @@ module palette_pkt
   logic [5:0]       eth_commit_next;
   logic [5:0]       ctl_commit_next;
   logic [3:0][4:0]  desc_rd_slot;
-  desc_t [3:0]      desc_rd_data;
-  desc_t [1:0]      desc_next_same;
-  desc_t [1:0]      desc_next_ahead;
+  desc_t [3:0]      desc_next_same;
+  desc_t [3:0]      desc_next_ahead;
 
   // configuration and status
   logic        seq_load;
@@ -325,7 +324,6 @@ module palette_pkt
     .eth_commit_next          (eth_commit_next),
     .ctl_commit_next          (ctl_commit_next),
     .desc_rd_slot             (desc_rd_slot),
-    .desc_rd_data             (desc_rd_data),
     .desc_next_same           (desc_next_same),
     .desc_next_ahead          (desc_next_ahead),
     .count_event              (count_event[8:4])
@@ -372,7 +370,6 @@ module palette_pkt
     .eth_commit_next   (eth_commit_next),
     .ctl_commit_next   (ctl_commit_next),
     .desc_rd_slot      (desc_rd_slot),
-    .desc_rd_data      (desc_rd_data),
     .desc_next_same    (desc_next_same),
     .desc_next_ahead   (desc_next_ahead)
   );

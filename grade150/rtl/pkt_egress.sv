@@ -48,9 +48,8 @@ module pkt_egress
   input  logic [5:0]       ctl_commit_next,
 
   output logic [3:0][4:0]  desc_rd_slot,
-  input  desc_t [3:0]      desc_rd_data,
-  input  desc_t [1:0]      desc_next_same,
-  input  desc_t [1:0]      desc_next_ahead
+  input  desc_t [3:0]      desc_next_same,
+  input  desc_t [3:0]      desc_next_ahead
 );
 
   // places at each master for queued words and reads in flight
@@ -93,6 +92,7 @@ module pkt_egress
   // them (close_after, or at the cut of a container that a superframe start ended)
   for (genvar stream = 0; stream < 4; stream++) begin : g_read
     desc_t       desc;
+    desc_t       desc_q;
     logic [5:0]  rd_slot_q;
     logic [4:0]  desc_slot_q;
     logic [2:0]  rd_word_q;
@@ -131,7 +131,7 @@ module pkt_egress
     logic        read_taken_q;
     logic        capture_clock;
 
-    assign desc = desc_rd_data[stream];
+    assign desc = desc_q;
 
     if (stream < 2) begin : g_cut_through
       assign word_ready = (rd_slot_q != vid_wr_slot[stream]) | (rd_word_q < vid_wr_word[stream]);
@@ -159,6 +159,15 @@ module pkt_egress
     assign buf_rd_addr[stream] = {rd_slot_q[4:0], rd_word_q};
     assign buf_release[stream] = rd_slot_q;
     assign desc_rd_slot[stream] = desc_slot_q;
+
+    // descriptor of the read slot, loaded with the entry that the next cycle reads
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_q <= '0;
+      end else begin
+        desc_q <= (step & slot_done) ? desc_next_ahead[stream] : desc_next_same[stream];
+      end
+    end
 
     // read pointer, with a copy of the slot for the descriptor reads
     always_ff @(posedge clk or negedge rst_n) begin

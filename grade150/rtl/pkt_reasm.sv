@@ -47,9 +47,8 @@ module pkt_reasm
   output logic [5:0]       ctl_commit_next,
 
   input  logic [3:0][4:0]  desc_rd_slot,
-  output desc_t [3:0]      desc_rd_data,
-  output desc_t [1:0]      desc_next_same,
-  output desc_t [1:0]      desc_next_ahead,
+  output desc_t [3:0]      desc_next_same,
+  output desc_t [3:0]      desc_next_ahead,
 
   output logic [4:0]       count_event
 );
@@ -119,7 +118,6 @@ module pkt_reasm
   logic             eth_orphan;
   logic             eth_drop;
   logic [6:0]       eth_desc_q [32];
-  desc_t            eth_desc_read;
   logic             eth_desc_clock;
 
   logic [5:0]       ctl_commit_q;
@@ -127,7 +125,6 @@ module pkt_reasm
   logic             ctl_accept;
   logic             ctl_overflow;
   logic [6:0]       ctl_desc_q [32];
-  desc_t            ctl_desc_read;
   logic             ctl_desc_clock;
 
   logic [4:0]       count_event_q;
@@ -364,7 +361,6 @@ module pkt_reasm
     logic       write_count;
     desc_t      new_desc;
     desc_t      write_desc;
-    desc_t      read_desc;
     logic [7:0] desc_head_q [32];
     logic [2:0] desc_count_q [32];
     logic [31:0] crc_known_q;
@@ -554,18 +550,8 @@ module pkt_reasm
 
     assign read_slot = desc_rd_slot[video];
 
-    always_comb begin
-      read_desc.crc_bad = crc_bad_q[read_slot];
-      read_desc.crc_known = crc_known_q[read_slot];
-      read_desc.close_after = close_after_q[read_slot];
-      read_desc.cut = cut_q[read_slot];
-      {read_desc.close_before, read_desc.damaged, read_desc.null_beat,
-       read_desc.first, read_desc.last, read_desc.count[2:0]} = desc_head_q[read_slot];
-      read_desc.count[5:3] = desc_count_q[read_slot];
-    end
-
     // the entries at the read slot and the one after it as they stand after this
-    // cycle's write, for the egress read enable register
+    // cycle's write, which the egress reads in the next cycle
     for (genvar ahead = 0; ahead < 2; ahead++) begin : g_next
       logic [4:0] slot;
       desc_t      entry;
@@ -602,7 +588,6 @@ module pkt_reasm
       end
     end
 
-    assign desc_rd_data[video] = read_desc;
     assign desc_next_same[video] = g_next[0].entry;
     assign desc_next_ahead[video] = g_next[1].entry;
     assign vid_wr_slot[video] = pub_slot_q;
@@ -715,13 +700,24 @@ module pkt_reasm
     end
   end
 
-  always_comb begin
-    eth_desc_read = '0;
-    eth_desc_read.last = eth_desc_q[desc_rd_slot[STREAM_ETH]][6];
-    eth_desc_read.count = eth_desc_q[desc_rd_slot[STREAM_ETH]][5:0];
+  // entries at the read slot and the one after it after this cycle's write
+  for (genvar ahead = 0; ahead < 2; ahead++) begin : g_eth_next
+    logic [4:0] slot;
+    desc_t      entry;
+
+    assign slot = desc_rd_slot[STREAM_ETH] + ahead[4:0];
+
+    always_comb begin
+      entry = '0;
+      {entry.last, entry.count} = eth_desc_q[slot];
+      if (eth_accept && eth_base[4:0] == slot) begin
+        {entry.last, entry.count} = {rx_hdr_last, rx_hdr_count};
+      end
+    end
   end
 
-  assign desc_rd_data[STREAM_ETH] = eth_desc_read;
+  assign desc_next_same[STREAM_ETH] = g_eth_next[0].entry;
+  assign desc_next_ahead[STREAM_ETH] = g_eth_next[1].entry;
   assign eth_commit = eth_commit_q;
 
   // control writer, committed when pkt_replay accepts the checked container
@@ -768,13 +764,24 @@ module pkt_reasm
     end
   end
 
-  always_comb begin
-    ctl_desc_read = '0;
-    ctl_desc_read.last = ctl_desc_q[desc_rd_slot[STREAM_CTL]][6];
-    ctl_desc_read.count = ctl_desc_q[desc_rd_slot[STREAM_CTL]][5:0];
+  // entries at the read slot and the one after it after this cycle's write
+  for (genvar ahead = 0; ahead < 2; ahead++) begin : g_ctl_next
+    logic [4:0] slot;
+    desc_t      entry;
+
+    assign slot = desc_rd_slot[STREAM_CTL] + ahead[4:0];
+
+    always_comb begin
+      entry = '0;
+      {entry.last, entry.count} = ctl_desc_q[slot];
+      if (ctl_accept && ctl_commit_q[4:0] == slot) begin
+        {entry.last, entry.count} = {rx_hdr_last, rx_hdr_count};
+      end
+    end
   end
 
-  assign desc_rd_data[STREAM_CTL] = ctl_desc_read;
+  assign desc_next_same[STREAM_CTL] = g_ctl_next[0].entry;
+  assign desc_next_ahead[STREAM_CTL] = g_ctl_next[1].entry;
   assign ctl_commit = ctl_commit_q;
 
   // counter events
