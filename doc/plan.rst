@@ -1013,7 +1013,7 @@ for their multiplexers:
      - 1,257 (27), 1,057 (74)
      - 497 and 498 for each video stream, 269 and 67 for the rest
    * - ``u_rx.check_valid_q``, ``check_ok_q``, ``check_truncated_q``
-     - ``u_rx.g_video_copy[*].check_valid_q`` and alike
+     - ``u_rx.g_video_copy[*].valid_q``, ``ok_q``, ``truncated_q``
      - 1,046, 120, 994
      - 500, 34, 499 for each video stream; the originals 52 and 54
    * - ``u_reasm.cont_write_q``, ``cont_stream_q``, ``cont_mapped_q``,

@@ -298,33 +298,33 @@ module pkt_rx
   for (genvar video = 0; video < 2; video++) begin : g_video_copy
     (* keep *) logic first_q;
     (* keep *) logic last_q;
-    (* keep *) logic check_valid_q;
-    (* keep *) logic check_ok_q;
-    (* keep *) logic check_truncated_q;
+    (* keep *) logic valid_q;
+    (* keep *) logic ok_q;
+    (* keep *) logic truncated_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         first_q <= 1'b0;
         last_q <= 1'b0;
-        check_valid_q <= 1'b0;
-        check_ok_q <= 1'b0;
-        check_truncated_q <= 1'b0;
+        valid_q <= 1'b0;
+        ok_q <= 1'b0;
+        truncated_q <= 1'b0;
       end else begin
         if (word_is_header) begin
           first_q <= in_data_q[12];
           last_q <= in_data_q[13];
         end
-        check_valid_q <= word_is_trailer | word_truncates;
-        check_ok_q <= word_is_trailer & check_match;
-        check_truncated_q <= word_truncates;
+        valid_q <= word_is_trailer | word_truncates;
+        ok_q <= word_is_trailer & check_match;
+        truncated_q <= word_truncates;
       end
     end
 
     assign rx_video_first[video] = first_q;
     assign rx_video_last[video] = last_q;
-    assign rx_video_check_valid[video] = check_valid_q;
-    assign rx_video_check_ok[video] = check_ok_q;
-    assign rx_video_check_truncated[video] = check_truncated_q;
+    assign rx_video_check_valid[video] = valid_q;
+    assign rx_video_check_ok[video] = ok_q;
+    assign rx_video_check_truncated[video] = truncated_q;
   end
 
   // crc over the header and payload words, checked against the trailer
