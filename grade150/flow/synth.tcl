@@ -30,6 +30,9 @@ yosys proc
 setattr -set keep 1 w:u_reasm.launch_*_q w:u_reasm.pair_*_q %u %ci1 {t:$*dff} %i
 select -assert-min 9 w:u_reasm.launch_*_q w:u_reasm.pair_*_q %u %ci1 {t:$*dff} %i
 
+# registers copied beside their load groups carry (* keep *) in the RTL and stay apart in the same way
+setattr -set keep 1 w:* a:keep %i %ci1 {t:$*dff} %i
+
 # registers take their names in their own module, before flattening adds the instance path
 synth -top $::env(TOP) -noabc
 splitnets
