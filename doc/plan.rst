@@ -758,8 +758,33 @@ carries both as release 1.1 is ``85eb0f4``. One
 revisions, and the logic patch needed 5 of the 41 instances that the limit
 allows (runs/release_1.1.rst).
 
-Upstream loop at 150 MHz
-------------------------
+Speed grade 150 MHz
+-------------------
+
+``palette_pkt_150`` is the production block for a faster line, with the core
+clock at 6.66 ns and nothing else that the chip sees changed. It keeps the
+production revision's ports, pins, pin order and outline, the 1.1 function,
+``REPLAY_WINDOW`` = 16, the 8-cycle video latency and the one-cycle
+acknowledge compare and window update, and it is signed off directly at the
+production targets (0.22 ns setup and 0.06 ns hold uncertainty, 0.8 ns
+maximum transition). It is a new implementation from synthesis in its own
+build folder, with its own configuration ``signoff/palette_pkt_150.toml``
+and constraints ``constraints/palette_pkt_150_*.sdc``. The crossings and the
+raw reset ports are bounded at one core period, 6.66 ns, in both modes, which
+the constraints derive from the period.
+
+The grade's RTL is kept as source in ``grade150/rtl/``: the 1.1 RTL as a
+whole, with the changes for speed made in place. The changes touch six of
+the fifteen files and would not read as a patch on top of the 1.1 patch, and
+the grade is reviewed and built as RTL in its own right. The released
+revisions keep rebuilding from exactly their files, since ``rtl/``, ``eco/``
+and ``flow/`` are unchanged. The grade's flow lives in ``grade150/flow/``,
+where a script that the grade does not change is a link to the released
+one, so a change there can't reach a released revision. The bench is the
+locked 1.1 bench at ``+period_ns=6.66``.
+
+Upstream loop
+~~~~~~~~~~~~~
 
 In release 1.1 at 7.30 ns the worst setup path of the placed design ran from
 ``u_up.u_eth_ingress.desc_head_q[0]`` through the acknowledge-only term of
@@ -838,11 +863,10 @@ unchanged, since the pipeline keeps its cycles.
      - no error in the four runs, with the state counts of the replay
        document
 
-Speed grade 150 MHz
--------------------
+Downstream changes
+~~~~~~~~~~~~~~~~~~
 
-The speed grade ``palette_pkt_150`` runs the 1.1 function at 6.66 ns. Its RTL
-in ``grade150/rtl/`` differs from the 1.1 RTL only where a path called for
+The downstream units differ from the 1.1 RTL only where a path called for
 it, and the ports see the same values in the same cycles. Each change below
 was checked with the locked bench at 6.66 ns, whose 12 run logs were
 compared with those of the unchanged grade RTL line by line (simulator
