@@ -37,10 +37,19 @@ eco2_function_checks() {
   grep -Eq '"verdict": *"(PARTIAL|OPEN)"' "$out/report.json"
 }
 
+# the same groups on the 150 MHz grade, whose bench is release 1.1's
+grade150_function_checks() {
+  local out=build/ci/function_grade150
+  make eco2-sources || return 1
+  signoff run signoff/palette_pkt_150.toml --only "$SIGNOFF_FUNCTION" -j "${SIGNOFF_CORES:-8}" --out "$out" || return 1
+  grep -Eq '"verdict": *"(PARTIAL|OPEN)"' "$out/report.json"
+}
+
 SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}
 
 step function function_checks
 step function_eco2 eco2_function_checks
+step function_grade150 grade150_function_checks
 step flow make ci-flow
 step early make early
 
