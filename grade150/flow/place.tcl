@@ -285,6 +285,9 @@ foreach {interface edge} $segments {
   }
 }
 puts "port registers moved beside their pins: $pulled"
+
+# the timing-driven placement repairs fanout as it goes, so the reset tree is built ahead of it
+source $::env(FLOW_DIR)/reset_tree.tcl
 global_placement -timing_driven -density 0.60
 
 # the corridors open again for the buffers that repair puts at the SRAM pins
@@ -310,8 +313,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-
-source $::env(FLOW_DIR)/reset_tree.tcl
 
 # a buffer at every port; buffer_ports skips inputs under case analysis
 buffer_ports
