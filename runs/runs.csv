@@ -55,3 +55,5 @@ synth_buffers_1.1_base,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,
 synth_buffers_grade_flow,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.69,not read,not run,723494,36259,speed grade at 6.66 ns with flow/synth.tcl on 1 thread; 7778 synthesis buffers; placed counts equal to the main build's grade run on 8 threads; setup worst slack +0.03 ns; runs/synth_buffers.rst
 synth_buffers_grade_no_wire_loads,2026-12-22,8fd4690 with the eco/ patches (1.1 rtl),place,0.000,0.000,-0.69,not read,not run,720819,36197,speed grade at 6.66 ns with grade150/flow/synth.tcl (abc without wire loads) on 1 thread; 1850 synthesis buffers; 7148 placed buffers; setup worst slack +0.24 ns; runs/synth_buffers.rst
 grade150_spares_place,2026-12-22,ee8b01f (from the 4_pdn.odb of 8fd4690),place,0.000,0.000,-0.689,not read,not run,731619,36813,palette_pkt_150 with 416 spare cells in 32 groups; setup worst slack +0.032 ns func slow as without spares; utilization 0.483 against 0.481
+grade150_trial1,2026-12-22,eb8a629 (1.1 rtl; released scripts with the production pins),groute,-0.300,-32.5,not read,not read,not run,723494,36259,palette_pkt_150 at 6.66 ns; placed setup +0.229 ns func slow; tree stage +0.143/+0.051 ns; global-route repair 51 endpoints short (worst u_up.u_ctl_ingress.tready_q); hold repair stopped after 27 min; launch register 1.7 ns late behind two trim chains; runs/grade150_trials.rst
+grade150_trial2,2026-12-22,7636dbe,groute,not read,not read,not read,3 gcells,not run,779089,36613,upstream restructure + synthesis without wire loads + spares + repair without buf_1/buf_2; placed +0.27 ns at 49.6% utilization; tree stage +0.137/+0.061 ns spread 1.156 ns; first global route stopped with GRT-0116 at the u_eth_lo corner; runs/grade150_trials.rst
