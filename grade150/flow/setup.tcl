@@ -16,10 +16,11 @@ foreach corner $corners {
   }
 }
 
-# The two weakest buffers are barred from repair. In the 1.0 base's worst path a buf_2 at 0.75 ns
-# of slew and three buf_1 fanout buffers took about 1.2 ns, and the core reset reached its
-# registers through chains of buf_1; fanout trees start at buf_4, and hold repair takes delay cells.
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2}
+# The weakest buffer is barred from repair. In the 1.0 base's worst path three buf_1 fanout
+# buffers and a buf_2 took about 1.2 ns, and the core reset reached its registers through chains
+# of buf_1. Barring buf_2 as well cost 34,000 um2 of buffers at placement in the 6.66 ns trial,
+# about a point of utilization, for 0.08 ns of placed slack.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 proc read_physical {} {
   global platform sram
