@@ -3,9 +3,12 @@
 set ::env(CORNERS) slow
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/$::env(STAGE).odb
+set routed [info exists ::env(SPEF)]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
@@ -21,7 +24,7 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     set path [find_timing_paths -to $pin -path_delay max]
     if {![llength $path]} continue
     set slack [get_property $path slack]
-    if {![info exists ::env(SPEF)]} {
+    if {!$routed} {
       set slack [expr {$slack - 0.9}]
     }
     set start [get_full_name [get_property $path startpoint]]
