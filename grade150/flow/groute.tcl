@@ -34,7 +34,11 @@ global_route -end_incremental -congestion_report_file $out/reports/groute_conges
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+# The global-route estimate reads setup about 0.6 ns worse than the extracted wires do, and hold
+# repair refuses a delay cell on any path that it would take below the setup margin: with the
+# default margin the 6.66 ns trial inserted a few cells a round at 2,194 endpoints. Hold is
+# repaired here down to -0.5 ns of estimated setup, and setup again on extracted wires after routing.
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10 -setup_margin -0.5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_timing.rpt
 estimate_parasitics -global_routing
