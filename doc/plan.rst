@@ -863,6 +863,20 @@ unchanged, since the pipeline keeps its cycles.
      - no error in the four runs, with the state counts of the replay
        document
 
+Upstream ingress tready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of the second trial's tree database ran from ``ctl_up_tvalid``
+through the skid count into ``u_up.u_ctl_ingress.tready_q`` (-0.236 ns on
+placement wires, -0.569 ns after repair on the global route), within the
+north input budget of 3.6 ns. In ``pkt_up_ingress`` the next skid count and
+``tready_q`` are now formed for both values of the push, from the count
+less the pop, and ``s_tvalid`` selects one last. The register keeps its
+function, which Yosys proved with ``equiv_simple`` and ``equiv_induct``
+against the 1.1 module (1,671 compare cells proved; the same script fails
+on a copy with one constant changed). The locked bench gives the same
+results as before (15 of 16 runs, ``reset_core`` failing as listed).
+
 Downstream changes
 ~~~~~~~~~~~~~~~~~~
 

@@ -44,10 +44,15 @@ module pkt_up_ingress #(
   logic [1:0]  skid_kept;
   logic        skid_head_load;
 
+  logic [1:0]  skid_pushed;
+
+  // tvalid comes late from the north pins, so the next count and tready are
+  // formed for both values of it and tvalid picks one last
   assign skid_push = s_tvalid & tready_q;
   assign skid_pop = wr_valid & wr_accept;
-  assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
   assign skid_kept = skid_count_q - {1'b0, skid_pop};
+  assign skid_pushed = skid_kept + 2'd1;
+  assign skid_count_next = skid_push ? skid_pushed : skid_kept;
 
   // tvalid reaches the beat registers only as their enable. the head takes the
   // port when nothing is kept, else the second beat, and an emptied head holds
@@ -64,7 +69,7 @@ module pkt_up_ingress #(
       skid_last_q[0] <= 1'b0;
       skid_last_q[1] <= 1'b0;
     end else begin
-      tready_q <= skid_count_next != 2'd2;
+      tready_q <= skid_push ? (skid_pushed != 2'd2) : (skid_kept != 2'd2);
       skid_count_q <= skid_count_next;
       if (skid_head_load) begin
         skid_data_q[0] <= (skid_kept == 2'd0) ? s_tdata : skid_data_q[1];
