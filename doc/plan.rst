@@ -783,6 +783,60 @@ where a script that the grade does not change is a link to the released
 one, so a change there can't reach a released revision. The bench is the
 locked 1.1 bench at ``+period_ns=6.66``.
 
+Flow changes
+~~~~~~~~~~~~
+
+The grade changes six flow scripts, each a copy of the released one in
+``grade150/flow/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - change
+     - reason
+   * - ``synth.tcl``
+     - ABC maps without wire loads; registers marked ``(* keep *)`` stay
+       apart
+     - the wire-load model changed with the logic's area (runs/synth_buffers.rst)
+   * - ``floorplan.tcl``, ``place.tcl``
+     - every signal pin from ``grade150/production_pins.txt``, written from
+       the production layout by ``scripts/production_pins.py``; no pin is
+       placed again
+     - the grade is a drop-in for the production block
+   * - ``place.tcl``, ``spares.tcl``
+     - spare cells after the timing-driven placement
+     - later changes in metal alone (Spare cells in the README)
+   * - ``place.tcl``, ``reset_tree.tcl``
+     - the synchronized core reset gets its own tree before the
+       timing-driven placement: loads in groups of eight by recursive
+       halving, a buf_4 at each group's centre, then buf_8 and buf_16
+       levels of eight
+     - repair had strung its buffers in chains up to 12 deep
+   * - ``setup.tcl``
+     - repair may not use ``sg13g2_buf_1``
+     - buf_1 fanout chains took most of the 1.0 base's worst path; barring
+       buf_2 as well cost a point of utilization at placement
+   * - ``cts.tcl``
+     - trim buffers settled from the root down, each count less the trims
+       above it
+     - a trimmed cell below another was delayed twice, 1.5 ns late in the
+       first trial (runs/grade150_trials.rst)
+   * - ``groute.tcl``, ``groute_fast.tcl``, ``repair.tcl``, ``eco.tcl``
+     - a fresh global route may end over capacity; hold repair on the
+       global route may go down to -0.5 ns of estimated setup
+     - a few global cells at the corridor mouths of the Ethernet pair
+       overflowed by one track, and the estimate reads setup about 0.6 ns
+       pessimistic, so hold repair had stalled at 2,194 endpoints
+
+The clock reaches the tree's root from the east pin, fixed near the
+south-east corner by the drop-in, through five wire repeaters (about
+1.05 ns on the first trial's tree). That stretch is common to every
+register, so the derates on it cancel in every register-to-register check,
+and the port budgets refer to the register mean, so it costs only
+insertion delay (mean 3.07 to 3.08 ns on the trial trees, against 3.6 ns).
+It is left as it is.
+
 Upstream loop
 ~~~~~~~~~~~~~
 
