@@ -832,9 +832,10 @@ The grade changes six flow scripts, each a copy of the released one in
 The clock reaches the tree's root from the east pin, fixed near the
 south-east corner by the drop-in, through five wire repeaters (about
 1.05 ns on the first trial's tree). That stretch is common to every
-register, so the derates on it cancel in every register-to-register check,
-and the port budgets refer to the register mean, so it costs only
-insertion delay (mean 3.07 to 3.08 ns on the trial trees, against 3.6 ns).
+register, so reconvergence pessimism removal takes its derate out of every
+register-to-register check, and the port budgets refer to the register
+mean. It costs only insertion delay (a mean of about 3.1 ns on the trial
+trees, against 3.6 ns).
 It is left as it is.
 
 Upstream loop
