@@ -34,11 +34,9 @@ global_route -end_incremental -congestion_report_file $out/reports/groute_conges
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-# The global-route estimate reads setup about 0.6 ns worse than the extracted wires do, and hold
-# repair refuses a delay cell on any path that it would take below the setup margin: with the
-# default margin the 6.66 ns trial inserted a few cells a round at 2,194 endpoints. Hold is
-# repaired here down to -0.5 ns of estimated setup, and setup again on extracted wires after routing.
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10 -setup_margin -0.5
+# No hold repair on the global route. Inside an incremental route it legalized after every few
+# delay cells, and at the 2,194 endpoints of the 6.66 ns trial it had not ended after an hour;
+# hold is repaired after the tree on placement wires and after routing on extracted ones.
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_timing.rpt
 estimate_parasitics -global_routing

@@ -1,7 +1,6 @@
-# A second hold pass on a fresh global route. The incremental routes of the first session left
-# fast-corner hold 0.2 to 0.5 ns worse once the design was routed again from the start. Both
-# corners are loaded: a pass with the fast corner alone, as this stage first ran, put seven delay
-# cells in series on an SRAM read-enable path that then missed setup by 4.4 ns at the slow corner.
+# A fresh global route after the repairs of the first session, whose incremental routes had left
+# the estimate behind. The grade repairs no hold on the global route (groute.tcl), so this stage
+# only routes again and reports.
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/7_groute.odb
 source $platform/setRC.tcl
@@ -16,7 +15,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10 -setup_margin -0.5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_fast.rpt
 estimate_parasitics -global_routing
