@@ -14,10 +14,6 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/grou
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_fast.rpt
-estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
 
