@@ -44,7 +44,8 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_ECO_FUNC)
 set_propagated_clock [all_clocks]
-set slew_limit $::max_transition
+# the grade's constraints set the production limit of 0.8 ns directly, with no variable
+set slew_limit 0.8
 
 # figures for the summary, one line each
 set summary {}
