@@ -45,14 +45,17 @@ grade150-pins: $(ECO2_BUILD)/9_final.odb
 grade150-picture: $(GRADE_BUILD)/9_final.gds
 	$(PYTHON_EXE) scripts/routed_picture.py $< runs/grade150_layout.png --lyp $(PLATFORM_DIR)/sg13g2.lyp --width 1600
 
-# worst setup, hold and recovery paths and the macro enables of the grade's final database on its
+# the macro enables, tready inputs, reset tree, recovery and removal of the grade's final database on its
 # extracted wires, one corner a session
 grade150-paths:
 	env OUT=$(GRADE_BUILD) FLOW_DIR=grade150/flow STAGE=9_final SPEF=$(GRADE_BUILD)/9_final_slow.spef \
 	  SDC_FUNC=constraints/$(GRADE)_func.sdc THREADS=$(GRADE_THREADS) $(OPENROAD) -no_init -exit grade150/flow/macro_enables.tcl
+	env OUT=$(GRADE_BUILD) FLOW_DIR=grade150/flow STAGE=9_final SPEF=$(GRADE_BUILD)/9_final_slow.spef \
+	  SDC_FUNC=constraints/$(GRADE)_func.sdc THREADS=$(GRADE_THREADS) $(OPENROAD) -no_init -exit grade150/flow/tready_paths.tcl
 	for corner in slow fast; do \
 	  env OUT=$(GRADE_BUILD) FLOW_DIR=grade150/flow STAGE=9_final CORNER=$$corner SPEF=$(GRADE_BUILD)/9_final_$$corner.spef \
 	    SDC_FUNC=constraints/$(GRADE)_func.sdc THREADS=$(GRADE_THREADS) $(OPENROAD) -no_init -exit grade150/flow/reset_report.tcl || exit 1; \
 	done
 	cat $(GRADE_BUILD)/reports/9_final_macro_enables.txt | tail -1
+	cat $(GRADE_BUILD)/reports/9_final_tready.txt
 	cat $(GRADE_BUILD)/reports/9_final_reset_slow.txt $(GRADE_BUILD)/reports/9_final_reset_fast.txt
