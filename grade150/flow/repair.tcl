@@ -195,7 +195,7 @@ while {[check_antennas -report_file $out/reports/repair_antenna_$rounds.rpt] > 0
     incr breaks [break_antennas $out/reports/repair_antenna_$rounds.rpt]
     legalize_changed $before
     remove_changed_wires $before
-    global_route -congestion_iterations 50 -allow_congestion
+    global_route -congestion_iterations 50 -congestion_report_file $out/reports/repair_congestion_$rounds.rpt -allow_congestion
   }
   filler_placement $fill
   global_connect
