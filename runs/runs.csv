@@ -57,3 +57,5 @@ synth_buffers_grade_no_wire_loads,2026-12-22,8fd4690 with the eco/ patches (1.1 
 grade150_spares_place,2026-12-22,ee8b01f (from the 4_pdn.odb of 8fd4690),place,0.000,0.000,-0.689,not read,not run,731619,36813,palette_pkt_150 with 416 spare cells in 32 groups; setup worst slack +0.032 ns func slow as without spares; utilization 0.483 against 0.481
 grade150_trial1,2026-12-22,eb8a629 (1.1 rtl; released scripts with the production pins),groute,-0.300,-32.5,not read,not read,not run,723494,36259,palette_pkt_150 at 6.66 ns; placed setup +0.229 ns func slow; tree stage +0.143/+0.051 ns; global-route repair 51 endpoints short (worst u_up.u_ctl_ingress.tready_q); hold repair stopped after 27 min; launch register 1.7 ns late behind two trim chains; runs/grade150_trials.rst
 grade150_trial2,2026-12-22,7636dbe,groute,not read,not read,not read,3 gcells,not run,779089,36613,upstream restructure + synthesis without wire loads + spares + repair without buf_1/buf_2; placed +0.27 ns at 49.6% utilization; tree stage +0.137/+0.061 ns spread 1.156 ns; first global route stopped with GRT-0116 at the u_eth_lo corner; runs/grade150_trials.rst
+grade150_trial3,2026-12-22,5e28f01 (buf_1 and buf_2 barred),groute,not read,not read,not read,8 gcells,not run,813847,39411,placed at 50.5% utilization (buf_2 barred as well; 49.6% with buf_1 alone in a placement-only trial); global route over capacity by one track at the Ethernet corridor mouths; the incremental routes of repair crawled and the run was stopped; runs/grade150_first_full.rst
+grade150_first_full,2026-12-22,20db95f,signoff,0.140,0.0,0.050,0,0,898289,45584,palette_pkt_150 at 6.66 ns; sign-off slack 39/39 (setup +0.140 ns; hold +0.072/+0.050 ns; recovery +1.444 ns; removal +0.230 ns); frozen 4/4 against palette_pkt_eco2; FAIL electrical (clk_ring root fanout 32) and clocks (port registers 0.608 ns); own checks FAIL spread 1.031 ns and utilization 52.71%; bench open (locked reset_core run); runs/grade150_first_full.rst
