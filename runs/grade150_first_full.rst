@@ -120,6 +120,16 @@ against ``palette_pkt_eco2``'s final database as the ``frozen`` start.
        boxes and that density was not checked
    * - ``goals``
      - PASS, 5 of 5: 9.61 Gb/s, 8 cycles, the production outline
+   * - ``faults``
+     - PASS, 2 of 2: both planted ``ack_slot`` faults fail the bench
+   * - ``record``
+     - ERROR: ``runs/signoff.csv`` holds no row of the grade, since this run
+       was not recorded
+
+The verdict was SIGNOFF FAIL (25 passed; failed ``gatesim``, ``clocks``,
+``electrical``, ``record``; open ``bench``, ``coverage``, ``mutants``).
+Sign-off's figures: 38,061 synthesized cells, 898,290 um2 of cells,
+3.58 m of wire, 73.4 mW.
 
 The ring clock's root fanout comes from the tree builder. The 125 ring
 registers lie within 240 x 160 um in this placement, so the H-tree's
