@@ -786,8 +786,10 @@ locked 1.1 bench at ``+period_ns=6.66``.
 Flow changes
 ~~~~~~~~~~~~
 
-The grade changes six flow scripts, each a copy of the released one in
-``grade150/flow/``.
+The grade changes nine of the released flow scripts, each a copy in
+``grade150/flow/``, and adds two stage scripts (``spares.tcl``,
+``reset_tree.tcl``) and three reports (``macro_enables.tcl``,
+``tready_paths.tcl``, ``reset_report.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -823,11 +825,15 @@ The grade changes six flow scripts, each a copy of the released one in
      - a trimmed cell below another was delayed twice, 1.5 ns late in the
        first trial (runs/grade150_trials.rst)
    * - ``groute.tcl``, ``groute_fast.tcl``, ``repair.tcl``, ``eco.tcl``
-     - a fresh global route may end over capacity; hold repair on the
-       global route may go down to -0.5 ns of estimated setup
+     - a fresh global route may end over capacity; no hold repair on the
+       global route
      - a few global cells at the corridor mouths of the Ethernet pair
-       overflowed by one track, and the estimate reads setup about 0.6 ns
-       pessimistic, so hold repair had stalled at 2,194 endpoints
+       overflowed by one track, and hold repair inside the incremental
+       routes legalized after every few delay cells and stalled at 2,194
+       endpoints; hold is repaired after the tree and after routing
+   * - ``eco.tcl``
+     - the repair round takes the transition limit of 0.8 ns as a figure
+     - the grade's constraints set it with no variable
 
 The clock reaches the tree's root from the east pin, fixed near the
 south-east corner by the drop-in, through five wire repeaters (about
