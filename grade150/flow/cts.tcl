@@ -464,6 +464,63 @@ repair_clock_nets -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 
+# Liberty's fanout limit of 8 binds every clock driver. In the first full run the ring's 125
+# registers lay within 240 x 160 um, the builder left out the H-tree levels shorter than its wire
+# unit ("Path depth 2 - 2") and its root drove all 32 buffers of the last level, which sign-off's
+# electrical check failed at every corner (runs/grade150_first_full.rst). A clock net whose
+# driver has more than eight loads gets its loads split by location into groups of at most
+# eight, each behind a buf_8 at the group's centre; the groups are split again until the driver
+# itself has eight or fewer.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $x $y $term]
+      }
+      if {[llength $loads] <= $limit} continue
+      foreach group [split_sinks $loads $limit] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 0]
+          incr sum_y [lindex $load 1]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set buffer [odb::dbInst_create $block $master clock_fanout_buffer_$added]
+        set leaf [odb::dbNet_create $block clock_fanout_net_$added]
+        $leaf setSigType CLOCK
+        foreach load $group {
+          set term [lindex $load 2]
+          $term disconnect
+          $term connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+      set changed 1
+    }
+  }
+  return $added
+}
+puts "clock fanout buffers added: [split_clock_fanout 8]"
+detailed_placement
+estimate_parasitics -placement
+
 # tree figures before repair
 sta::worst_slack_cmd max
 set handle [open $out/reports/cts_clock.txt w]
@@ -1048,6 +1105,10 @@ while 1 {
   }
 }
 puts "clock buffers without a load removed: $swept"
+
+# the branches and SRAM joins above keep every net within the limit; this confirms it
+puts "clock fanout buffers added after the branches: [split_clock_fanout 8]"
+detailed_placement
 
 # Later legalization moved cells by up to 170 um in the trials, and a clock buffer that moves
 # changes the skew that hold repair has just met. Every cell of the tree is held in place.

@@ -148,6 +148,11 @@ proc break_antennas {report} {
 summary before
 set before [snapshot]
 
+# clock arrivals corrected on the route's extracted wires before any repair, so that hold and
+# setup are repaired on the corrected tree (clock_correct.tcl)
+source $::env(FLOW_DIR)/clock_correct.tcl
+clock_correct [lindex $before 1] $out/8_route $out/8_route_unchanged $out/reports/repair_clock_correct.txt
+
 # electrical limits first, with margin for the wires that the changed nets will get: with 15%
 # the trial left 50 pins over their limit once routed
 repair_electrical -slew_margin 30 -cap_margin 30
