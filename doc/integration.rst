@@ -459,18 +459,18 @@ Speed grade: ``palette_pkt_150`` against ``palette_pkt_eco2``
 
 ``palette_pkt_150`` is meant to take the place of ``palette_pkt_eco2`` on a
 chip whose core clock runs at 6.66 ns. It is not signed off yet (README,
-Speed grade), so these notes describe the views of its first full run
-(runs/grade150_first_full.rst) for planning only. The outline, the signal
+Speed grade), so these notes describe the views of its second full run
+(runs/grade150_second_full.rst, commit ``214b8fb``) for planning only. The outline, the signal
 pins and their order, the supply pins on TopMetal1 and the layers are those
 of the production revision. The grade's floorplan takes every signal pin's
 layer and shape from the production layout
 (``grade150/production_pins.txt``), and sign-off's ``frozen`` check found
 ports, pins, pin order and outline equal to ``palette_pkt_eco2``'s final
-database in that run. The PIN sections of the two abstracts written by
-``make handoff`` (``palette_pkt_150.lef`` of that run and
-``palette_pkt_eco2.lef`` of the run of ``85eb0f4``) are equal line for line
-(``diff``, 486 pins with the two supplies), and so are their size, origin
-and class.
+database in that run, as in the first. The PIN sections of the two
+abstracts written by ``make handoff`` (``palette_pkt_150.lef`` of that run
+and ``palette_pkt_eco2.lef`` of the run of ``85eb0f4``) are equal line for
+line (``diff``, 486 pins with the two supplies), and so are their size and
+class.
 
 What differs for the chip:
 
@@ -481,7 +481,7 @@ What differs for the chip:
 * The crossings between ``clk_core`` and ``clk_ring`` and the raw reset
   ports are bounded at 6.66 ns in both modes.
 * The cells and their placement are the grade's own, so the netlist,
-  parasitics, clock insertion (a register mean of 3.15 ns at the slow
+  parasitics, clock insertion (a register mean of 3.10 ns at the slow
   corner) and scan chain lengths differ, and the block carries 416 spare
   cells (the section below).
 

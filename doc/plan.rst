@@ -787,8 +787,8 @@ Flow changes
 ~~~~~~~~~~~~
 
 The grade changes nine of the released flow scripts, each a copy in
-``grade150/flow/``, and adds two stage scripts (``spares.tcl``,
-``reset_tree.tcl``) and three reports (``macro_enables.tcl``,
+``grade150/flow/``, and adds three stage scripts (``spares.tcl``,
+``reset_tree.tcl``, ``clock_correct.tcl``) and three reports (``macro_enables.tcl``,
 ``tready_paths.tcl``, ``reset_report.tcl``).
 
 .. list-table::
@@ -834,6 +834,23 @@ The grade changes nine of the released flow scripts, each a copy in
    * - ``eco.tcl``
      - the repair round takes the transition limit of 0.8 ns as a figure
      - the grade's constraints set it with no variable
+   * - ``cts.tcl``
+     - a clock net whose driver has more than eight loads gets them split
+       by location into groups of at most eight, each behind a buf_8
+     - the ring's registers lie within 240 x 160 um, the tree builder left
+       out the short H-tree levels and its root drove 32 buffers against
+       the fanout limit of 8 (runs/grade150_first_full.rst)
+   * - ``repair.tcl``, ``clock_correct.tcl``
+     - before any repair, the clock arrivals are read on the route's
+       extracted wires: a group more than 0.30 ns after the register mean
+       loses trim buffers from the chain above it, or with none its clock
+       input moves up one level where that net has room; a group more than
+       0.35 ns before the mean gets trim buffers; the changed clock nets
+       are routed again with the stage's other changes
+     - the tree stage plans its express branches and trims on a global
+       route, whose arrivals missed the extracted ones by -0.6 to +0.55 ns
+       at the branches' sinks; six trims planned on it left three port
+       registers 0.608 ns after the mean at sign-off
 
 The clock reaches the tree's root from the east pin, fixed near the
 south-east corner by the drop-in, through five wire repeaters (about
