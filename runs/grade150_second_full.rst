@@ -134,8 +134,12 @@ start, and wrote the grade's figures to ``runs/signoff.csv``.
 The verdict was SIGNOFF FAIL (25 passed; failed ``clocks``,
 ``electrical`` and ``record``, each on its stale pending row alone; open
 ``bench``, ``coverage``, ``mutants``, ``gatesim``). The three rows were then
-taken out of ``signoff/pending`` and the run was repeated without
-``--record`` (see below). Sign-off's figures: 38,061 synthesized cells,
+taken out of ``signoff/pending`` and the run was repeated on the same
+database without ``--record`` (``make signoff-grade150 SIGNOFF_RECORD=``,
+its own ``--out``). Its verdict was SIGNOFF OPEN: 28 checks passed,
+``record`` with 20 of 20 items within 2% of the figures just written, and
+only ``bench``, ``coverage``, ``mutants`` and ``gatesim`` open on the locked
+bench's ``reset_core`` run; DRC took 1,954 s there. Sign-off's figures: 38,061 synthesized cells,
 896,450 um2 of cells, 3.59 m of wire, 72.97 mW.
 
 Own checks
