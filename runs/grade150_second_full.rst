@@ -212,3 +212,25 @@ saved 10,555 um2 (0.28 points) and took the placed slack from +0.26 to
 callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``), since no global
 route was loaded. Neither probe alone reaches the 0.66 points that the
 check misses by, so the utilization stays open in ``signoff/pending``.
+
+Clean rebuild, stopped before its sign-off runs
+-----------------------------------------------
+
+``make signoff THREADS=8`` was started on a fresh clone of ``b803f5f``
+(whose build inputs are those of the head) with an empty build folder. It
+was stopped at this session's landing, during the sign-off of
+``palette_pkt_eco``, so it is not a complete clean run. Before that point:
+
+* ``palette_pkt``'s sign-off gave SIGNOFF PASS (28 passed; ``lock`` not
+  applicable, since the clone has no shared lock beside it, as in CI).
+* The final DEF and netlist of ``palette_pkt``, ``palette_pkt_eco`` and
+  ``palette_pkt_eco2`` are byte-equal to those of the main build
+  (sha256).
+* ``palette_pkt_150``'s synthesis netlist, tree, global and detailed
+  routes, repair databases, final DEF and final netlist are byte-equal to
+  this second full run's. Its routed SPEF differs only in its date line.
+  The files compared byte for byte were ``6_cts.odb``, ``7_groute.odb``,
+  ``8_route.odb``, ``8_repair.odb``, ``8_repair2.odb``, ``9_final.def``
+  and ``9_final.v``. ``5_place.odb`` and ``9_final.gds`` differ as files;
+  what was built from the placement is equal, and the GDS was not compared
+  further.
