@@ -270,24 +270,29 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 
 # Every revision is signed off and checked even when the one below it fails, since each ECO
 # starts from whatever routed database there is. A failed build skips only the sign-off of the
-# revisions that it would have made. The base's sign-off runs beside the ECO builds and the
-# hand-off views, which read only routed views, on 7 cores next to the flow's 8 threads; its
-# output is logged and shown once it ends, and the ECOs' sign-off runs follow one after the
-# other, so that no two record at once. The 150 MHz grade is built from its own synthesis after
-# the ECOs, on its own pinned thread count, and signed off last against the production layout.
+# revisions that it would have made. The base's sign-off runs beside the ECO builds on 7 cores
+# next to the flow's 8 threads. Once it has ended, the two ECOs' sign-off runs follow one after
+# the other on 7 cores beside the 150 MHz grade's build (its own synthesis, on its own pinned
+# thread count) and the hand-off views, which read only routed views; so no two sign-off runs
+# record at once. Each background run's output is logged and shown once it ends. The grade is
+# signed off last against the production layout.
 BASE_SIGNOFF_CORES ?= 7
+ECO_SIGNOFF_CORES ?= 7
 signoff: $(BUILD)/9_final.gds
 	status=0; mkdir -p $(LOGS); \
 	signoff run signoff/$(TOP).toml -j $(BASE_SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	$(MAKE) eco; built=$$?; \
 	if [ $$built = 0 ]; then $(MAKE) eco2; built2=$$?; else built2=1; fi; \
+	wait $$base || status=1; cat $(LOGS)/signoff.log; \
+	( ecos=0; \
+	  if [ $$built = 0 ]; then $(MAKE) signoff-eco SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || ecos=1; \
+	  else echo "the ECO revision was not built"; ecos=1; fi; \
+	  if [ $$built2 = 0 ]; then $(MAKE) signoff-eco2 SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || ecos=1; \
+	  else echo "the 1.1 ECO revision was not built"; ecos=1; fi; \
+	  exit $$ecos ) > $(LOGS)/signoff_eco.log 2>&1 & ecos=$$!; \
 	$(MAKE) grade150; built150=$$?; \
 	$(MAKE) -k handoff || status=1; \
-	wait $$base || status=1; cat $(LOGS)/signoff.log; \
-	if [ $$built = 0 ]; then $(MAKE) signoff-eco || status=1; \
-	else echo "the ECO revision was not built"; status=1; fi; \
-	if [ $$built2 = 0 ]; then $(MAKE) signoff-eco2 || status=1; \
-	else echo "the 1.1 ECO revision was not built"; status=1; fi; \
+	wait $$ecos || status=1; cat $(LOGS)/signoff_eco.log; \
 	if [ $$built150 = 0 ]; then $(MAKE) signoff-grade150 || status=1; \
 	else echo "the 150 MHz grade was not built"; status=1; fi; \
 	$(MAKE) own-checks || status=1; \
