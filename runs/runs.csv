@@ -63,3 +63,4 @@ grade150_clock_correct_trial,2026-12-23,214b8fb scripts on the 8_route.odb of 20
 grade150_second_full,2026-12-23,214b8fb,signoff,0.213,0.0,0.036,0,0,896450,45490,palette_pkt_150 from the tree stage with the clock fanout split and the routed clock correction; sign-off slack 39/39 (setup +0.213 ns; hold +0.067/+0.036 ns; recovery +1.454 ns; removal +0.230 ns); electrical and clocks pass (port registers 0.363 ns); frozen 4/4; DRC 0; own spread 0.978 ns; own utilization 52.66% FAIL; bench open (locked reset_core run); runs/grade150_second_full.rst
 clean_b803f5f_partial,2026-12-23,b803f5f (fresh clone; empty build),signoff,not read,not read,not read,not read,not read,not read,not read,make signoff THREADS=8 stopped at the landing during palette_pkt_eco's sign-off; palette_pkt SIGNOFF PASS (28 passed); final DEF and netlist of all four revisions byte-equal to the main build's (palette_pkt_150 equal to the second full run); runs/grade150_second_full.rst
 grade150_area_trial,2026-12-23,d16ebde worktree with recover_power at placement (uncommitted),groute,-2.41,not read,-0.43,1009,not run,867013,43957,palette_pkt_150 third utilization attempt; repair_timing -recover_power 100 with buf_1 allowed after the placement repair (4 threads): placed 49.60% -> 49.32% and setup +0.26 -> +0.11 ns; after the tree 51.89% (second run 52.03%) with 318 buf_16 long-wire repeaters; global route overflow 1009 and setup -2.41 ns before repair (second run 0 and -1.62 ns); stopped in the groute repair as not converging; area and cells are the tree stage's; runs/grade150_area_trial.rst
+clean_d16ebde,2026-12-23,d16ebde (fresh clone; empty build),signoff,0.213,0.0,0.036,0,0,896451,45490,make signoff THREADS=8 complete (08:54 to 11:59): palette_pkt PASS (28); palette_pkt_eco PASS (29); palette_pkt_eco2 PASS (30); palette_pkt_150 OPEN (26 passed; open bench coverage mutants gatesim on the locked bench); runs/signoff.csv rewritten byte-equal; own checks pass except palette_pkt_150 utilization 52.66%; final DEF and netlist of all four byte-equal to the signed-off builds; timing figures are the grade's; runs/clean_d16ebde.rst
