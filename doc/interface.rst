@@ -200,6 +200,9 @@ requires.
      - scan
      - chain outputs, tied low in the RTL and driven after stitching
 
+``clk_ring`` may stop after the last byte of a response and restart before
+the next request, while neither reset is asserted.
+
 The sizing parameter ``REPLAY_WINDOW`` (16 to 64) sets the number of
 outstanding upstream control containers.
 
@@ -304,9 +307,11 @@ follows the last payload word and carries the CRC-32 in bits 31:0. Its bits
 A container with ``request`` or ``answer`` set is a link container (see
 Restart). It is framed like any other container, and its payload words are
 consumed and ignored. Its slot, ``first``, ``last``, ``ack`` and ``nak``
-fields are ignored, and it reaches no stream. With a good CRC it counts only
-in ``RX_GOOD``. With a failed CRC it cannot be told from another container
-and is a CRC failure like any other.
+fields are ignored. A container with ``request`` or ``answer`` set reaches no
+stream and counts in neither ``RX_UNMAPPED`` nor ``RX_SLOT_DROP``, whatever
+its CRC. With a good CRC it counts only in ``RX_GOOD``. With a failed CRC it
+counts in ``RX_CRC_ERROR`` and marks the open frames like any other CRC
+failure.
 
 Slot table
 ----------
@@ -366,6 +371,11 @@ counter, whatever its CRC or sequence number. An Ethernet container that is
 discarded anyway (an orphan, or one of a frame already discarded) is not
 tested against the buffer and is not counted as an overflow.
 
+Each master holds up to four words read from its buffer, the beat on its port
+included (``ctl_dn``: four 64-bit words behind its output register). A
+container's entry is freed after its last read, so a stalled stream takes
+more containers than its threshold while short containers wait at its head.
+
 A container whose CRC fails cannot be trusted to have reached the right
 stream, since its slot field may be corrupt. Every CRC failure therefore
 marks the open frame of both video streams (tuser on its tlast) and fails the
@@ -396,6 +406,8 @@ port.
 The video buffer takes a container while fewer than 31 of its 32 descriptor
 entries are in use. A null beat that closes a frame ahead of a new frame's
 first container travels in that container's descriptor entry. A null beat
+that closes the frame of a container truncated by ``pcs_rx_sof`` travels in
+the truncated container's own entry. A null beat
 for a dropped end, or for a dropped ``first`` that closes an open frame,
 takes an entry of its own and can use the 32nd, so a frame that has
 delivered any beat can always be closed.
@@ -418,9 +430,11 @@ dropped, and it has at most 30 containers (1,920 bytes at 64 bytes each). Otherw
 whole frame is discarded and counted once in ``ETH_FRAME_DROP``. A container
 without ``first`` outside a frame is discarded and counted the same way, one
 count for each such container. A
-container with ``first`` inside a frame discards the open frame and starts a
-new one. The remaining containers of a failed frame, up to its ``last``, are
-discarded with it and are not counted again. Two frames of 1,920 bytes back to back are both delivered when the
+container with ``first`` inside a frame discards the open frame, whose slots
+are then free for it, and starts a new one. The remaining containers of a
+failed frame, up to its ``last``, are discarded with it and are not counted
+again. The ``first`` and ``last`` flags of a failed container still start and
+end frames. Two frames of 1,920 bytes back to back are both delivered when the
 sink is ready.
 
 Control
@@ -500,11 +514,12 @@ Upstream header word:
      - payload byte count minus 1, zero for acknowledge only and link
    * - 8
      - first
-     - first fragment of a frame or message. In a link container:
-       request
+     - first fragment of a frame or message, zero in an acknowledge-only
+       container. In a link container: request
    * - 9
      - last
-     - last fragment. In a link container: answer
+     - last fragment, zero in an acknowledge-only container. In a link
+       container: answer
    * - 10
      - ack
      - acknowledge valid, zero in a link container
@@ -519,7 +534,8 @@ Upstream header word:
    * - 27:20
      - ackseq
      - sequence number of the acknowledge, the block's expected number in
-       an answer, zero in a request
+       an answer. Zero in a request and in any other header whose ``ack``
+       and ``nak`` are zero
    * - 31:28
      - slot
      - schedule slot that sent the container
@@ -536,16 +552,26 @@ Upstream ingress
 any length. tkeep must be all ones except on the tlast beat, whose valid bytes
 start at byte 0. Each is cut into containers of 64 bytes, the last one
 shorter, with ``first`` on the first and ``last`` on the last. A tlast beat
-with tkeep zero counts as one byte. A container is sent only when it is
-complete in the ingress buffer, and a control container only once it has
-been copied into the replay store, which runs ahead of the schedule while
-the window allows. tready is low while the ingress buffer is full (Ethernet
-2,048 bytes or 64 containers, whichever comes first, control 16 containers,
-each with two more beats held at the port). A container's place is freed
-when its transmission starts, so while ``pcs_tx`` is stalled up to two
-further containers can be taken. tready
-can also be low for single cycles in which a read of the same single-port
-macro takes precedence over the write.
+with tkeep zero counts as one byte, taken from tdata bits 7:0. A container is
+sent only when it is complete in the ingress buffer, and a control container
+only once it has been copied into the replay store, which runs ahead of the
+schedule while the window allows.
+
+tready is low while the ingress buffer is full, with two more beats held at
+the port. The Ethernet buffer holds 512 words of 32 bits (2,048 bytes, the
+last word of each container counted whole) or 64 containers, whichever
+comes first, and the control buffer 16 containers. An Ethernet container's
+place is freed once its last word has been issued into the nine-word
+transmit queue, and a control container's once it has been copied into the
+replay store. While ``pcs_tx`` is stalled, up to three further Ethernet
+containers, and up to ``REPLAY_WINDOW`` + 1 further control containers (64
+at a window of 64), can therefore be taken.
+
+tready can also be low while a read of the same single-port macro takes
+precedence over the write. On ``eth_up`` these are single cycles. On
+``ctl_up`` the copy into the replay store reads in every cycle while
+containers that were complete before it reached them remain, which can hold
+tready low for up to 256 cycles.
 
 Schedule
 ~~~~~~~~
@@ -554,27 +580,26 @@ The scheduler steps through 16 slots, one for each container that it sends.
 ``UP_SCHEDULE`` gives each slot's use: 0 skip, 1 control only, 2 Ethernet
 only, 3 control first, else Ethernet. A slot whose streams have no ready
 container is skipped without sending. A new value of ``UP_SCHEDULE`` is used
-from the next slot, and also decides a slot that is still waiting for room
-on ``pcs_tx``. When the block owes the far end an acknowledge and no
-container is ready for the current slot, it sends an acknowledge-only
-container, whatever the
-schedule, with the current slot number in its header. None is sent while a
-header issued earlier still waits to be offered, since that header carries
-the acknowledge. An acknowledge-only container takes a slot like any other
-container, so with control and Ethernet slots alternating it can delay the
-other stream by one cycle where the next header would have carried the same
-acknowledge. Release 1.0 sends an acknowledge-only container only while no
-control or Ethernet container is ready at all, in any slot (design review
-finding RV-11), and so can hold an acknowledge back for as long as a stream
-without a slot waits. An acknowledge is owed
-when a control container has been taken whole on ``ctl_dn`` or discarded
-after a core reset, when a duplicate is received, and when an owed NAK can be
-carried (see Control), until a header has carried it. An owed request, or
-an owed answer that is not held back (see Restart), is sent as a link
-container before any container that has not yet been started, whatever the
-schedule, with the current slot number in its header. While an owed answer
-is held back, acknowledge-only, Ethernet and control containers are sent
-ahead of it as usual.
+from the next slot, and also decides a slot that is still waiting for room on
+``pcs_tx``. When the block owes the far end an acknowledge and no container is
+ready for the current slot, it sends an acknowledge-only container, whatever
+the schedule, with the current slot number in its header. None is sent while
+an Ethernet, control or acknowledge-only header issued earlier still waits to
+be offered, since that header carries the acknowledge. An acknowledge-only
+container takes a slot like any other container, so with control and Ethernet
+slots alternating it can delay the other stream by one cycle where the next
+header would have carried the same acknowledge. Release 1.0 sends an
+acknowledge-only container only while no control or Ethernet container is
+ready at all, in any slot (design review finding RV-11), and so can hold an
+acknowledge back for as long as a stream without a slot waits. An acknowledge
+is owed when a control container has been taken whole on ``ctl_dn`` or
+discarded after a core reset, when a duplicate is received, and when an owed
+NAK can be carried (see Control), until a header has carried it. An owed
+request, or an owed answer that is not held back (see Restart), is sent as a
+link container before any container that has not yet been started, whatever
+the schedule, with the current slot number in its header. While an owed answer
+is held back, acknowledge-only, Ethernet and control containers are sent ahead
+of it as usual.
 
 A header is issued when the scheduler picks its container, and it is first
 offered on ``pcs_tx`` eight cycles or more later. From release 1.1, an owed
@@ -596,17 +621,20 @@ header carries no acknowledge.
 Replay
 ------
 
-The replay protocol is go-back-N with cumulative acknowledge. Upstream
-control container ``n`` (8-bit sequence number) is copied into replay slot
+The replay protocol is go-back-N with cumulative acknowledge. Upstream control
+container ``n`` (8-bit sequence number) is copied into replay slot
 ``n mod 64`` before its first transmission, and every transmission, first or
-repeated, is read from there. A container is copied only while
-``n - base`` is at most ``REPLAY_WINDOW`` and below 64, so a copy never
-overwrites an outstanding container, and the container after a full window
-is already copied when the window opens. With a window below 64, control
-therefore runs at full rate for round trips up to the window; with a window
-of 64 each release at a full window costs one copy time. At most ``REPLAY_WINDOW`` containers are outstanding
-(sent and not acknowledged). The outstanding range is ``base`` to
-``next - 1``, where ``next`` counts containers sent at least once.
+repeated, is read from there. A container is copied only while ``n - base`` is
+at most ``REPLAY_WINDOW`` and below 64, so a copy never overwrites an
+outstanding container, and the container after a full window is already copied
+when the window opens. With a window below 64, control therefore runs at full
+rate for round trips up to the window, and with a window of 64 each release at
+a full window costs one copy time. A round trip of ``r`` containers means that
+the trailer of the container that acknowledges ``n`` is on ``pcs_rx_data`` by
+the fourth cycle after the header of ``n + r - 1`` was first offered on
+``pcs_tx``. At most ``REPLAY_WINDOW`` containers are outstanding (sent and not
+acknowledged). The outstanding range is ``base`` to ``next - 1``, where
+``next`` counts containers sent at least once.
 
 * An ACK of ``a`` with ``a`` in ``base - 1`` to ``next - 1`` releases every
   outstanding container up to and including ``a`` in one cycle. Any other ACK
@@ -776,12 +804,14 @@ that the block already holds (see Replay).
 
 Writing ``CONTROL.SEQ_LOAD`` loads both numbers from ``SEQ_INIT``, marks them
 known, ends the quiet and waiting states (no further request is owed, and a
-later answer is ignored), empties the window and makes an acknowledge owed.
+later answer is ignored), empties the window, clears an owed NAK and makes
+an acknowledge owed.
 An answer that is owed stays owed and carries the loaded numbers. A message
 being copied stays in the ingress buffer. Containers already copied into the
 replay store but not yet sent are sent after the load, in order, numbered on
-from ``SEQ_INIT``. A container on ``pcs_tx`` completes
-with its old number. Accepted control containers that wait for ``ctl_dn``
+from ``SEQ_INIT``. A container whose header was issued before the load, one
+sent again included, counts as sent: it keeps its old number and leaves the
+window with the others. Accepted control containers that wait for ``ctl_dn``
 stay in the control buffer, including one accepted in the cycle of the
 load, and are delivered. The ACK after the load names the loaded expected
 number minus 1 minus ``w`` (see Control) and steps up by one as each of them
@@ -833,7 +863,8 @@ Reset
 Each reset is asserted asynchronously and released through two flip-flop
 stages of its own clock. The logic behind it leaves reset after the second
 rising edge of its clock following the release, and the first transfer taken
-is on the third rising edge.
+is on the third rising edge (on ``eth_up`` and ``ctl_up``, whose tready
+leaves a register, on the fourth).
 
 Either reset can be asserted alone. Each end of the register handshake, in
 the ring slave and in the core, is then cleared as well. It takes the other
@@ -963,7 +994,8 @@ listed read zero and ignore writes.
      - bit 0 swap pending, bit 1 active bank, bit 2 next-send number known,
        bit 3 expected number known (bits 2 and 3 are set together),
        bits 14:8 outstanding containers,
-       bits 23:16 ``next``, bits 31:24 expected number
+       bits 23:16 ``next``, bits 31:24 expected number (both zero while
+       bits 2 and 3 are zero)
    * - 0x03
      - ``SEQ_INIT``
      - RW
@@ -1100,7 +1132,8 @@ Where requests meet
    * - ``CONTROL.SWAP`` written in the cycle of a word with ``pcs_rx_sof``
      - the swap takes effect at the next superframe start
    * - a write and a read of one upstream ingress macro in the same cycle
-     - the read wins and ``*_up_tready`` is low for that cycle
+     - the read wins, the write waits and ``*_up_tready`` can fall (see
+       Upstream ingress)
    * - a NAK or timeout while a container is on ``pcs_tx``
      - the container completes, and the retransmission follows it
    * - NAK of ``base`` and a timeout in the same cycle

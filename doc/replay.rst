@@ -146,16 +146,15 @@ Pace
 Container ``n + 1`` lies in another macro than container ``n``, so its copy
 runs during the transmission of ``n``. With acknowledges returned at once and
 ``pcs_tx`` always ready, a 64-byte control container leaves every 18 cycles,
-also while ``ctl_up`` delivers the messages at full rate, since the copy then
-trails the ingress one word behind and costs no macro cycle.
+also while ``ctl_up`` delivers the messages at full rate, since a copy that
+trails the ingress one word behind, without a backlog, costs no macro cycle.
 
-With a round trip of ``r`` containers (the acknowledge of ``n`` arrives while
-``n + r - 1`` is sent), the copy of a container may start once the
-acknowledge that brings it below the copy limit arrives. For windows below 64
-that acknowledge comes one container before the one that opens the window,
-so round trips up to ``REPLAY_WINDOW`` containers run at full pace. For a
-window of 64 the store holds no spare slot and full pace needs round trips
-of at most 63 containers.
+With a round trip of ``r`` containers, as the interface document defines it
+(Replay), the copy of a container may start once the acknowledge that brings
+it below the copy limit arrives. For windows below 64 that acknowledge comes
+one container before the one that opens the window, so round trips up to
+``REPLAY_WINDOW`` containers run at full pace. For a window of 64 the store
+holds no spare slot and full pace needs round trips of at most 63 containers.
 
 Receive side
 ------------
@@ -417,9 +416,10 @@ Bytes above that count are written as zero.
 
 A read wins over an ingress write on the same macro: an Ethernet read of the
 upstream pipeline on its macro, and a copy read on the control macro. The
-write waits a cycle and ``tready`` can then fall for a cycle. An Ethernet
-container's words are freed when its CRC token passes stage 4, after its last
-read. A control container is freed when the copy requests its last word.
+write waits that cycle and ``tready`` can fall (see the interface document,
+Upstream ingress). An Ethernet container's words are freed when its CRC token
+passes stage 4, after its last read. A control container is freed when the
+copy requests its last word.
 
 The sequencer issues at most one word a cycle into a six-stage pipeline. It
 counts the words issued and not yet taken by the PCS and stops at nine, the
@@ -791,8 +791,8 @@ it leaves open or follow from the models.
   review finding RV-11). Release 1.1 can instead send an acknowledge-only
   container a few cycles ahead of a header that would have carried the same
   acknowledge, which costs the other stream one slot each time.
-* The Ethernet ingress ring holds 64 containers, which limits it below 2,048
-  bytes only for frames whose containers average less than 32 bytes.
+* The Ethernet ingress ring holds 64 containers, which limits it below its
+  512 words only for containers that average less than 8 words.
 * On ``ctl_up`` and ``eth_up``, a ``tlast`` beat counts its bytes from byte 0
   to its highest kept byte, and at least one byte when ``tkeep`` is zero.
 
